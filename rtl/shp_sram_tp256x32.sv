@@ -1,0 +1,40 @@
+// Slot memory: two-port, 256x32 for up to 256 slots, 512x32 for 512
+module shp_sram_tp256x32 #(
+  parameter int NS = 256,
+  localparam int AW = (NS > 256) ? 9 : 8
+) (
+  input  logic          clk,
+  input  logic          rd_en,
+  input  logic [AW-1:0] rd_addr,
+  output logic [31:0]   rd_data,
+  input  logic          wr_en,
+  input  logic [AW-1:0] wr_addr,
+  input  logic [31:0]   wr_data,
+  input  logic [31:0]   wr_mask
+);
+
+  if (NS > 256) begin : g_512
+    RM_IHPSG13_2P_512x32_c2_bm_bist u_macro (
+      .A_CLK (clk), .A_MEN (rd_en), .A_WEN (1'b0), .A_REN (rd_en), .A_ADDR (rd_addr),
+      .A_DIN (32'd0), .A_DLY (1'b1), .A_DOUT (rd_data), .A_BM (32'd0),
+      .A_BIST_CLK (1'b0), .A_BIST_EN (1'b0), .A_BIST_MEN (1'b0), .A_BIST_WEN (1'b0),
+      .A_BIST_REN (1'b0), .A_BIST_ADDR (9'd0), .A_BIST_DIN (32'd0), .A_BIST_BM (32'd0),
+      .B_CLK (clk), .B_MEN (wr_en), .B_WEN (wr_en), .B_REN (1'b0), .B_ADDR (wr_addr),
+      .B_DIN (wr_data), .B_DLY (1'b1), .B_DOUT (), .B_BM (wr_mask),
+      .B_BIST_CLK (1'b0), .B_BIST_EN (1'b0), .B_BIST_MEN (1'b0), .B_BIST_WEN (1'b0),
+      .B_BIST_REN (1'b0), .B_BIST_ADDR (9'd0), .B_BIST_DIN (32'd0), .B_BIST_BM (32'd0)
+    );
+  end else begin : g_256
+    RM_IHPSG13_2P_256x32_c2_bm_bist u_macro (
+      .A_CLK (clk), .A_MEN (rd_en), .A_WEN (1'b0), .A_REN (rd_en), .A_ADDR (rd_addr),
+      .A_DIN (32'd0), .A_DLY (1'b1), .A_DOUT (rd_data), .A_BM (32'd0),
+      .A_BIST_CLK (1'b0), .A_BIST_EN (1'b0), .A_BIST_MEN (1'b0), .A_BIST_WEN (1'b0),
+      .A_BIST_REN (1'b0), .A_BIST_ADDR (8'd0), .A_BIST_DIN (32'd0), .A_BIST_BM (32'd0),
+      .B_CLK (clk), .B_MEN (wr_en), .B_WEN (wr_en), .B_REN (1'b0), .B_ADDR (wr_addr),
+      .B_DIN (wr_data), .B_DLY (1'b1), .B_DOUT (), .B_BM (wr_mask),
+      .B_BIST_CLK (1'b0), .B_BIST_EN (1'b0), .B_BIST_MEN (1'b0), .B_BIST_WEN (1'b0),
+      .B_BIST_REN (1'b0), .B_BIST_ADDR (8'd0), .B_BIST_DIN (32'd0), .B_BIST_BM (32'd0)
+    );
+  end
+
+endmodule
