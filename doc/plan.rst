@@ -1,0 +1,345 @@
+Plan of the shaper
+==================
+
+The shaper is one flat level, ``shp``, with top module ``shp_top``. Every other cycle it pops the head flow of the
+earliest due slot of a calendar wheel, picks one of the flow's two queues by deficit round robin, marks the packet
+with the coupled AQM, debits the flow's two token buckets and puts the flow back on the wheel at the slot where it
+next becomes eligible. Per-flow state lives in nine SRAM macros, the wheel's links and tails in two more. This page
+is the specification of the inside. What is seen at the ports is in Interface of the shaper.
+
+Units
+-----
+
+=================  ==========================================================================================
+unit               function
+=================  ==========================================================================================
+``shp_wheel``      occupancy vector, head registers of every slot, one-cycle rotated find-first, T and W,
+                   tails and links in ``u_slot`` and ``u_link``, insertion
+``shp_fsp``        flow-state pipeline: the decision (D), update lanes R and E, memory clear after reset,
+                   forwarding, credits, cycle count and phase; the only user of the nine per-flow memories
+``shp_bucket``     refill, eligibility, debit and eligible delay of one token bucket (two instances)
+``shp_drr``        deficit round robin between the two queues of the popped flow
+``shp_aqm``        queue delay estimate, marking probabilities and the marking decision
+``shp_prng``       32-bit LFSR for marking
+``shp_pi``         background engine: visit pointer, PI update of p' and refresh of both buckets
+``shp_gnt``        outstanding-grant table of 16 entries and the grant FIFO with the output register
+``shp_hl``         head-length input register and the return FIFO of 16 entries
+``shp_enq``        descriptor input register
+``shp_ring``       ring node in ``rclk``: pass-through, frame capture, response, request side of the crossing
+``shp_cfg_cdc``    four-phase request and acknowledge between ``rclk`` and ``clk``, clk side of the crossing
+``shp_regs``       global registers and counters
+wrappers           ``shp_sram_sp1024x64``, ``shp_sram_sp1024x32``, ``shp_sram_tp1024x32``,
+                   ``shp_sram_tp256x32``, ``shp_icg``, ``shp_sync``, ``shp_rst_sync``
+=================  ==========================================================================================
+
+Cycles and periods
+------------------
+
+The core's cycle count ``cyc`` is 0 in the first cycle after the synchronized core reset releases (Interface of
+the shaper, section Reset). Cycles 0 to 1,023 clear the nine per-flow memories (address ``cyc`` in cycle ``cyc``,
+all zero). Scheduling runs from cycle 1,024. Decision period p holds cycles 2p and 2p+1. Even cycles are phase 0.
+Period p is a service period when p mod 8 is 7.
+
+Edge x is the rising edge at the end of cycle x. A value registered at edge x is seen in cycle x+1. A macro read
+whose address and enable are registered at edge x-1 happens at edge x, and its data is captured into a register
+beside the macro at edge x+1. A macro write whose pins are registered at edge x-1 happens at edge x.
+
+Memories
+--------
+
+Port A of every two-port macro reads and port B writes under a bit mask. Numbers are unsigned unless marked signed
+(two's complement).
+
+==============  =========================  ==========================================================
+instance        macro                      word
+==============  =========================  ==========================================================
+``u_cfg_shp``   RM_IHPSG13_1P_1024x64      shaper configuration of a flow
+``u_cfg_aqm``   RM_IHPSG13_1P_1024x32      AQM configuration of a flow
+``u_bkt_s``     RM_IHPSG13_2P_1024x32      sustained bucket: tokens 17:0 (signed bytes), last refill 31:18
+``u_bkt_p``     RM_IHPSG13_2P_1024x32      peak bucket, same fields
+``u_occ_c``     RM_IHPSG13_2P_1024x32      classic queue: bytes 21:0, packets 31:22
+``u_occ_l``     RM_IHPSG13_2P_1024x32      low-latency queue, same fields
+``u_hlen``      RM_IHPSG13_2P_1024x32      classic head 15:0, low-latency head 31:16; a head is length 13:0,
+                                           known 14, ECN-capable 15
+``u_aqm_st``    RM_IHPSG13_2P_1024x32      base probability p' 15:0 (units of 2^-16), previous classic delay 31:16
+``u_dfc``       RM_IHPSG13_2P_1024x32      classic deficit 14:0 (signed), low-latency deficit 29:15 (signed),
+                                           DRR turn 30 (1 for low latency), 31 zero
+``u_link``      RM_IHPSG13_2P_1024x32      next flow on the same slot 9:0, 31:10 zero
+``u_slot``      RM_IHPSG13_2P_256x32       tail flow of the slot 9:0, 31:10 zero (512x32 when NS is 512)
+==============  =========================  ==========================================================
+
+Shaper configuration word (``u_cfg_shp``, space 1 of the ring). A rate or reciprocal is an 11-bit floating number
+{e[3:0], m[6:0]} with the value (128 + m) x 2^e / 2^14.
+
+=======  ===========  =====================================================================
+bits     field        meaning
+=======  ===========  =====================================================================
+10:0     rate_s       sustained rate, bytes per time unit (16 cycles)
+21:11    inv_s        reciprocal of rate_s, time units per byte
+32:22    rate_p       peak rate
+43:33    inv_p        reciprocal of rate_p
+51:44    depth_s      sustained depth, units of 256 bytes
+55:52    depth_p      peak depth, (depth_p + 1) x 2,048 bytes
+59:56    quantum_c    classic quantum, (quantum_c + 1) x 256 bytes
+63:60    quantum_l    low-latency quantum, (quantum_l + 1) x 256 bytes
+=======  ===========  =====================================================================
+
+The range of a rate is 0.0078 to 510 bytes per time unit (0.41 Mb/s to 27 Gb/s). Software writes each reciprocal
+to match its rate.
+
+AQM configuration word (``u_cfg_aqm``, space 2):
+
+=======  ============  ====================================================================
+bits     field         meaning
+=======  ============  ====================================================================
+3:0      alpha_shift   integral gain 2^-alpha_shift per delay unit
+7:4      beta_shift    proportional gain 2^-beta_shift per delay unit
+15:8     target        classic target delay, units of 64 delay units
+17:16    k_shift       coupling factor k = 2^k_shift
+25:18    ramp_min      low-latency ramp start, delay units
+29:26    ramp_shift    low-latency ramp slope, 2^ramp_shift per delay unit
+31:30    reserved      0
+=======  ============  ====================================================================
+
+A delay unit is 256 cycles (2.4 us).
+
+Token buckets
+-------------
+
+Bucket time ``now`` is ``cyc[17:4]``, in time units of 16 cycles, and wraps every 262,144 cycles. A refill at time
+``now`` of a bucket with tokens ``t``, last refill ``l``, rate {e, m} and depth ``D`` bytes is::
+
+    elapsed = (now - l) mod 2^14
+    added   = ((128 + m) * elapsed * 2^e) >> 14
+    t'      = min(t + added, D)
+    l'      = (added == 0) ? l : now
+
+``added`` is at most 2^23, so t + added fits 25 bits before the clamp. Keeping ``l`` when nothing was added lets a
+slow flow gather fractions of a byte across several refills. The refresh by the background engine (below) visits
+every flow at least once in 32,768 cycles, well within half the wrap of ``now``, so ``elapsed`` is never aliased.
+
+A flow is eligible when both refilled buckets hold tokens of 0 or more. A grant of ``len`` bytes debits both:
+``t'' = t' - len``. The eligible delay after a decision, in wheel slots, with the slot shift k of ``CONTROL`` and
+the reciprocal {e, m} of each bucket, is::
+
+    deficit  = max(0, -t'')                                   (per bucket)
+    x        = deficit * (128 + m) * 2^e                      (per bucket)
+    slots    = ceil(x / 2^(10 + k))                           (per bucket)
+    delay    = max(slots_s, slots_p)
+
+Tokens never fall below -16,383 - 65,280 in practice, and ``delay`` is clamped by the wheel in any case.
+
+Deficit round robin
+-------------------
+
+A decision on flow f sees, for each queue q: ``backlog[q]`` (packets > 0), ``ready[q]`` (backlog, head known and no
+grant of (f, q) awaiting its return), the deficits ``dc[q]`` and the turn ``t``. The turn is first kept up to date::
+
+    if not backlog[t] or dc[t] <= 0:
+        if not backlog[t]: dc[t] = 0
+        o = 1 - t
+        if backlog[o]: t = o;  dc[o] = dc[o] + quantum[o]
+        else:          dc[t] = dc[t] + quantum[t]
+
+The decision then offers queue ``t``. It grants when ``ready[t]`` and the flow is eligible, and the grant sets
+``dc[t] = dc[t] - len``. A decision that grants nothing writes nothing back at all, so the deficits, turn and
+buckets stay as they were. In particular a turn whose head length is awaited is not served out of turn.
+Deficits saturate at -16,384 and 16,383.
+
+Marking
+-------
+
+The delay estimate of a queue holding ``bytes`` with the sustained reciprocal {e, m} is
+``d = min(65535, (bytes * (128 + m) * 2^e) >> 18)`` delay units, computed on the bytes before the dequeue.
+With p' from ``u_aqm_st``::
+
+    p_classic = (p' * p') >> 16
+    ramp      = 0 if d_l <= ramp_min else min(65536, (d_l - ramp_min) << ramp_shift)
+    p_low     = min(65536, (p' << k_shift) + ramp)
+
+The packet is marked when ``r < p`` of its queue, where ``r`` is bits 15:0 of the LFSR in the decision's cycle c4.
+The LFSR is 32 bits, Galois form with the taps 0x80200003 (x^32 + x^22 + x^2 + x + 1), shifting right once every
+cycle from the value 1 in cycle 0: ``s' = (s >> 1) ^ (s[0] ? 0x80200003 : 0)``.
+
+Background engine
+-----------------
+
+The engine visits flows 0, 1, ..., 1,023, 0, ... in turn, one visit for every lane E period that it is given. A
+visit of flow f reads ``u_cfg_shp``, ``u_cfg_aqm``, ``u_occ_c``, ``u_aqm_st``, ``u_bkt_s`` and ``u_bkt_p``, and
+writes back::
+
+    d   = delay estimate of the classic queue (section Marking)
+    p'  = clamp(p' + ((d - 64 * target) >>> alpha_shift) + ((d - d_prev) >>> beta_shift), 0, 65535)
+    d_prev = d
+    both buckets refilled to ``now`` of the visit's selection cycle
+
+Shifts of signed values are arithmetic (they round toward minus infinity). A visit that a decision on the same
+flow overtakes is cancelled: it writes nothing, and the pointer moves on.
+
+Decision pipeline
+-----------------
+
+Cycles count from the search, which is always in an even cycle s.
+
+=====  ===========  ===========================================================================================
+cycle  where        work
+=====  ===========  ===========================================================================================
+c0     wheel        find-first over the occupancy vector merged with this cycle's insertion; pop flow f; f
+                    registered at edge s
+c1     fsp          address f to every per-flow memory and to both configuration memories (read at edge s+1);
+                    f compared with lane E's operation of this period
+c2     fsp          read data captured beside each macro at edge s+2; the grant table is searched for (f, 0)
+                    and (f, 1) and the result registered at edge s+2
+c3     fsp          forwarding from lanes R and E; refill of both buckets with ``now`` of cycle s; DRR turn;
+                    eligibility
+c4     fsp          grant or not; debit; occupancy and deficit updates; marking; write data registered at
+                    edge s+4
+c5     fsp          memory write at edge s+5; eligible delay and target offset; grant into the FIFO and the
+                    table at edge s+5; insertion request registered at edge s+5
+c6     wheel        insertion, merged into the search of cycle s+6
+=====  ===========  ===========================================================================================
+
+A decision that grants writes ``u_bkt_s``, ``u_bkt_p``, the granted queue's ``u_occ_*`` (bytes less ``len``,
+packets less one) and ``u_dfc``. It never writes ``u_hlen`` or ``u_aqm_st``. The grant carries flow, queue, the head
+length, the mark and the head's ECN-capable bit.
+
+The decision puts the flow back on the wheel unless the grant emptied both queues. The target offset from T is::
+
+    offset = min(gap + delay, NS - 1)            after a grant or when not eligible
+    offset = min(max(gap + delay, 1), NS - 1)    when eligible but the turn's head length is awaited
+
+where ``gap`` is (W - T) mod NS in cycle c5. A flow that is popped with nothing to grant therefore costs one
+decision and goes back. A flow whose awaited return holds it up waits at least one slot.
+
+Credits. The search in cycle s runs only when both hold: free grant-table entries in cycle s are at least 1 + n,
+and free grant FIFO places (of 4) in cycle s are at least 1 + n, where n is the number of searches in cycles s-2
+and s-4 that popped a flow. A search that does not run changes nothing, T included.
+
+Update lanes
+------------
+
+Lane R takes head-length returns. A return on ``hl_data`` sampled at edge x enters the return FIFO (16 entries) at
+edge x+1 and is dropped and counted if the FIFO is full. In period p, if the FIFO holds an entry in cycle 2p, lane
+R takes its oldest: it searches the grant table for (flow, queue), and at edge 2p+1 frees the matching entry and,
+unless the return is empty, writes that queue's head (length, known 1, ECN-capable) into ``u_hlen`` under a mask.
+A return with no matching entry is dropped and counted in ``RETURN_DROPS``. A decision searched in cycle s sees
+lane R's work of periods up to s/2, by forwarding for the write at edge s+1.
+
+Lane E takes one operation per period, chosen in cycle 2p:
+
+1. a descriptor taken at edge 2p (``enq_ready`` was high in cycle 2p);
+2. else, in a period in which a postponed operation waits, that operation;
+3. else a ring access, when one is pending, unless this is a service period and the previous service period
+   served the ring;
+4. else a visit of the background engine.
+
+``enq_ready`` is high in cycle 2p exactly when cyc is at least 1,024, period p is not a service period, and no
+operation was postponed in cycle 2p-1. An operation of lane E in period p reads at edge 2p+2, computes in cycle
+2p+4 and writes at edge 2p+6. Its flow is compared in cycle 2p+1 with the flow popped by the search of cycle 2p;
+when they match, an enqueue or a visit is postponed to period p+1 and reads at edge 2p+4 instead. An enqueue of a
+flow with both queues empty asks the wheel to append the flow to slot T; the append is done in cycle 2p+5 (2p+7 when
+postponed) and seen by the search of the next cycle.
+
+An enqueue of ``len`` bytes to queue q adds ``len`` to the bytes and one to the packets of ``u_occ_q``, unless that
+would pass 1,023 packets or 4,194,303 bytes, in which case it is dropped and counted in ``ENQ_DROPS``. When the
+queue held no packet, it also writes the queue's head (length, known 1, ECN-capable) into ``u_hlen``.
+
+Forwarding. Every read-modify-write of a flow's state by D or lane E sees every earlier one, in the order of their
+read edges. D forwards from lane E operations that read at edges s-2 and s, and from lane R's write at edge s+1.
+Lane E forwards from lane E operations that read at edges e-4 and e-2 and from a decision that read at edge e-3.
+The postponement above removes the one case in which forwarding would come too late.
+
+Memory access table
+-------------------
+
+Every access to every port, by edge parity, with s the search cycle (even) and p the period. At most one access
+reaches any port at any edge. The RTL asserts this, and the testbench fails on the assertion.
+
+===============  ==============================  ==============================  ==============================
+memory           odd edges (2p+1)                even edges (2p+2)               notes
+===============  ==============================  ==============================  ==============================
+``u_cfg_shp``    D read                          lane E: ring read or write,     single port
+                                                 visit read
+``u_cfg_aqm``    D read                          lane E: ring read or write,     single port
+                                                 visit read
+``u_bkt_s/p``    A: D read; B: D write           A: E read; B: E write (visit)
+``u_occ_c/l``    A: D read; B: D write           A: E read; B: E write
+``u_hlen``       A: D read; B: lane R write      A: none; B: E write (enqueue)
+``u_aqm_st``     A: D read                       A: E read; B: E write (visit)
+``u_dfc``        A: D read; B: D write           none
+``u_link``       A and B: wheel, one each        A and B: wheel, one each
+``u_slot``       A and B: wheel, one each        A and B: wheel, one each
+===============  ==============================  ==============================  ==============================
+
+During the clear (cycles 0 to 1,023) port B of each per-flow two-port macro writes zero at address ``cyc``.
+
+Wheel
+-----
+
+The wheel holds NS slots. Each slot holds a list of flows. T is the slot being served and W the wall-clock slot,
+both starting at 0 in cycle 1,024, and ``gap`` is (W - T) mod NS. A slot at offset j from T (0 <= j <= gap) is due.
+
+In an even cycle s, in this order:
+
+1. the insertion of the decision searched in cycle s-6 is applied: offset 0 joins the head of slot T, any other
+   offset joins the tail of slot T + offset;
+2. if the search runs (Credits), it finds the smallest due offset j whose slot is not empty. If there is one, the
+   head flow of slot T + j is popped and T becomes T + j. If there is none, T becomes W.
+
+In an odd cycle an append from lane E joins the tail of slot T.
+
+From cycle 1,024 on, W advances by one at every edge x for which ``cyc[k-1:0]`` is all ones in cycle x, unless (W - T) mod NS would then
+exceed NS - 1, in which case W holds. T moves only at even edges. The buckets keep their own time, so a held W
+delays flows without changing their tokens.
+
+A flow is back on the wheel six cycles after its pop, two cycles inside the limit of eight. The find-first is a
+two-level 16 x 16 search on a thermometer mask from T, with no barrel shifter. Head registers of every slot make
+the popped flow a multiplexer away from the search. For slot T and the next occupied slot the wheel also keeps the
+second flow and the tail in registers, and a link read is issued for a flow as soon as it becomes second, so that
+consecutive pops from one slot come every two cycles. Tails of other slots come from ``u_slot``, and the last two
+insertions bypass a tail read of a later insertion into the same slot.
+
+Clocks and resets
+-----------------
+
+``clk`` drives everything but the ring node and the ring half of the crossing, which run on ``rclk``. The only
+crossing is the configuration request and acknowledge, each through ``shp_sync``. The held address, data and read
+data have no reset and load only when a request starts or completes, so they are stable whenever the other side
+samples them. Only the request and acknowledge flip-flops are reset.
+
+Each reset passes through ``shp_rst_sync``, which asserts at once and releases at the second edge, and which
+``scan_mode`` bypasses. Flip-flops that drive SRAM pins have no asynchronous reset. Their enables are cleared
+synchronously by the synchronized reset, so a reset that asserts close to a clock edge never moves a macro pin
+inside its setup or hold window, and the configuration memories keep their contents.
+
+Clock gates are ``shp_icg`` instances, with the test enable tied to ``scan_en | scan_mode``.
+
+Ring node and crossing
+----------------------
+
+The node registers ``ring_out_valid`` and ``ring_out_data`` directly from ``ring_in_valid`` and ``ring_in_data``
+sampled at the same edge, so a passing byte takes one ``rclk`` cycle. A frame starts with a valid byte after an
+idle cycle, and the node counts its bytes 0 to 11. Byte 0 decides at once, from the byte on the input, whether the
+frame passes (response bit set, or hop count not zero, with the hop count then less one) or is for this node.
+
+A frame for this node is stored in a 12-byte buffer that has no reset. At the edge after its last byte is stored,
+the node raises ``req``. The clk side synchronizes ``req`` through ``shp_sync`` and, at the first edge at which the
+synchronized request is high while it is idle, copies operation, space, address and data into ``clk`` registers.
+From there:
+
+* while ``cyc`` is below 1,024, or for a bad space, address or register index, it answers with an error at the
+  next edge;
+* a register access (space 0) is done and answered at the next edge;
+* a configuration access (spaces 1 and 2) waits for lane E, which reads or writes at edge 2p+2 of its period. It is
+  answered at edge 2p+3, with the read data captured at that edge.
+
+Answering sets ``ack`` and loads the read data and error flag into registers with no reset. ``ack`` falls at the
+first edge at which the synchronized request is low. On the ring side ``ack`` is synchronized through
+``shp_sync``. At the first edge at which it is seen high, the node copies read data and error flag into the
+buffer and drops ``req``. It then sends the response, byte i at edge r+1+i, where edge r is the first edge at or
+after that copy at which ``ring_in_valid`` was sampled low and no passing byte is being sent. The node takes a new
+frame for itself only while it holds none, sends none, and sees the synchronized ``ack`` low. Any other frame for
+it is dropped.
+
+A core reset clears ``ack`` and the clk side of the handshake. A request that is still high after the release is
+answered with an error during the clear. A ring reset clears ``req``, the byte count and the output registers.
