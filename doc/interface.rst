@@ -169,13 +169,19 @@ Enqueue
 -------
 
 The shaper takes at most one descriptor in every two cycles. ``enq_ready`` is high only in even cycles of the
-core's cycle count (see Reset), and low in every eighth decision period, in which the configuration ring and the
-background engine are served. It is also low for one period after a descriptor whose flow was being decided on
-when it arrived (see Requests that meet). The classifier may hold ``enq_valid`` high for as long as it likes.
+core's cycle count (see Reset), and low in every decision period p with p mod 8 = 7, in which the configuration ring
+and the background engine are served. It is also low in the period in which an update postponed by a decision on
+its flow is done (see Requests that meet, and the plan's section Update lanes). The classifier may hold
+``enq_valid`` high for as long as it likes.
+
+The classifier must store a packet in the buffer manager before it offers the packet's descriptor, so that the
+buffer manager never answers a grant with the empty flag while a later packet of that queue is on its way.
 
 A queue holds at most 1,023 packets and 4,194,303 bytes. The classifier must drop a packet that would exceed either
-bound before sending its descriptor. A descriptor that exceeds a bound anyway is taken, dropped by the shaper and
-counted in the register ``ENQ_DROPS``. It then has no effect, and its packet is never granted.
+bound before storing it or sending its descriptor. A descriptor that exceeds a bound anyway is taken, dropped by
+the shaper and counted in the register ``ENQ_DROPS``. Its packet, if the buffer manager stored it, is then out of
+step with the shaper's counts for that queue, and the queue must be emptied and both sides reset. The counter is
+there to find such a classifier fault.
 
 Grants and head-length returns
 ------------------------------
@@ -204,7 +210,10 @@ The scheduler makes one decision in every two cycles, 53 million a second at 106
 when the flow that it pops is eligible under both token buckets and the queue whose deficit round-robin turn it is
 has a known head length. In a sustained workload in which every due wheel slot holds flows and every popped flow
 has a grant to give, the block sends 500 grants in every 1,000 cycles, as long as ``gnt_ready`` is high and the
-buffer manager answers within 32 cycles.
+buffer manager answers within 20 cycles. A grant holds a table entry from its decision until its return is
+processed, about 10 cycles plus the buffer manager's latency, and 16 entries cover that at full rate up to 20
+cycles. Slower answers stay correct up to the limit of 32 cycles but lower the rate. One queue is granted at most
+once per return round trip, about 30 cycles plus the buffer manager's latency.
 
 Shaping
 -------
@@ -247,11 +256,13 @@ A frame without the response bit and with hop count 0 is for this node. The node
 then sends the frame back on ``ring_out`` as a response: the response bit set, the error bit as the access went,
 hop count 0, bytes 1 to 3 as received, and bytes 4 to 11 holding the data read (reads) or the data received
 (writes). In a read of space 0 or 2, bytes 4 to 7 are 0. The response starts in the first cycle in which the node
-is not passing a frame and ``ring_in_valid`` was low in the cycle before. A frame that arrives while the node holds
-a frame or sends its response is dropped.
+is not passing a frame and ``ring_in_valid`` was low in the cycle before. A frame for this node that arrives while
+it holds a frame or sends a response is dropped, and so is any frame that arrives while it sends a response. A frame
+for this node that is not exactly 12 bytes long is dropped.
 
-An access is answered with the error bit when its space is not 0, 1 or 2, when a flow address is 1,024 or more,
-when a register index is not in the register table, or when the core is in reset or clearing its memories. A write
+An access is answered with the error bit, and zero data, when its space is not 0, 1 or 2, when a flow address is
+1,024 or more, when a register index is not in the register table, or when the core is clearing its memories. While
+the core is held in reset, the access waits and is answered with an error after the release. A write
 answered with an error may still have been done if a core reset cut it. Writing it again is always safe.
 
 A configuration access waits for a free update period of the core. The longest access, from the last byte of the
@@ -267,7 +278,8 @@ index  name              access  reset        contents
 =====  ================  ======  ===========  ===============================================
 0      ``ID``            RO      0x53485031   block identifier
 1      ``CONTROL``       RW      0x00000006   bits 3:0 slot shift k: a wheel slot lasts 2^k cycles,
-                                              k from 4 to 11 (values above 11 act as 11, below 4 as 4)
+                                              k from 4 to 11 (values above 11 act as 11, below 4 as 4;
+                                              the field reads back as written); bits 31:4 read 0
 2      ``RETURN_DROPS``  RO      0            returns dropped, unmatched or with the return buffer full
 3      ``ENQ_DROPS``     RO      0            descriptors dropped at a queue bound
 4      ``GRANTS``        RO      0            grants taken by the buffer manager, modulo 2^32
@@ -281,7 +293,8 @@ so every flow must be written before its first descriptor. The fields are given 
 Reset
 -----
 
-Both resets assert asynchronously and release through a two-stage synchronizer in their own clock. The core reset
+Both resets pass a two-stage synchronizer in their own clock, for assertion and release alike, except that
+``enq_ready`` and ``gnt_valid`` fall at once when ``rst_n`` falls. The core reset
 is taken as released at the second rising edge of ``clk`` at which ``rst_n`` is high. The cycle that begins at that
 edge is cycle 0 of the core's cycle count, and the count goes on from there. Even cycles begin decision periods.
 
@@ -297,9 +310,9 @@ A ring reset drops the frame that the node holds or sends and clears the ring re
 An access to the core that a ring reset cuts is either done in full or not at all, and is never done at another
 address.
 
-Minimum lengths: ``rst_n`` must stay low for at least 64 ``clk`` cycles (twice the longest head-length latency, so
-that every return for a grant issued before the reset arrives while the core is held, plus the synchronizer), and at
-least 4 ``rclk`` cycles. ``rrst_n`` must stay low for at least 64 ``rclk`` cycles, which covers the longest core
+Minimum lengths: ``rst_n`` must stay low for at least 64 ``clk`` cycles, which covers the synchronizer and the
+longest head-length latency of 32 cycles, so that every return for a grant issued before the reset arrives while the
+core is held, and at least 4 ``rclk`` cycles. ``rrst_n`` must stay low for at least 64 ``rclk`` cycles, which covers the longest core
 access and both synchronizers, so that an access cut by the ring reset has finished and its handshake has returned
 to idle before the node can start another.
 
@@ -315,13 +328,13 @@ Several requests can meet on one flow, slot, memory word or resource. The outcom
      - outcome
    * - Enqueue for a flow that a decision has popped and not yet written back
      - A descriptor taken in a cycle before the decision's search is seen by the decision. A descriptor taken in
-       the search's own cycle waits one decision period and then sees the decision's result, and ``enq_ready`` is
-       low in that period. A descriptor taken later also sees the decision's result.
+       the search's own cycle waits for the next period that is not a service period and then sees the decision's
+       result, and ``enq_ready`` is low in that period. A descriptor taken later also sees the decision's result.
    * - Enqueue that fills an empty queue of a flow on the wheel
      - The enqueue writes the queue's head length. The flow stays where it is on the wheel.
    * - Enqueue to a flow with both queues empty
      - The flow joins the tail of slot T, the slot being served, in the fifth cycle after the one in which the
-       descriptor is taken, and the search in the cycle after that can pop it.
+       descriptor is taken (later when it was postponed), and the search in the cycle after that can pop it.
    * - Head-length return and a decision on the same flow
      - A return that the core processes in the decision's search period or earlier is seen by it. A later one is
        not, and the queue counts as awaited for that decision. The plan (section Update lanes) gives the period in
@@ -336,8 +349,8 @@ Several requests can meet on one flow, slot, memory word or resource. The outcom
    * - Ring write and a decision on the same flow
      - The decision uses the configuration word as it stands at its read, one cycle after its search.
    * - Background controller visit and a decision on the same flow
-     - A decision searched while the visit is in flight cancels the visit's writes. A visit that would read
-       during a decision waits one period.
+     - A decision searched in the cycle of the visit's read or two cycles after it cancels the visit's writes. A
+       visit that would read two cycles after the decision's search is postponed like an enqueue.
    * - Core reset in any cycle of a ring access
      - The access is done in full or not at all. It is answered with an error unless its acknowledge had reached
        the ring side before the reset.

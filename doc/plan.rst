@@ -36,8 +36,9 @@ Cycles and periods
 ------------------
 
 The core's cycle count ``cyc`` is 0 in the first cycle after the synchronized core reset releases (Interface of
-the shaper, section Reset). Cycles 0 to 1,023 clear the nine per-flow memories (address ``cyc`` in cycle ``cyc``,
-all zero). Scheduling runs from cycle 1,024. Decision period p holds cycles 2p and 2p+1. Even cycles are phase 0.
+the shaper, section Reset). Only ``cyc[17:0]`` is kept, and a sticky flag ``run`` rises at the edge that ends cycle
+1,023. Cycles 0 to 1,023 clear the seven per-flow two-port memories (address ``cyc`` in cycle ``cyc``, all zero).
+Scheduling runs from cycle 1,024. Decision period p holds cycles 2p and 2p+1. Even cycles are phase 0.
 Period p is a service period when p mod 8 is 7.
 
 Edge x is the rising edge at the end of cycle x. A value registered at edge x is seen in cycle x+1. A macro read
@@ -47,7 +48,8 @@ beside the macro at edge x+1. A macro write whose pins are registered at edge x-
 Memories
 --------
 
-Port A of every two-port macro reads and port B writes under a bit mask. Numbers are unsigned unless marked signed
+Port A of every two-port macro reads and port B writes under a bit mask. No read ever relies on the macro's
+behaviour when the other port writes the same word at the same edge: forwarding supplies the new value. Numbers are unsigned unless marked signed
 (two's complement).
 
 ==============  =========================  ==========================================================
@@ -68,8 +70,9 @@ instance        macro                      word
 ``u_slot``      RM_IHPSG13_2P_256x32       tail flow of the slot 9:0, 31:10 zero (512x32 when NS is 512)
 ==============  =========================  ==========================================================
 
-Shaper configuration word (``u_cfg_shp``, space 1 of the ring). A rate or reciprocal is an 11-bit floating number
-{e[3:0], m[6:0]} with the value (128 + m) x 2^e / 2^14.
+Shaper configuration word (``u_cfg_shp``, space 1 of the ring). A rate is an 11-bit floating number {e[3:0], m[6:0]}
+with the value (128 + m) x 2^e / 2^14 bytes per time unit. A reciprocal has the same form with the value
+(128 + m) x 2^e / 2^17 time units per byte.
 
 =======  ===========  =====================================================================
 bits     field        meaning
@@ -84,8 +87,9 @@ bits     field        meaning
 63:60    quantum_l    low-latency quantum, (quantum_l + 1) x 256 bytes
 =======  ===========  =====================================================================
 
-The range of a rate is 0.0078 to 510 bytes per time unit (0.41 Mb/s to 27 Gb/s). Software writes each reciprocal
-to match its rate.
+A reciprocal covers 0.00098 to 63.75 time units per byte, so a rate from 0.0157 to 1,020 bytes per time unit
+(0.83 Mb/s to 54 Gb/s) can be matched. The rate field itself reaches down to 0.0078 bytes per time unit. Software
+writes each reciprocal to match its rate.
 
 AQM configuration word (``u_cfg_aqm``, space 2):
 
@@ -115,8 +119,11 @@ Bucket time ``now`` is ``cyc[17:4]``, in time units of 16 cycles, and wraps ever
     l'      = (added == 0) ? l : now
 
 ``added`` is at most 2^23, so t + added fits 25 bits before the clamp. Keeping ``l`` when nothing was added lets a
-slow flow gather fractions of a byte across several refills. The refresh by the background engine (below) visits
-every flow at least once in 32,768 cycles, well within half the wrap of ``now``, so ``elapsed`` is never aliased.
+slow flow gather fractions of a byte across several refills. A refill still drops the fraction of a byte that it
+truncates, so a decision loses less than one byte of credit per grant (under 1.6% at 64 bytes). The background
+engine (below) therefore refreshes a bucket only when its ``elapsed`` is at least 4,096 time units, which protects
+the wrap without adding losses. It visits every flow at least once in 32,768 cycles (2,048 time units), so no
+bucket goes untouched for more than 6,144 time units, well within the wrap of ``now``.
 
 A flow is eligible when both refilled buckets hold tokens of 0 or more. A grant of ``len`` bytes debits both:
 ``t'' = t' - len``. The eligible delay after a decision, in wheel slots, with the slot shift k of ``CONTROL`` and
@@ -124,7 +131,7 @@ the reciprocal {e, m} of each bucket, is::
 
     deficit  = max(0, -t'')                                   (per bucket)
     x        = deficit * (128 + m) * 2^e                      (per bucket)
-    slots    = ceil(x / 2^(10 + k))                           (per bucket)
+    slots    = ceil(x / 2^(13 + k))                           (per bucket)
     delay    = max(slots_s, slots_p)
 
 Tokens never fall below -16,383 - 65,280 in practice, and ``delay`` is clamped by the wheel in any case.
@@ -141,16 +148,18 @@ grant of (f, q) awaiting its return), the deficits ``dc[q]`` and the turn ``t``.
         if backlog[o]: t = o;  dc[o] = dc[o] + quantum[o]
         else:          dc[t] = dc[t] + quantum[t]
 
-The decision then offers queue ``t``. It grants when ``ready[t]`` and the flow is eligible, and the grant sets
-``dc[t] = dc[t] - len``. A decision that grants nothing writes nothing back at all, so the deficits, turn and
-buckets stay as they were. In particular a turn whose head length is awaited is not served out of turn.
-Deficits saturate at -16,384 and 16,383.
+The decision then offers queue ``t`` if ``dc[t]`` is now above 0. It grants when the queue is offered, ``ready[t]``
+holds and the flow is eligible, and the grant sets ``dc[t] = dc[t] - len``. A decision that grants nothing writes
+back only ``u_dfc``, and only when the turn maintenance changed it. The buckets and queues stay as they were. A turn
+whose head length is awaited is therefore not served out of turn, and a queue that is still in debt after its
+quantum hands the turn back at the next decision. Deficits stay within -16,383 and 4,096, so the 15-bit fields never
+overflow.
 
 Marking
 -------
 
 The delay estimate of a queue holding ``bytes`` with the sustained reciprocal {e, m} is
-``d = min(65535, (bytes * (128 + m) * 2^e) >> 18)`` delay units, computed on the bytes before the dequeue.
+``d = min(65535, (bytes * (128 + m) * 2^e) >> 21)`` delay units, computed on the bytes before the dequeue.
 With p' from ``u_aqm_st``::
 
     p_classic = (p' * p') >> 16
@@ -164,17 +173,18 @@ cycle from the value 1 in cycle 0: ``s' = (s >> 1) ^ (s[0] ? 0x80200003 : 0)``.
 Background engine
 -----------------
 
-The engine visits flows 0, 1, ..., 1,023, 0, ... in turn, one visit for every lane E period that it is given. A
-visit of flow f reads ``u_cfg_shp``, ``u_cfg_aqm``, ``u_occ_c``, ``u_aqm_st``, ``u_bkt_s`` and ``u_bkt_p``, and
+The engine visits flows 0, 1, ..., 1,023, 0, ... in turn, one visit in every service period that the ring does not
+take, so its cadence does not depend on load. A visit of flow f reads ``u_cfg_shp``, ``u_cfg_aqm``, ``u_occ_c``, ``u_aqm_st``, ``u_bkt_s`` and ``u_bkt_p``, and
 writes back::
 
     d   = delay estimate of the classic queue (section Marking)
     p'  = clamp(p' + ((d - 64 * target) >>> alpha_shift) + ((d - d_prev) >>> beta_shift), 0, 65535)
     d_prev = d
-    both buckets refilled to ``now`` of the visit's selection cycle
+    each bucket refilled to ``now`` of the visit's selection cycle 2p, if its elapsed time is 4,096 or more
 
-Shifts of signed values are arithmetic (they round toward minus infinity). A visit that a decision on the same
-flow overtakes is cancelled: it writes nothing, and the pointer moves on.
+Shifts of signed values are arithmetic (they round toward minus infinity). A visit that reads at edge e is cancelled
+when a decision on the same flow is searched in cycle e or e+2: it writes nothing, the decision does not forward
+from it, and the pointer moves on. A postponed visit keeps the ``now`` of its original selection cycle.
 
 Decision pipeline
 -----------------
@@ -200,16 +210,17 @@ c6     wheel        insertion, merged into the search of cycle s+6
 =====  ===========  ===========================================================================================
 
 A decision that grants writes ``u_bkt_s``, ``u_bkt_p``, the granted queue's ``u_occ_*`` (bytes less ``len``,
-packets less one) and ``u_dfc``. It never writes ``u_hlen`` or ``u_aqm_st``. The grant carries flow, queue, the head
+packets less one) and ``u_dfc``. The grant enters the FIFO at edge s+5. If the FIFO was empty, ``gnt_valid`` and
+``gnt_data`` show it in cycle s+6. The FIFO's 4 places include the output register. It never writes ``u_hlen`` or ``u_aqm_st``. The grant carries flow, queue, the head
 length, the mark and the head's ECN-capable bit.
 
 The decision puts the flow back on the wheel unless the grant emptied both queues. The target offset from T is::
 
-    offset = min(gap + delay, NS - 1)            after a grant or when not eligible
-    offset = min(max(gap + delay, 1), NS - 1)    when eligible but the turn's head length is awaited
+    offset = min(gap + delay, NS - 1)            after a grant, or when not eligible
+    offset = min(max(gap + delay, 1), NS - 1)    otherwise (no grant although eligible)
 
-where ``gap`` is (W - T) mod NS in cycle c5. A flow that is popped with nothing to grant therefore costs one
-decision and goes back. A flow whose awaited return holds it up waits at least one slot.
+where ``gap`` is (W - T) mod NS and ``delay`` uses k, both as in cycle c5. A flow that is popped with nothing to grant
+therefore costs one decision and goes back. When gap is 0 it goes back to slot T + 1, not to the head of T.
 
 Credits. The search in cycle s runs only when both hold: free grant-table entries in cycle s are at least 1 + n,
 and free grant FIFO places (of 4) in cycle s are at least 1 + n, where n is the number of searches in cycles s-2
@@ -218,8 +229,9 @@ and s-4 that popped a flow. A search that does not run changes nothing, T includ
 Update lanes
 ------------
 
-Lane R takes head-length returns. A return on ``hl_data`` sampled at edge x enters the return FIFO (16 entries) at
-edge x+1 and is dropped and counted if the FIFO is full. In period p, if the FIFO holds an entry in cycle 2p, lane
+Lane R takes head-length returns. A return on ``hl_data`` sampled at edge x is ignored unless ``run`` is high in
+cycle x. It enters the return FIFO (16 entries) at edge x+1, and is dropped and counted if the FIFO holds 16 entries
+in cycle x+1, whether or not lane R takes one at that edge. In period p, if the FIFO holds an entry in cycle 2p, lane
 R takes its oldest: it searches the grant table for (flow, queue), and at edge 2p+1 frees the matching entry and,
 unless the return is empty, writes that queue's head (length, known 1, ECN-capable) into ``u_hlen`` under a mask.
 A return with no matching entry is dropped and counted in ``RETURN_DROPS``. A decision searched in cycle s sees
@@ -228,17 +240,20 @@ lane R's work of periods up to s/2, by forwarding for the write at edge s+1.
 Lane E takes one operation per period, chosen in cycle 2p:
 
 1. a descriptor taken at edge 2p (``enq_ready`` was high in cycle 2p);
-2. else, in a period in which a postponed operation waits, that operation;
-3. else a ring access, when one is pending, unless this is a service period and the previous service period
+2. else a postponed operation, which waits for the next period that is not a service period;
+3. else a ring access, when one is pending in cycle 2p, except in a service period whose previous service period
    served the ring;
-4. else a visit of the background engine.
+4. else, in a service period, a visit of the background engine;
+5. else nothing.
 
-``enq_ready`` is high in cycle 2p exactly when cyc is at least 1,024, period p is not a service period, and no
-operation was postponed in cycle 2p-1. An operation of lane E in period p reads at edge 2p+2, computes in cycle
+A ring access is pending in cycle 2p when its request was captured at edge 2p-1 or earlier and it has not been done.
+``enq_ready`` is high in cycle 2p exactly when ``run`` is high, period p is not a service period, and no postponed
+operation waits for period p. An operation of lane E in period p reads at edge 2p+2, computes in cycle
 2p+4 and writes at edge 2p+6. Its flow is compared in cycle 2p+1 with the flow popped by the search of cycle 2p;
-when they match, an enqueue or a visit is postponed to period p+1 and reads at edge 2p+4 instead. An enqueue of a
-flow with both queues empty asks the wheel to append the flow to slot T; the append is done in cycle 2p+5 (2p+7 when
-postponed) and seen by the search of the next cycle.
+when they match, an enqueue or a visit is postponed to the next period p' that is not a service period (p+1, or
+p+2 when p+1 is a service period) and then reads at edge 2p'+2. An enqueue of a flow with both queues empty asks the
+wheel to append the flow to slot T. The append is done in cycle 2p'+5, where p' is the period in which the operation
+read, and is seen by the search of the next cycle.
 
 An enqueue of ``len`` bytes to queue q adds ``len`` to the bytes and one to the packets of ``u_occ_q``, unless that
 would pass 1,023 packets or 4,194,303 bytes, in which case it is dropped and counted in ``ENQ_DROPS``. When the
@@ -247,6 +262,7 @@ queue held no packet, it also writes the queue's head (length, known 1, ECN-capa
 Forwarding. Every read-modify-write of a flow's state by D or lane E sees every earlier one, in the order of their
 read edges. D forwards from lane E operations that read at edges s-2 and s, and from lane R's write at edge s+1.
 Lane E forwards from lane E operations that read at edges e-4 and e-2 and from a decision that read at edge e-3.
+Enqueues and visits touch disjoint fields, so they never forward to each other.
 The postponement above removes the one case in which forwarding would come too late.
 
 Memory access table
@@ -267,11 +283,12 @@ memory           odd edges (2p+1)                even edges (2p+2)              
 ``u_hlen``       A: D read; B: lane R write      A: none; B: E write (enqueue)
 ``u_aqm_st``     A: D read                       A: E read; B: E write (visit)
 ``u_dfc``        A: D read; B: D write           none
-``u_link``       A and B: wheel, one each        A and B: wheel, one each
-``u_slot``       A and B: wheel, one each        A and B: wheel, one each
+``u_link``       A and B: wheel, at most one each    A and B: wheel, at most one each
+``u_slot``       A and B: wheel, at most one each    A and B: wheel, at most one each
 ===============  ==============================  ==============================  ==============================
 
-During the clear (cycles 0 to 1,023) port B of each per-flow two-port macro writes zero at address ``cyc``.
+During the clear (cycles 0 to 1,023) port B of each per-flow two-port macro writes zero at address ``cyc``. The
+wheel's own schedule of ``u_link`` and ``u_slot`` is given in the comments of ``shp_wheel``.
 
 Wheel
 -----
@@ -288,8 +305,8 @@ In an even cycle s, in this order:
 
 In an odd cycle an append from lane E joins the tail of slot T.
 
-From cycle 1,024 on, W advances by one at every edge x for which ``cyc[k-1:0]`` is all ones in cycle x, unless (W - T) mod NS would then
-exceed NS - 1, in which case W holds. T moves only at even edges. The buckets keep their own time, so a held W
+From cycle 1,024 on, W advances by one at every edge x for which ``cyc[k-1:0]`` is all ones in cycle x, with k as in cycle x, unless
+(W - T) mod NS, with T as after edge x, is already NS - 1, in which case W holds. T moves only at even edges. The buckets keep their own time, so a held W
 delays flows without changing their tokens.
 
 A flow is back on the wheel six cycles after its pop, two cycles inside the limit of eight. The find-first is a
@@ -307,10 +324,14 @@ crossing is the configuration request and acknowledge, each through ``shp_sync``
 data have no reset and load only when a request starts or completes, so they are stable whenever the other side
 samples them. Only the request and acknowledge flip-flops are reset.
 
-Each reset passes through ``shp_rst_sync``, which asserts at once and releases at the second edge, and which
-``scan_mode`` bypasses. Flip-flops that drive SRAM pins have no asynchronous reset. Their enables are cleared
-synchronously by the synchronized reset, so a reset that asserts close to a clock edge never moves a macro pin
-inside its setup or hold window, and the configuration memories keep their contents.
+Each reset passes through ``shp_rst_sync``, a two-stage synchronizer for both edges: the internal reset asserts at
+the second rising edge at which the pin is sampled low and releases at the second at which it is sampled high.
+``scan_mode`` bypasses it. Every internal flip-flop therefore enters and leaves reset just after a clock edge, as a
+timed signal, so a reset that asserts close to a clock edge never moves a macro pin inside its setup or hold window,
+and the configuration memories keep their contents. Flip-flops that drive SRAM pins have no reset at all. Only the
+two handshake outputs ``enq_ready`` and ``gnt_valid`` are also cleared at once by the raw ``rst_n``, so that no
+transfer takes place in the cycle in which the reset asserts. Their data inputs are low while the internal reset
+is asserted, so their asynchronous release is safe.
 
 Clock gates are ``shp_icg`` instances, with the test enable tied to ``scan_en | scan_mode``.
 
@@ -322,24 +343,26 @@ sampled at the same edge, so a passing byte takes one ``rclk`` cycle. A frame st
 idle cycle, and the node counts its bytes 0 to 11. Byte 0 decides at once, from the byte on the input, whether the
 frame passes (response bit set, or hop count not zero, with the hop count then less one) or is for this node.
 
-A frame for this node is stored in a 12-byte buffer that has no reset. At the edge after its last byte is stored,
+After a ring reset the node ignores its input until it has seen one idle cycle. A frame for this node is stored in
+a 12-byte buffer that has no reset, and is discarded unless it is exactly 12 bytes long. At the edge after its last byte is stored,
 the node raises ``req``. The clk side synchronizes ``req`` through ``shp_sync`` and, at the first edge at which the
 synchronized request is high while it is idle, copies operation, space, address and data into ``clk`` registers.
 From there:
 
-* while ``cyc`` is below 1,024, or for a bad space, address or register index, it answers with an error at the
-  next edge;
+* while ``run`` is low, or for a bad space, address or register index, it answers with an error at the next edge;
 * a register access (space 0) is done and answered at the next edge;
 * a configuration access (spaces 1 and 2) waits for lane E, which reads or writes at edge 2p+2 of its period. It is
   answered at edge 2p+3, with the read data captured at that edge.
 
-Answering sets ``ack`` and loads the read data and error flag into registers with no reset. ``ack`` falls at the
+Answering sets ``ack`` and loads the read data (0 with an error, and 0 in bits 63:32 for spaces 0 and 2) and error
+flag into registers with no reset. ``ack`` falls at the
 first edge at which the synchronized request is low. On the ring side ``ack`` is synchronized through
 ``shp_sync``. At the first edge at which it is seen high, the node copies read data and error flag into the
 buffer and drops ``req``. It then sends the response, byte i at edge r+1+i, where edge r is the first edge at or
 after that copy at which ``ring_in_valid`` was sampled low and no passing byte is being sent. The node takes a new
 frame for itself only while it holds none, sends none, and sees the synchronized ``ack`` low. Any other frame for
-it is dropped.
+it is dropped. A passing frame passes while the node holds a frame. Any frame that arrives while the node sends a
+response is dropped. Bit 4 of the header is passed as received.
 
 A core reset clears ``ack`` and the clk side of the handshake. A request that is still high after the release is
-answered with an error during the clear. A ring reset clears ``req``, the byte count and the output registers.
+answered with an error during the clear. While the core is held in reset no answer comes, so the ring waits. A ring reset clears ``req``, the byte count and the output registers.

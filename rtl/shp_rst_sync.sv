@@ -1,4 +1,4 @@
-// Reset synchronizer: asserts at once, releases two edges after the pin; bypassed in scan
+// Reset synchronizer for both edges; bypassed in scan
 module shp_rst_sync (
   input  logic clk,
   input  logic rst_n_in,
@@ -9,14 +9,11 @@ module shp_rst_sync (
   logic meta;
   logic sync;
 
-  always_ff @(posedge clk or negedge rst_n_in) begin
-    if (!rst_n_in) begin
-      meta <= 1'b0;
-      sync <= 1'b0;
-    end else begin
-      meta <= 1'b1;
-      sync <= meta;
-    end
+  // No reset of its own: the pin is sampled like data, so the internal reset
+  // asserts and releases just after a clock edge and is timed as a normal path.
+  always_ff @(posedge clk) begin
+    meta <= rst_n_in;
+    sync <= meta;
   end
 
   assign rst_n_out = scan_mode ? rst_n_in : sync;
