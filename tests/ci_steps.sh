@@ -1,0 +1,30 @@
+#!/bin/bash
+# Runs every CI step, keeps going after a failure, and ends with the count.
+cd "$(dirname "$0")/.."
+
+passed=0
+failed=0
+failures=""
+
+step() {
+  local name=$1
+  shift
+  echo "=== $name: $*"
+  if "$@"; then
+    passed=$((passed + 1))
+    echo "=== $name: pass"
+  else
+    failed=$((failed + 1))
+    failures="$failures $name"
+    echo "=== $name: FAIL"
+  fi
+}
+
+step traces make test-cases
+step unit make test-unit
+step function make signoff-function
+step flow make ci-flow
+
+echo "failed steps:${failures:- none}"
+echo "$passed passed, $failed failed"
+[ "$failed" -eq 0 ]

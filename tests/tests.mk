@@ -1,0 +1,21 @@
+# Tests and checks outside the physical flow
+
+PYTHON ?= python3
+SIGNOFF ?= signoff
+
+.PHONY: cases test-cases test-unit signoff-function ci
+
+cases:
+	$(PYTHON) model/gen_cases.py --out tests/cases
+
+test-cases:
+	$(PYTHON) tests/test_cases_fresh.py
+
+test-unit:
+	@for script in tests/unit/run_*.sh; do echo "== $$script"; bash $$script || exit 1; done
+
+signoff-function:
+	$(SIGNOFF) run signoff/shp.toml --only lock,design,bench
+
+ci:
+	bash tests/ci_steps.sh
