@@ -139,7 +139,7 @@ module shp_ring (
       frame[byte_index] <= ring_in_data;
     end
     if (copy) begin
-      frame[0] <= {frame[0][7], 1'b1, ack_error, frame[0][4], 4'd0};
+      frame[0] <= {frame[0][7], 1'b1, ack_error, 5'd0};
       if (frame[0][7]) begin
         for (int i = 0; i < 8; i++) begin
           frame[4 + i] <= ack_rdata[63 - 8 * i -: 8];

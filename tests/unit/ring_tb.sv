@@ -159,7 +159,7 @@ module ring_tb;
 
   function automatic frame_t response(input frame_t f, input logic error, input logic [63:0] rdata);
     frame_t r = f;
-    r[0] = {f[0][7], 1'b1, error, f[0][4], 4'd0};
+    r[0] = {f[0][7], 1'b1, error, 5'd0};
     if (f[0][7]) begin
       for (int i = 0; i < 8; i++) r[4 + i] = error ? 8'd0 : rdata[63 - 8 * i -: 8];
     end
