@@ -14,6 +14,7 @@
     "rtl/shp_aqm.sv",
     "rtl/shp_pi.sv",
     "rtl/shp_fsp.sv",
+    "rtl/shp_wheel_ffs.sv",
     "rtl/shp_wheel.sv",
     "rtl/shp_gnt.sv",
     "rtl/shp_hl.sv",
@@ -25,16 +26,38 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk", "period_ns": 9.43, "target_ns": 9.43},
-    {"port": "rclk", "period_ns": 20.0, "target_ns": 20.0}
+    {
+      "port": "clk",
+      "period_ns": 9.43,
+      "target_ns": 9.43
+    },
+    {
+      "port": "rclk",
+      "period_ns": 20.0,
+      "target_ns": 20.0
+    }
   ],
-  "reset": {"port": "rst_n", "active": "low", "sync": false},
-  "more_resets": [{"port": "rrst_n", "active": "low", "sync": false}],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "rrst_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
   "bench": {
     "top": "shp_tb",
-    "files": ["tb/shp_tb.sv"],
+    "files": [
+      "tb/shp_tb.sv"
+    ],
     "inc": [],
-    "data": ["tests/cases"],
+    "data": [
+      "tests/cases"
+    ],
     "seconds": 40,
     "plusargs": [
       "+test=workload",
@@ -60,7 +83,18 @@
     "RM_IHPSG13_2P_256x32_c2_bm_bist"
   ],
   "platform": "ihp-sg13g2",
-  "flow": {"config": "flow/flow.mk", "sdc": ["flow/shp_func.sdc"]},
-  "goal": {"figure": "bench_decisions_per_kcycle", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/flow.mk",
+    "sdc": [
+      "flow/shp_func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_decisions_per_kcycle",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }
