@@ -1,0 +1,19 @@
+// Behavioural clock gate for the unit testbenches (the kit's model is built on UDPs)
+module sg13g2_slgcp_1 (
+  output logic GCLK,
+  input  logic GATE,
+  input  logic CLK,
+  input  logic SCE
+);
+
+  logic enable;
+
+  always_latch begin
+    if (!CLK) begin
+      enable = GATE || SCE;
+    end
+  end
+
+  assign GCLK = CLK && enable;
+
+endmodule
