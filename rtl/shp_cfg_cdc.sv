@@ -34,6 +34,7 @@ module shp_cfg_cdc (
 
   logic req_seen;
   logic busy;
+  logic busy_before;
   logic capture;
 
   shp_sync u_req_sync (
@@ -79,7 +80,9 @@ module shp_cfg_cdc (
   assign reg_index = held_addr;
   assign reg_wdata = held_data[31:0];
 
-  assign cfg_req_valid = busy & space_cfg & ~refused;
+  // Lane E of period p looks at this in cycle 2p+1, and the access must count as
+  // pending only when it was captured at edge 2p-1 or earlier
+  assign cfg_req_valid = busy & busy_before & space_cfg & ~refused;
   assign cfg_req_write = ~held_read;
   assign cfg_req_space = held_space[1:0];
   assign cfg_req_addr  = held_addr[9:0];
@@ -88,9 +91,11 @@ module shp_cfg_cdc (
   // Handshake
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      busy <= 1'b0;
-      ack  <= 1'b0;
+      busy        <= 1'b0;
+      busy_before <= 1'b0;
+      ack         <= 1'b0;
     end else begin
+      busy_before <= busy;
       if (capture) begin
         busy <= 1'b1;
       end else if (answer) begin

@@ -66,7 +66,7 @@ module ring_tb;
     .slot_shift (slot_shift)
   );
 
-  // Lane E stand-in: takes a pending access in a random even cycle, answers at 2p+3
+  // Lane E stand-in: takes a pending access in the odd cycle of a random period p, answers at 2p+3
   logic [63:0] shaper_mem [1024];
   logic [31:0] aqm_mem [1024];
   int          core_cyc;
@@ -86,9 +86,9 @@ module ring_tb;
       if (cfg_done) begin
         in_flight <= 1'b0;
       end
-      if (!in_flight && cfg_req_valid && core_cyc % 2 == 0 && $urandom_range(0, 2) == 0) begin
+      if (!in_flight && cfg_req_valid && core_cyc % 2 == 1 && $urandom_range(0, 2) == 0) begin
         in_flight <= 1'b1;
-        done_at   <= core_cyc + 3;
+        done_at   <= core_cyc + 2;
       end
       if (in_flight && core_cyc + 1 == done_at) begin
         if (cfg_req_write) begin
