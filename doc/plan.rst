@@ -362,7 +362,7 @@ buffer and drops ``req``. It then sends the response, byte i at edge r+1+i, wher
 after that copy at which ``ring_in_valid`` was sampled low and no passing byte is being sent. The node takes a new
 frame for itself only while it holds none, sends none, and sees the synchronized ``ack`` low. Any other frame for
 it is dropped. A passing frame passes while the node holds a frame. Any frame that arrives while the node sends a
-response is dropped. Bit 4 of the header is passed as received.
+response is dropped. A passing frame keeps bit 4 of its header as received, and a response carries it as 0.
 
 A core reset clears ``ack`` and the clk side of the handshake. A request that is still high after the release is
 answered with an error during the clear. While the core is held in reset no answer comes, so the ring waits. A ring reset clears ``req``, the byte count and the output registers.
