@@ -68,6 +68,7 @@ module shp_tb;
   longint clk_ps = 0;
   longint watchdog_ps = 0;
   int     errors = 0;
+  bit     halted = 0;
   int     mismatch_lines = 0;
 
   task automatic report(input string kind, input string text);
@@ -172,7 +173,7 @@ module shp_tb;
     if (count != 9 || field[0] > 1 || field[1] > 1 || field[3] > 1 || field[4] > 1 || field[6] > 1 ||
         field[7] > 1 || field[2][63:48] != 0 || field[5][63:32] != 0 || field[8][63:32] != 0) begin
       report("FILE", $sformatf("clk line %0d is malformed: '%s'", clk_line, text));
-      errors = ERROR_LIMIT;
+      halted = 1'b1;
       clk_done = 1'b1;
       return;
     end
@@ -235,7 +236,7 @@ module shp_tb;
     count = $sscanf(text, "%h %h %h %h %h", field[0], field[1], field[2], field[3], field[4]);
     if (count != 5 || field[0] > 1 || field[1] > 1 || field[2] > 255 || field[3] > 1 || field[4] > 255) begin
       report("FILE", $sformatf("rclk line %0d is malformed: '%s'", rclk_line, text));
-      errors = ERROR_LIMIT;
+      halted = 1'b1;
       rclk_done = 1'b1;
       return;
     end
@@ -902,16 +903,11 @@ module shp_tb;
     longint next;
 
     if (!$value$plusargs("period_ns=%f", period_ns) || period_ns <= 0.0) begin
-      $display("ERROR: no +period_ns");
-      $display("BENCH FAIL");
-      $finish;
+      report("ARGUMENT", "no +period_ns");
+      period_ns = 9.43;
     end
     clk_ps = longint'(period_ns * 1000.0);
-    if (!$value$plusargs("test=%s", test_name)) begin
-      $display("ERROR: no +test");
-      $display("BENCH FAIL");
-      $finish;
-    end
+    if (!$value$plusargs("test=%s", test_name)) report("ARGUMENT", "no +test");
     if (!$value$plusargs("cases=%s", case_dir)) case_dir = "tests/cases";
     $display("test %s, clk period %0d ps, rclk period %0d ps", test_name, clk_ps, RCLK_PS);
 
@@ -920,10 +916,7 @@ module shp_tb;
     rclk_fd = $fopen({case_dir, "/", test_name, ".rclk"}, "r");
     if (clk_fd == 0) report("FILE", $sformatf("cannot open %s/%s.clk", case_dir, test_name));
     if (rclk_fd == 0) report("FILE", $sformatf("cannot open %s/%s.rclk", case_dir, test_name));
-    if (errors > 0) begin
-      $display("BENCH FAIL");
-      $finish;
-    end
+    if (errors > 0) halted = 1'b1;
     watchdog_ps = ((meta_cycles + 16) * clk_ps > (meta_rcycles + 16) * RCLK_PS) ?
                   (meta_cycles + 16) * clk_ps : (meta_rcycles + 16) * RCLK_PS;
 
@@ -949,13 +942,15 @@ module shp_tb;
     node_state = NODE_FREE;
     run_kind = RUN_NONE;
 
-    load_clk_line();
-    load_rclk_line();
+    if (!halted) begin
+      load_clk_line();
+      load_rclk_line();
+    end
     clk_rise = clk_ps / 2;
     clk_fall = clk_ps;
     rclk_rise = RCLK_PS / 2;
     rclk_fall = RCLK_PS;
-    while (!(clk_done && rclk_done) && errors < ERROR_LIMIT) begin
+    while (!(clk_done && rclk_done) && !halted && errors < ERROR_LIMIT) begin
       next = clk_rise;
       if (clk_fall < next) next = clk_fall;
       if (rclk_rise < next) next = rclk_rise;
@@ -991,7 +986,7 @@ module shp_tb;
     end
 
     // Summary
-    if (errors < ERROR_LIMIT) begin
+    if (!halted && errors < ERROR_LIMIT) begin
       if (clk_line + 1 != meta_cycles)
         report("FILE", $sformatf("clk trace has %0d lines, meta says %0d", clk_line + 1, meta_cycles));
       if (rclk_line + 1 != meta_rcycles)
