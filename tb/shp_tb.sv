@@ -595,7 +595,7 @@ module shp_tb;
     end
     access = $sformatf("of space %0d address %0d", space, address);
     access = read ? {"read ", access} : {"write ", access};
-    if (response[0][7] != read || !response[0][6] || (response[0][4] && !held[0][4]) || response[0][3:0] != 0)
+    if (response[0][7] != read || !response[0][6] || response[0][4] || response[0][3:0] != 0)
       report("RULE", $sformatf("response header %02h to the %s", response[0], access));
     for (int i = 1; i < 4; i++) begin
       if (response[i] != held[i])
