@@ -20,7 +20,7 @@ module shp_aqm (
   // stage A
   logic [29:0] a_product;
   logic [44:0] a_scaled;
-  logic [26:0] a_units;
+  logic [23:0] a_units;
   logic [15:0] a_delay;
   logic [31:0] a_square;
   logic [18:0] a_shifted;
@@ -28,8 +28,8 @@ module shp_aqm (
 
   assign a_product = a_bytes_low * {1'b1, a_inverse[6:0]};
   assign a_scaled  = {15'd0, a_product} << a_inverse[10:7];
-  assign a_units   = a_scaled[44:18];
-  assign a_delay   = (|a_units[26:16]) ? 16'hffff : a_units[15:0];
+  assign a_units   = a_scaled[44:21];
+  assign a_delay   = (|a_units[23:16]) ? 16'hffff : a_units[15:0];
   assign a_square  = a_base * a_base;
   assign a_shifted = {3'b000, a_base} << a_config[17:16];
   assign a_coupled = (a_shifted > 19'h10000) ? 17'h10000 : a_shifted[16:0];

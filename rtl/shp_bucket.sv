@@ -2,7 +2,9 @@
 // the last refill, stage B clamps to the depth, tells eligibility and debits a
 // grant, stage C turns the remaining deficit into wheel slots. Decisions use
 // stage A in odd cycles and visits of the background engine in even cycles, so
-// the two never meet; only decisions use stage C.
+// the two never meet; only decisions use stage C. A visit refreshes the bucket
+// only when 4,096 time units or more have passed, and otherwise returns the word
+// it was given.
 module shp_bucket #(
   parameter int NS = 256,
   localparam int AW = $clog2(NS)
@@ -11,6 +13,7 @@ module shp_bucket #(
   input  logic          test_en,
 
   input  logic          a_load,
+  input  logic          a_refresh,
   input  logic [31:0]   a_word,
   input  logic [10:0]   a_rate,
   input  logic [10:0]   a_inverse,
@@ -46,6 +49,7 @@ module shp_bucket #(
   logic [22:0]        b_added;
   logic [16:0]        b_depth;
   logic [10:0]        b_inverse;
+  logic               b_keep;
 
   shp_icg u_icg_a (
     .clk     (clk),
@@ -61,6 +65,7 @@ module shp_bucket #(
     b_added   <= a_added;
     b_depth   <= a_depth;
     b_inverse <= a_inverse;
+    b_keep    <= a_refresh && a_elapsed[13:12] == 2'b00;
   end
 
   // stage B: clamp, eligibility, debit
@@ -83,7 +88,7 @@ module shp_bucket #(
   assign b_debited     = b_full ? b_depth_less : b_sum_less[17:0];
   assign b_tokens_next = b_grant ? b_debited : b_kept;
   assign b_last_next   = (b_added == 23'd0) ? b_last : b_now;
-  assign b_word        = {b_last_next, b_tokens_next};
+  assign b_word        = b_keep ? {b_last, b_tokens} : {b_last_next, b_tokens_next};
   assign b_deficit     = b_tokens_next[17] ? -b_tokens_next : 18'd0;
 
   logic        b_gclk;
@@ -102,26 +107,24 @@ module shp_bucket #(
     c_inverse <= b_inverse;
   end
 
-  // stage C: ceil(deficit x inverse / 2^(10 + k)) as one right shift of the
-  // doubled product by 11 + k - e, so k from 4 to 11 and e up to 15 never
-  // need a left shift; the bits shifted out round the quotient up
+  // stage C: ceil(deficit x inverse / 2^(13 + k)) as one right shift by
+  // 13 + k - e, which stays at 2 or more for k from 4 and e up to 15; the bits
+  // shifted out round the quotient up through the carry of the gap addition
   logic [25:0] c_product;
-  logic [26:0] c_doubled;
   logic [4:0]  c_shift;
-  logic [26:0] c_quotient;
-  logic [26:0] c_lost_mask;
+  logic [25:0] c_quotient;
+  logic [25:0] c_lost_mask;
   logic        c_lost;
   logic [AW:0] c_sum;
   logic        c_over;
 
   assign c_product   = c_deficit * {1'b1, c_inverse[6:0]};
-  assign c_doubled   = {c_product, 1'b0};
-  assign c_shift     = 5'd11 + {1'b0, c_slot_shift} - {1'b0, c_inverse[10:7]};
-  assign c_quotient  = c_doubled >> c_shift;
-  assign c_lost_mask = ~({27{1'b1}} << c_shift);
-  assign c_lost      = |(c_doubled & c_lost_mask);
+  assign c_shift     = 5'd13 + {1'b0, c_slot_shift} - {1'b0, c_inverse[10:7]};
+  assign c_quotient  = c_product >> c_shift;
+  assign c_lost_mask = ~({26{1'b1}} << c_shift);
+  assign c_lost      = |(c_product & c_lost_mask);
   assign c_sum       = {1'b0, c_gap} + {1'b0, c_quotient[AW-1:0]} + {{AW{1'b0}}, c_lost};
-  assign c_over      = |c_quotient[26:AW] || c_sum[AW];
+  assign c_over      = |c_quotient[25:AW] || c_sum[AW];
   assign c_offset    = c_over ? AW'(NS - 1) : c_sum[AW-1:0];
 
 endmodule

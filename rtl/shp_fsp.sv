@@ -1,17 +1,19 @@
 // Flow-state pipeline: the only user of the nine per-flow memories. Every period
 // it runs one decision (D) on the flow popped by the wheel, one head-length
 // return (lane R) and one enqueue, ring access or background visit (lane E).
-// D reads at odd edges and writes five edges later, lane E reads at even edges
+// D reads at odd edges and writes four edges later, lane E reads at even edges
 // and writes four edges later, and lane R writes u_hlen at odd edges. Operations
 // on the same flow see each other in the order of their read edges, by the
 // forwarding below; an enqueue or visit that would read while a decision on its
-// flow is between read and write waits one period instead.
+// flow is between read and write waits for the next period that is not a
+// service period instead.
 module shp_fsp #(
   parameter int NS = 256,
   localparam int AW = $clog2(NS)
 ) (
   input  logic          clk,
   input  logic          rst_n,
+  input  logic          rst_n_pin,
   input  logic          test_en,
 
   input  logic [3:0]    slot_shift,
@@ -76,7 +78,6 @@ module shp_fsp #(
   logic [17:0] cyc;
   logic        odd;
   logic        service;
-  logic        clearing;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -97,10 +98,18 @@ module shp_fsp #(
   assign init_done = run;
   assign odd       = cyc[0];
   assign service   = cyc[3:1] == 3'd7;
-  assign clearing  = !run;
 
-  // Phase for the macro pin multiplexers, kept apart from cyc because nothing
-  // that reaches a macro pin may change on an asynchronous reset
+  // Clear writes for the next cycle: address cyc in cycle cyc from 0 to 1,023.
+  // The pin registers have no reset, so they already hold the write of address
+  // 0 while the reset is asserted and that write is done at the end of cycle 0.
+  logic       clearing;
+  logic [9:0] clear_addr;
+
+  assign clearing   = !rst_n || (!run && cyc[9:0] != 10'd1023);
+  assign clear_addr = rst_n ? cyc[9:0] + 10'd1 : 10'd0;
+
+  // Phase for the macro pin multiplexers, kept apart from cyc because the flops
+  // that drive macro pins have no reset
   logic pin_odd;
 
   always_ff @(posedge clk) begin
@@ -222,6 +231,7 @@ module shp_fsp #(
   logic        post_queue;
   logic [13:0] post_len;
   logic        post_ecn;
+  logic [13:0] post_now;
   logic        ring_busy;
   logic        ring_served_last;
   logic [9:0]  visit_pointer;
@@ -238,11 +248,16 @@ module shp_fsp #(
   logic        op_meets_pop;
   logic        postpone;
   logic        issue;
+  logic        post_waits;
+  logic        ring_allowed;
 
-  assign pick_enq   = run && odd && desc_valid;
-  assign pick_post  = run && odd && !desc_valid && post_valid;
-  assign pick_ring  = run && odd && !desc_valid && !post_valid && cfg_req_valid && !ring_busy && !(service && ring_served_last);
-  assign pick_visit = run && odd && !desc_valid && !post_valid && !pick_ring;
+  // a postponed operation skips service periods, which belong to the ring and
+  // the background engine
+  assign ring_allowed = cfg_req_valid && !ring_busy && !(service && ring_served_last);
+  assign pick_enq     = run && odd && desc_valid;
+  assign pick_post    = run && odd && !desc_valid && post_valid && !service;
+  assign pick_ring    = run && odd && !desc_valid && !pick_post && ring_allowed;
+  assign pick_visit   = run && odd && !desc_valid && service && !pick_ring;
 
   always_comb begin
     op_kind  = OP_VISIT;
@@ -271,13 +286,23 @@ module shp_fsp #(
   assign op_meets_pop = pop_valid && (pop_flow == op_flow) && (op_kind != OP_RING);
   assign postpone     = (pick_enq || pick_post || pick_visit) && op_meets_pop;
   assign issue        = (pick_enq || pick_post || pick_ring || pick_visit) && !op_meets_pop;
+  assign post_waits   = postpone || (post_valid && !pick_post);
+
+  // enq_ready is a port flop: it falls at once with the pin, and its data is low
+  // while the synchronized reset is asserted
+  always_ff @(posedge clk or negedge rst_n_pin) begin
+    if (!rst_n_pin) begin
+      enq_ready <= 1'b0;
+    end else begin
+      enq_ready <= rst_n && odd && (run || cyc[9:0] == 10'd1023) && cyc[3:1] != 3'd6 && !post_waits;
+    end
+  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       post_valid       <= 1'b0;
       ring_busy        <= 1'b0;
       ring_served_last <= 1'b0;
-      enq_ready        <= 1'b0;
     end else begin
       if (postpone) begin
         post_valid <= 1'b1;
@@ -292,7 +317,6 @@ module shp_fsp #(
       if (run && odd && service) begin
         ring_served_last <= pick_ring;
       end
-      enq_ready <= odd && (run || cyc[9:0] == 10'd1023) && cyc[3:1] != 3'd6 && !postpone;
     end
   end
 
@@ -303,6 +327,17 @@ module shp_fsp #(
       post_queue <= op_queue;
       post_len   <= op_len;
       post_ecn   <= op_ecn;
+      post_now   <= pick_post ? post_now : now_1;
+    end
+  end
+
+  // bucket time of a visit: its selection cycle, kept across a postponement; one
+  // register serves, since visits are at least seven periods apart
+  logic [13:0] visit_now;
+
+  always_ff @(posedge clk) begin
+    if (issue && op_kind == OP_VISIT) begin
+      visit_now <= pick_post ? post_now : now_1;
     end
   end
 
@@ -410,13 +445,13 @@ module shp_fsp #(
   assign issue_ring  = issue && op_kind == OP_RING;
 
   always_ff @(posedge clk) begin
-    e_read_shp   <= rst_n && (issue_visit || (issue_ring && cfg_req_space == 2'd1));
-    e_read_aqm   <= rst_n && (issue_visit || (issue_ring && cfg_req_space == 2'd2));
-    e_write_cfg  <= rst_n && issue_ring && cfg_req_write;
-    e_read_bkt   <= rst_n && issue_visit;
-    e_read_occ_c <= rst_n && (issue_visit || issue_enq);
-    e_read_occ_l <= rst_n && issue_enq;
-    e_read_state <= rst_n && issue_visit;
+    e_read_shp   <= issue_visit || (issue_ring && cfg_req_space == 2'd1);
+    e_read_aqm   <= issue_visit || (issue_ring && cfg_req_space == 2'd2);
+    e_write_cfg  <= issue_ring && cfg_req_write;
+    e_read_bkt   <= issue_visit;
+    e_read_occ_c <= issue_visit || issue_enq;
+    e_read_occ_l <= issue_enq;
+    e_read_state <= issue_visit;
     if (issue) begin
       e_read_flow <= op_flow;
     end
@@ -506,13 +541,13 @@ module shp_fsp #(
   logic [31:0] pin_dfc_data;
 
   always_ff @(posedge clk) begin
-    pin_bkt_s_en <= rst_n && wr_bkt_s_req;
-    pin_bkt_p_en <= rst_n && wr_bkt_p_req;
-    pin_occ_c_en <= rst_n && wr_occ_c_req;
-    pin_occ_l_en <= rst_n && wr_occ_l_req;
-    pin_hlen_en  <= rst_n && wr_hlen_req;
-    pin_state_en <= rst_n && wr_state_req;
-    pin_dfc_en   <= rst_n && wr_dfc_req;
+    pin_bkt_s_en <= wr_bkt_s_req;
+    pin_bkt_p_en <= wr_bkt_p_req;
+    pin_occ_c_en <= wr_occ_c_req;
+    pin_occ_l_en <= wr_occ_l_req;
+    pin_hlen_en  <= wr_hlen_req;
+    pin_state_en <= wr_state_req;
+    pin_dfc_en   <= wr_dfc_req;
   end
 
   logic gclk_pin_bkt_s;
@@ -558,12 +593,12 @@ module shp_fsp #(
   end
 
   always_ff @(posedge gclk_pin_state) begin
-    pin_state_addr <= clearing ? cyc[9:0] : e4_flow;
+    pin_state_addr <= clearing ? clear_addr : e4_flow;
     pin_state_data <= wr_state_data;
   end
 
   always_ff @(posedge gclk_pin_dfc) begin
-    pin_dfc_addr <= clearing ? cyc[9:0] : c4_flow;
+    pin_dfc_addr <= clearing ? clear_addr : c4_flow;
     pin_dfc_data <= wr_dfc_data;
   end
 
@@ -842,6 +877,8 @@ module shp_fsp #(
 
   logic        c4_grant;
   logic [13:0] c4_len;
+  logic        c3_offered;
+  logic        dfc_write;
   logic [31:0] wr_dfc_data_d;
 
   shp_drr u_drr (
@@ -853,8 +890,10 @@ module shp_fsp #(
     .a_quantum_c (cfg_quantum_c),
     .a_quantum_l (cfg_quantum_l),
     .a_turn      (c3_turn),
+    .a_offered   (c3_offered),
     .b_grant     (c4_grant),
     .b_len       (c4_len),
+    .b_write     (dfc_write),
     .b_word      (wr_dfc_data_d)
   );
 
@@ -865,11 +904,13 @@ module shp_fsp #(
   logic [31:0] e3_fwd_bkt_p;
   logic [31:0] bucket_s_in;
   logic [31:0] bucket_p_in;
+  logic [13:0] bucket_now;
   logic        bucket_load;
 
   assign e3_visit    = e3_valid && e3_kind == OP_VISIT;
   assign bucket_s_in = e3_fwd_bkt_hit ? e3_fwd_bkt_s : cap_bkt_s;
   assign bucket_p_in = e3_fwd_bkt_hit ? e3_fwd_bkt_p : cap_bkt_p;
+  assign bucket_now  = e3_visit ? visit_now : now_2;
   assign bucket_load = c3_valid || e3_visit;
 
   logic          eligible_s;
@@ -883,11 +924,12 @@ module shp_fsp #(
     .clk          (clk),
     .test_en      (test_en),
     .a_load       (bucket_load),
+    .a_refresh    (e3_visit),
     .a_word       (bucket_s_in),
     .a_rate       (cfg_rate_s),
     .a_inverse    (cfg_inv_s),
     .a_depth      (cfg_depth_s),
-    .a_now        (now_2),
+    .a_now        (bucket_now),
     .b_load       (c4_valid),
     .b_grant      (c4_grant),
     .b_len        (c4_len),
@@ -902,11 +944,12 @@ module shp_fsp #(
     .clk          (clk),
     .test_en      (test_en),
     .a_load       (bucket_load),
+    .a_refresh    (e3_visit),
     .a_word       (bucket_p_in),
     .a_rate       (cfg_rate_p),
     .a_inverse    (cfg_inv_p),
     .a_depth      (cfg_depth_p),
-    .a_now        (now_2),
+    .a_now        (bucket_now),
     .b_load       (c4_valid),
     .b_grant      (c4_grant),
     .b_len        (c4_len),
@@ -933,7 +976,7 @@ module shp_fsp #(
   always_ff @(posedge gclk_c4) begin
     c4_flow    <= c3_flow;
     c4_turn    <= c3_turn;
-    c4_ready   <= c3_ready[c3_turn];
+    c4_ready   <= c3_ready[c3_turn] && c3_offered;
     c4_len     <= c3_turn ? c3_head_l[13:0] : c3_head_c[13:0];
     c4_ecn     <= c3_turn ? c3_head_l[15] : c3_head_c[15];
     c4_occ_c   <= c3_occ_c;
@@ -1180,26 +1223,26 @@ module shp_fsp #(
 
   assign wr_bkt_s_req  = clearing || d_wr || (odd && visit_write);
   assign wr_bkt_p_req  = wr_bkt_s_req;
-  assign wr_bkt_addr   = clearing ? cyc[9:0] : odd ? e4_flow : c4_flow;
+  assign wr_bkt_addr   = clearing ? clear_addr : odd ? e4_flow : c4_flow;
   assign wr_bkt_s_data = clearing ? 32'd0 : bucket_s_word;
   assign wr_bkt_p_data = clearing ? 32'd0 : bucket_p_word;
 
   assign wr_occ_c_req  = clearing || (d_wr && !c4_turn) || (e_wr_occ && !hist_1_queue);
   assign wr_occ_l_req  = clearing || (d_wr && c4_turn) || (e_wr_occ && hist_1_queue);
-  assign wr_occ_c_addr = clearing ? cyc[9:0] : odd ? hist_1_flow : c4_flow;
+  assign wr_occ_c_addr = clearing ? clear_addr : odd ? hist_1_flow : c4_flow;
   assign wr_occ_l_addr = wr_occ_c_addr;
   assign wr_occ_c_data = clearing ? 32'd0 : odd ? hist_1_occ : c4_served_next;
   assign wr_occ_l_data = wr_occ_c_data;
 
   assign wr_hlen_req   = clearing || (!odd && r_write) || (e_wr_occ && hist_1_head_write);
-  assign wr_hlen_addr  = clearing ? cyc[9:0] : odd ? hist_1_flow : ret_flow;
+  assign wr_hlen_addr  = clearing ? clear_addr : odd ? hist_1_flow : ret_flow;
   assign wr_hlen_head  = clearing ? 16'd0 : odd ? hist_1_head : r_head;
   assign wr_hlen_lanes = clearing ? 2'b11 : odd ? {hist_1_queue, !hist_1_queue} : {ret_queue, !ret_queue};
 
   assign wr_state_req  = clearing || (odd && visit_write);
   assign wr_state_data = clearing ? 32'd0 : state_next;
 
-  assign wr_dfc_req    = clearing || d_wr;
+  assign wr_dfc_req    = clearing || (!odd && c4_valid && dfc_write);
   assign wr_dfc_data   = clearing ? 32'd0 : wr_dfc_data_d;
 
   // ---------------------------------------------------------------------------
@@ -1218,7 +1261,7 @@ module shp_fsp #(
         else $error("fsp: pin phase out of step with the cycle count");
       assert (!(e_read_shp || e_read_aqm || e_read_bkt || e_read_occ_c || e_read_occ_l || e_read_state) || !pin_odd)
         else $error("fsp: lane E read at an odd edge");
-      assert (!(clearing && (pop_valid || issue || ret_pop)))
+      assert (run || !(pop_valid || issue || ret_pop))
         else $error("fsp: access during the memory clear");
       assert ($onehot0({d_wr, odd && visit_write}))
         else $error("fsp: two writers on u_bkt_s/u_bkt_p");
@@ -1234,8 +1277,8 @@ module shp_fsp #(
         else $error("fsp: decision c4 in an odd cycle");
       assert (!(e3_valid && odd))
         else $error("fsp: lane E e3 in an odd cycle");
-      assert (!(desc_valid && post_valid))
-        else $error("fsp: descriptor taken while an operation was postponed");
+      assert (!(desc_valid && (post_valid || service)))
+        else $error("fsp: descriptor taken in a service period or while an operation was postponed");
       assert (!(pick_post && op_meets_pop))
         else $error("fsp: postponed operation met a decision again");
       assert (!(desc_valid && !odd))

@@ -55,7 +55,7 @@ module shp_pi (
 
   // stage B
   logic [44:0]        b_scaled;
-  logic [26:0]        b_units;
+  logic [23:0]        b_units;
   logic [15:0]        b_delay;
   logic signed [17:0] b_error;
   logic signed [17:0] b_change;
@@ -65,8 +65,8 @@ module shp_pi (
   logic [15:0]        b_base_next;
 
   assign b_scaled       = {15'd0, b_product} << b_exponent;
-  assign b_units        = b_scaled[44:18];
-  assign b_delay        = (|b_units[26:16]) ? 16'hffff : b_units[15:0];
+  assign b_units        = b_scaled[44:21];
+  assign b_delay        = (|b_units[23:16]) ? 16'hffff : b_units[15:0];
   assign b_error        = $signed({2'b00, b_delay}) - $signed({4'b0000, b_target, 6'd0});
   assign b_change       = $signed({2'b00, b_delay}) - $signed({2'b00, b_delay_prev});
   assign b_integral     = b_error >>> b_alpha_shift;

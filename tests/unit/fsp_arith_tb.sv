@@ -23,7 +23,7 @@ module fsp_arith_tb;
   // bucket: returns eligible, the written word and the offset
   task automatic bucket_ref(
     input  logic [31:0] word, input logic [10:0] rate, input logic [10:0] inverse,
-    input  longint depth, input logic [13:0] now, input logic grant, input logic [13:0] len,
+    input  longint depth, input logic [13:0] now, input logic refresh, input logic grant, input logic [13:0] len,
     input  int k, input int gapv,
     output logic eligible, output logic [31:0] word_next, output int offset);
     longint tokens;
@@ -46,9 +46,10 @@ module fsp_arith_tb;
     eligible = kept >= 0;
     after    = grant ? kept - longint'(len) : kept;
     word_next = {(added == 0) ? word[31:18] : now, after[17:0]};
+    if (refresh && elapsed < 4096) word_next = word;
     deficit  = (after < 0) ? -after : 0;
     x        = deficit * float_value(inverse) * (longint'(1) << inverse[10:7]);
-    slots    = ceil_div_pow2(x, 10 + k);
+    slots    = ceil_div_pow2(x, 13 + k);
     total    = longint'(gapv) + slots;
     offset   = (total > NS - 1) ? NS - 1 : int'(total);
   endtask
@@ -56,7 +57,7 @@ module fsp_arith_tb;
   task automatic drr_ref(
     input logic [1:0] backlog, input logic [31:0] word, input logic [3:0] qc, input logic [3:0] ql,
     input logic grant, input logic [13:0] len,
-    output logic turn_out, output logic [31:0] word_next);
+    output logic turn_out, output logic offered, output logic write, output logic [31:0] word_next);
     longint dc[2];
     longint quantum[2];
     int t;
@@ -76,19 +77,22 @@ module fsp_arith_tb;
         dc[t] = dc[t] + quantum[t];
       end
     end
-    if (dc[0] > 16383) dc[0] = 16383;
-    if (dc[1] > 16383) dc[1] = 16383;
     turn_out = t[0];
+    offered = dc[t] > 0;
     if (grant) begin
       dc[t] = dc[t] - longint'(len);
-      if (dc[t] < -16384) dc[t] = -16384;
     end
     word_next = {1'b0, t[0], dc[1][14:0], dc[0][14:0]};
+    write = grant || word_next != word;
+    if (dc[0] < -16383 || dc[0] > 4096 || dc[1] < -16383 || dc[1] > 4096) begin
+      errors++;
+      $display("drr reference: deficit out of range from word %h", word);
+    end
   endtask
 
   function automatic longint delay_units(input longint bytes, input logic [10:0] inverse);
     longint d;
-    d = (bytes * float_value(inverse) * (longint'(1) << inverse[10:7])) >>> 18;
+    d = (bytes * float_value(inverse) * (longint'(1) << inverse[10:7])) >>> 21;
     return (d > 65535) ? 65535 : d;
   endfunction
 
@@ -130,6 +134,7 @@ module fsp_arith_tb;
   // units under test
 
   logic          bkt_a_load;
+  logic          bkt_a_refresh;
   logic [31:0]   bkt_a_word;
   logic [10:0]   bkt_a_rate;
   logic [10:0]   bkt_a_inverse;
@@ -148,6 +153,7 @@ module fsp_arith_tb;
     .clk          (clk),
     .test_en      (1'b0),
     .a_load       (bkt_a_load),
+    .a_refresh    (bkt_a_refresh),
     .a_word       (bkt_a_word),
     .a_rate       (bkt_a_rate),
     .a_inverse    (bkt_a_inverse),
@@ -169,8 +175,11 @@ module fsp_arith_tb;
   logic [3:0]  drr_a_qc;
   logic [3:0]  drr_a_ql;
   logic        drr_a_turn;
+  logic        drr_a_offered;
   logic        drr_b_grant;
   logic [13:0] drr_b_len;
+  logic        drr_b_write;
+  logic        drr_b_backlog_any;
   logic [31:0] drr_b_word;
 
   shp_drr u_drr (
@@ -182,8 +191,10 @@ module fsp_arith_tb;
     .a_quantum_c (drr_a_qc),
     .a_quantum_l (drr_a_ql),
     .a_turn      (drr_a_turn),
+    .a_offered   (drr_a_offered),
     .b_grant     (drr_b_grant),
     .b_len       (drr_b_len),
+    .b_write     (drr_b_write),
     .b_word      (drr_b_word)
   );
 
@@ -279,21 +290,26 @@ module fsp_arith_tb;
       depth         = ($urandom_range(0, 1) != 0) ? longint'($urandom_range(0, 255)) * 256 : (longint'($urandom_range(0, 15)) + 1) * 2048;
       word          = {14'($urandom), random_tokens(depth)};
       bkt_a_load    = 1'b1;
+      bkt_a_refresh = ($urandom_range(0, 3) == 0);
       bkt_a_word    = word;
       bkt_a_rate    = random_float();
       bkt_a_inverse = random_float();
       bkt_a_depth   = 17'(depth);
-      bkt_a_now     = ($urandom_range(0, 3) == 0) ? word[31:18] + 14'($urandom_range(0, 3)) : 14'($urandom);
+      case ($urandom_range(0, 5))
+        0: bkt_a_now = word[31:18] + 14'($urandom_range(0, 3));
+        1: bkt_a_now = word[31:18] + 14'($urandom_range(4094, 4097));
+        default: bkt_a_now = 14'($urandom);
+      endcase
       @(negedge clk);
       bkt_a_load    = 1'b0;
       bkt_b_load    = 1'b1;
-      bkt_b_grant   = 1'($urandom);
+      bkt_b_grant   = bkt_a_refresh ? 1'b0 : 1'($urandom);
       bkt_b_len     = 14'($urandom_range(1, 16383));
       k             = $urandom_range(4, 11);
       gapv          = ($urandom_range(0, 3) == 0) ? $urandom_range(200, 255) : $urandom_range(0, 40);
-      bucket_ref(bkt_a_word, bkt_a_rate, bkt_a_inverse, depth, bkt_a_now, bkt_b_grant, bkt_b_len, k, gapv, eligible, word_next, offset);
+      bucket_ref(bkt_a_word, bkt_a_rate, bkt_a_inverse, depth, bkt_a_now, bkt_a_refresh, bkt_b_grant, bkt_b_len, k, gapv, eligible, word_next, offset);
       #1;
-      if (bkt_b_eligible !== eligible || bkt_b_word !== word_next) begin
+      if ((!bkt_a_refresh && bkt_b_eligible !== eligible) || bkt_b_word !== word_next) begin
         errors++;
         if (errors < 10) $display("bucket B: word %h rate %h depth %0d now %h grant %b len %0d: got %b %h want %b %h",
           bkt_a_word, bkt_a_rate, depth, bkt_a_now, bkt_b_grant, bkt_b_len, bkt_b_eligible, bkt_b_word, eligible, word_next);
@@ -303,7 +319,7 @@ module fsp_arith_tb;
       bkt_c_shift = 4'(k);
       bkt_c_gap   = 8'(gapv);
       #1;
-      if (int'(bkt_c_offset) != offset) begin
+      if (!bkt_a_refresh && int'(bkt_c_offset) != offset) begin
         errors++;
         if (errors < 10) $display("bucket C: word %h inverse %h k %0d gap %0d grant %b len %0d: got %0d want %0d",
           word_next, bkt_a_inverse, k, gapv, bkt_b_grant, bkt_b_len, bkt_c_offset, offset);
@@ -313,36 +329,47 @@ module fsp_arith_tb;
   endtask
 
   // deficit round robin
+  function automatic logic [14:0] random_deficit(input int high);
+    case ($urandom_range(0, 4))
+      0: return 15'(-16383);
+      1: return 15'(high);
+      2: return 15'd0;
+      3: return 15'($urandom_range(0, 2 + ((high > 0) ? 2 : 0))) - 15'd2;
+      default: return 15'($signed(32'($urandom_range(0, 16383 + high))) - 16383);
+    endcase
+  endfunction
+
+  // the turn's deficit is at most 4,096 and the other's at most 0
   task automatic check_drr();
     logic        turn;
+    logic        offered;
+    logic        write;
     logic [31:0] word_next;
     for (int n = 0; n < TRIALS; n++) begin
       @(negedge clk);
       drr_a_load    = 1'b1;
-      drr_a_backlog = 2'($urandom);
-      drr_a_word    = {1'b0, 1'($urandom), 30'($urandom)};
-      case ($urandom_range(0, 5))
-        0: drr_a_word[14:0] = 15'h3fff;
-        1: drr_a_word[14:0] = 15'h4000;
-        2: drr_a_word[14:0] = 15'd0;
-        3: drr_a_word[14:0] = 15'($urandom_range(0, 4)) - 15'd2;
-        default: ;
-      endcase
-      if ($urandom_range(0, 3) == 0) drr_a_word[29:15] = 15'($urandom_range(0, 300)) - 15'd150;
+      drr_a_backlog = ($urandom_range(0, 7) == 0) ? 2'b00 : 2'($urandom_range(1, 3));
+      drr_a_word[31] = 1'b0;
+      drr_a_word[30] = 1'($urandom);
+      drr_a_word[14:0]  = random_deficit(drr_a_word[30] ? 0 : 4096);
+      drr_a_word[29:15] = random_deficit(drr_a_word[30] ? 4096 : 0);
       drr_a_qc      = 4'($urandom);
       drr_a_ql      = 4'($urandom);
-      drr_b_grant   = 1'($urandom);
       drr_b_len     = 14'($urandom_range(1, 16383));
-      drr_ref(drr_a_backlog, drr_a_word, drr_a_qc, drr_a_ql, drr_b_grant, drr_b_len, turn, word_next);
+      drr_b_backlog_any = drr_a_backlog != 2'b00;
+      drr_b_grant   = 1'b0;
+      drr_ref(drr_a_backlog, drr_a_word, drr_a_qc, drr_a_ql, 1'b0, drr_b_len, turn, offered, write, word_next);
+      drr_b_grant   = offered && drr_a_backlog[turn] && 1'($urandom);
+      drr_ref(drr_a_backlog, drr_a_word, drr_a_qc, drr_a_ql, drr_b_grant, drr_b_len, turn, offered, write, word_next);
       #1;
-      if (drr_a_turn !== turn) begin
+      if (drr_a_turn !== turn || drr_a_offered !== offered) begin
         errors++;
-        if (errors < 10) $display("drr A: backlog %b word %h: turn %b want %b", drr_a_backlog, drr_a_word, drr_a_turn, turn);
+        if (errors < 10) $display("drr A: backlog %b word %h: turn %b offered %b want %b %b", drr_a_backlog, drr_a_word, drr_a_turn, drr_a_offered, turn, offered);
       end
       @(negedge clk);
       drr_a_load = 1'b0;
       #1;
-      if (drr_b_word !== word_next) begin
+      if (drr_b_word !== word_next || (drr_b_backlog_any && drr_b_write !== write)) begin
         errors++;
         if (errors < 10) $display("drr B: backlog %b word %h q %h %h grant %b len %0d: got %h want %h",
           drr_a_backlog, drr_a_word, drr_a_qc, drr_a_ql, drr_b_grant, drr_b_len, drr_b_word, word_next);

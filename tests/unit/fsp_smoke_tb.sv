@@ -10,10 +10,13 @@ module fsp_smoke_tb;
 
   logic clk = 1'b0;
   logic rst_n = 1'b0;
+  logic rst_n_pin;
   int   tcyc = -10;
   int   errors = 0;
 
   always #5 clk = !clk;
+
+  assign rst_n_pin = rst_n;
 
   always @(posedge clk) begin
     tcyc <= rst_n ? tcyc + 1 : 0;
@@ -76,6 +79,29 @@ module fsp_smoke_tb;
   int wheel_t = 0;
   int wheel_w = 0;
 
+  // flows held off the wheel and popped by the search of a given cycle
+  int held_cycle[1024];
+  int held_again[1024];
+  int held_here[1024];
+
+  initial begin
+    for (int f = 0; f < 1024; f++) begin
+      held_cycle[f] = -1;
+      held_again[f] = -1;
+      held_here[f] = 0;
+    end
+  end
+
+  function automatic void wheel_add(input int slot, input int flow, input logic front);
+    if (held_cycle[flow] >= 0) begin
+      held_here[flow] = 1;
+    end else if (front) begin
+      slots[slot].push_front(flow);
+    end else begin
+      slots[slot].push_back(flow);
+    end
+  endfunction
+
   always @(posedge clk) begin
     int found;
     int t_next;
@@ -90,14 +116,24 @@ module fsp_smoke_tb;
       t_next = wheel_t;
       if (tcyc % 2 == 0) begin
         if (ins_d_valid) begin
-          if (ins_d_offset == 0) begin
-            slots[wheel_t].push_front(int'(ins_d_flow));
-          end else begin
-            slots[(wheel_t + int'(ins_d_offset)) % NS].push_back(int'(ins_d_flow));
+          wheel_add((wheel_t + int'(ins_d_offset)) % NS, int'(ins_d_flow), ins_d_offset == 0);
+        end
+        found = -1;
+        for (int f = 0; f < 1024; f++) begin
+          if (held_cycle[f] == tcyc && search_en) begin
+            if (held_here[f] == 0) begin
+              errors++;
+              $display("%0d: held flow %0d is not on the wheel", tcyc, f);
+            end
+            held_cycle[f] = held_again[f];
+            held_again[f] = -1;
+            held_here[f] = 0;
+            pop_valid <= 1'b1;
+            pop_flow <= 10'(f);
+            found = -2;
           end
         end
-        if (search_en) begin
-          found = -1;
+        if (search_en && found == -1) begin
           for (int j = 0; j <= int'(gap); j++) begin
             if (found < 0 && slots[(wheel_t + j) % NS].size() != 0) found = j;
           end
@@ -110,7 +146,7 @@ module fsp_smoke_tb;
           end
         end
       end else if (ins_e_valid) begin
-        slots[wheel_t].push_back(int'(ins_e_flow));
+        wheel_add(wheel_t, int'(ins_e_flow), 1'b0);
       end
       w_next = wheel_w;
       if (tick && ((wheel_w + 1 - t_next + NS) % NS) != 0) w_next = (wheel_w + 1) % NS;
@@ -311,10 +347,11 @@ module fsp_smoke_tb;
     rdata = cfg_rdata;
   endtask
 
+  // rates in bytes per 16 cycles, (128 + m) 2^e / 2^14; reciprocals (128 + m) 2^e / 2^17
   localparam logic [10:0] FAST      = {4'd15, 7'd127};
-  localparam logic [10:0] FAST_INV  = {4'd0, 7'd0};
+  localparam logic [10:0] FAST_INV  = {4'd1, 7'd0};
   localparam logic [10:0] BYTE_RATE = {4'd11, 7'd0};
-  localparam logic [10:0] BYTE_INV  = {4'd3, 7'd0};
+  localparam logic [10:0] BYTE_INV  = {4'd6, 7'd0};
   localparam logic [10:0] SLOW_INV  = {4'd15, 7'd127};
 
   task automatic configure(input int flow, input logic [63:0] shaper, input logic [31:0] aqm);
@@ -367,6 +404,17 @@ module fsp_smoke_tb;
   int visits = 0;
   int cancelled = 0;
   int pi_peak = 0;
+  int visit_written[1024];
+  int visit_cancelled[1024];
+  int visit_postponed[1024];
+
+  initial begin
+    for (int f = 0; f < 1024; f++) begin
+      visit_written[f] = 0;
+      visit_cancelled[f] = 0;
+      visit_postponed[f] = 0;
+    end
+  end
 
   always @(posedge clk) begin
     if (rst_n) begin
@@ -375,6 +423,9 @@ module fsp_smoke_tb;
       if (u_fsp.postpone) postponed++;
       if (u_fsp.e4_visit) visits++;
       if (u_fsp.e4_visit && !u_fsp.visit_write) cancelled++;
+      if (u_fsp.e4_visit && !u_fsp.visit_write) visit_cancelled[u_fsp.e4_flow]++;
+      if (u_fsp.e4_visit && u_fsp.visit_write) visit_written[u_fsp.e4_flow]++;
+      if (u_fsp.postpone && u_fsp.op_kind == 1) visit_postponed[u_fsp.op_flow]++;
       if (u_fsp.pin_state_en && u_fsp.pin_state_addr == PI_FLOW && int'(u_fsp.pin_state_data[15:0]) > pi_peak) pi_peak = int'(u_fsp.pin_state_data[15:0]);
       if (tcyc == 0 && u_fsp.random !== 32'd1) begin
         errors++;
@@ -410,7 +461,7 @@ module fsp_smoke_tb;
 
     // configuration and a read back
     for (int f = 0; f < 32; f++) begin
-      configure(f, shaper_word(FAST, FAST_INV, FAST, FAST_INV, 8'd255, 4'd15, 4'd5, 4'd1), aqm_word(4'd15, 4'd15, 8'd255, 2'd0, 8'd255, 4'd0));
+      configure(f, shaper_word(FAST, FAST_INV, FAST, FAST_INV, 8'd255, 4'd15, 4'd5, 4'd5), aqm_word(4'd15, 4'd15, 8'd255, 2'd0, 8'd255, 4'd0));
     end
     configure(SHAPED, shaper_word(BYTE_RATE, BYTE_INV, FAST, FAST_INV, 8'd8, 4'd15, 4'd3, 4'd3), aqm_word(4'd15, 4'd15, 8'd255, 2'd0, 8'd255, 4'd0));
     configure(MARKED, shaper_word(FAST, SLOW_INV, FAST, FAST_INV, 8'd255, 4'd15, 4'd3, 4'd3), aqm_word(4'd15, 4'd15, 8'd255, 2'd0, 8'd0, 4'd15));
@@ -503,6 +554,50 @@ module fsp_smoke_tb;
     if (grant_marks[2 * PI_FLOW + 1] == 0 || pi_peak == 0) begin
       errors++;
       $display("PI flow never marked");
+    end
+
+    // decisions that meet visits: flows p, p+1 and p+2 of the visit pointer are
+    // popped in the cycle of their visit's read, two cycles after it, and in the
+    // cycle of their visit's choice; the last is then kept off the wheel until
+    // its postponed visit has written
+    wait (u_fsp.pick_visit);
+    n = int'(u_fsp.visit_pointer);
+    t0 = tcyc;
+    for (int i = 0; i < 3; i++) begin
+      configure((n + 16 + i) % 1024, shaper_word(FAST, SLOW_INV, FAST, FAST_INV, 8'd255, 4'd15, 4'd5, 4'd5),
+        aqm_word(4'd0, 4'd0, 8'd0, 2'd0, 8'd255, 4'd0));
+    end
+    wait (u_fsp.pick_visit && int'(u_fsp.visit_pointer) == (n + 15) % 1024);
+    t0 = tcyc;
+    for (int f = 0; f < 1024; f++) begin
+      visit_written[f] = 0;
+      visit_cancelled[f] = 0;
+      visit_postponed[f] = 0;
+    end
+    for (int i = 0; i < 3; i++) begin
+      held_cycle[(n + 16 + i) % 1024] = t0 + 17 + 16 * i + ((i == 0) ? 0 : (i == 1) ? 2 : -2);
+      if (i == 2) held_again[(n + 18) % 1024] = t0 + 77;
+      offered.push_back('{(n + 16 + i) % 1024, 0, 100, 0});
+      offered.push_back('{(n + 16 + i) % 1024, 0, 100, 0});
+    end
+    repeat (200) @(posedge clk);
+    $display("visits meeting decisions on flows %0d to %0d: cancelled %0d %0d %0d, postponed %0d %0d %0d, written %0d %0d %0d",
+      (n + 16) % 1024, (n + 18) % 1024,
+      visit_cancelled[(n + 16) % 1024], visit_cancelled[(n + 17) % 1024], visit_cancelled[(n + 18) % 1024],
+      visit_postponed[(n + 16) % 1024], visit_postponed[(n + 17) % 1024], visit_postponed[(n + 18) % 1024],
+      visit_written[(n + 16) % 1024], visit_written[(n + 17) % 1024], visit_written[(n + 18) % 1024]);
+    if (visit_cancelled[(n + 16) % 1024] != 1 || visit_cancelled[(n + 17) % 1024] != 1 || visit_postponed[(n + 18) % 1024] != 1
+        || visit_written[(n + 16) % 1024] != 0 || visit_written[(n + 17) % 1024] != 0 || visit_written[(n + 18) % 1024] != 1) begin
+      errors++;
+      $display("visits not cancelled or postponed as specified");
+    end
+    if (u_fsp.u_aqm_st.u_macro.i_SRAM_2P_behavioral_bm_bist.mem_arr[(n + 18) % 1024][15:0] == 0) begin
+      errors++;
+      $display("postponed visit left p' at 0");
+    end
+    if (grants != enqueued) begin
+      errors++;
+      $display("%0d packets not granted after the visit cases", enqueued - grants);
     end
 
     if (errors == 0) begin
