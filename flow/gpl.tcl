@@ -1,0 +1,11 @@
+# Global placement and scan stitching
+source [file dirname [info script]]/setup.tcl
+load_stage pdn
+read_sdc [file dirname [info script]]/shp_func.sdc
+
+global_placement -density 0.6 -routability_driven -timing_driven
+source [file dirname [info script]]/stitch.tcl
+
+# Report
+report_design_area
+write_db $build/gpl.odb
