@@ -570,11 +570,11 @@ module shp_tb;
     if (held[0][7]) return;
     if (space == 1 && address < FLOWS) begin
       shaper_known[address] = 1'b0;
-      if (access_in_service) shaper_written[address] = 1'b1;
+      shaper_written[address] = 1'b1;
     end
     if (space == 2 && address < FLOWS) begin
       aqm_known[address] = 1'b0;
-      if (access_in_service) aqm_written[address] = 1'b1;
+      aqm_written[address] = 1'b1;
     end
     if (space == 0 && address == 1) control_known = 1'b0;
   endtask
@@ -765,6 +765,9 @@ module shp_tb;
 
     if (!rrst_n) begin
       if (ring_low_edges == 0) begin
+        // The node runs on for two edges, so a frame that is complete by then may still reach the core
+        if (node_state == NODE_RECEIVING && run_kind == RUN_OWN && run_length >= FRAME_BYTES - 1)
+          node_state = NODE_WAITING;
         forget_access();
         node_state = NODE_FREE;
         run_kind = RUN_NONE;
