@@ -1182,17 +1182,11 @@ module shp_fsp #(
     end
   end
 
-  // ring read data, held for the crossing until the next ring read
-  logic e3_ring_read;
-  logic gclk_ring;
-
-  assign e3_ring_read = e3_valid && e3_kind == OP_RING && !e3_write;
-
-  shp_icg u_icg_ring (.clk(clk), .en(e3_ring_read), .test_en(test_en), .gclk(gclk_ring));
-
-  always_ff @(posedge gclk_ring) begin
-    cfg_rdata <= e3_space_aqm ? {32'd0, cap_cfg_aqm} : cap_cfg_shp;
-  end
+  // Ring read data in the cycle after the answer, from the capture registers.
+  // The macro output arrives too late in the answer cycle for the crossing's
+  // register, which takes this at the next edge; the ring side samples it only
+  // after the synchronized acknowledge, a whole rclk cycle later.
+  assign cfg_rdata = e3_space_aqm ? {32'd0, cap_cfg_aqm} : cap_cfg_shp;
 
   // background engine
   logic [31:0] state_next;
@@ -1249,9 +1243,7 @@ module shp_fsp #(
   // Access table checks
 
 `ifndef SYNTHESIS
-  logic [2:0] cfg_port_users;
-
-  always_ff @(posedge clk) begin
+  always @(posedge clk) begin
     if (rst_n) begin
       assert (!(pop_valid && (e_read_shp || e_read_aqm || e_read_bkt || e_read_occ_c || e_read_occ_l || e_read_state)))
         else $error("fsp: decision and lane E read one port in one cycle");
