@@ -109,19 +109,28 @@ module shp_cfg_cdc (
     end
   end
 
-  // Answer, no reset; a refused read returns 0 and space 2 has no upper word
+  // Answer, no reset; a refused read returns 0 and space 2 has no upper word.
+  // Configuration read data comes from the capture registers beside the macros one
+  // edge after ack rises. The ring side copies it no sooner than two rclk edges
+  // after it sees ack, so the data path needs a max delay well inside that.
+  logic cfg_data_next;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      cfg_data_next <= 1'b0;
+    end else begin
+      cfg_data_next <= answer & space_cfg & ~refused;
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (answer) begin
       ack_error <= refused;
-      if (refused) begin
-        ack_rdata <= '0;
-      end else if (space_regs) begin
-        ack_rdata <= {32'd0, reg_rdata};
-      end else if (held_space[1]) begin
-        ack_rdata <= {32'd0, cfg_rdata[31:0]};
-      end else begin
-        ack_rdata <= cfg_rdata;
-      end
+    end
+    if (cfg_data_next) begin
+      ack_rdata <= held_space[1] ? {32'd0, cfg_rdata[31:0]} : cfg_rdata;
+    end else if (answer) begin
+      ack_rdata <= (refused || !space_regs) ? 64'd0 : {32'd0, reg_rdata};
     end
   end
 

@@ -130,7 +130,7 @@ module shp_ring (
   end
 
   // Frame buffer, no reset: bytes arrive in FREE and RECEIVE; the copy
-  // turns the request into its response
+  // turns the request into its response, with zero data after an error
   always_ff @(posedge rclk) begin
     if (take_frame) begin
       frame[0] <= ring_in_data;
@@ -140,7 +140,7 @@ module shp_ring (
     end
     if (copy) begin
       frame[0] <= {frame[0][7], 1'b1, ack_error, 5'd0};
-      if (frame[0][7]) begin
+      if (frame[0][7] || ack_error) begin
         for (int i = 0; i < 8; i++) begin
           frame[4 + i] <= ack_rdata[63 - 8 * i -: 8];
         end

@@ -143,6 +143,7 @@ module shp_top #(
   ) u_fsp (
     .clk              (clk),
     .rst_n            (rst_n_core),
+    .rst_n_pin        (rst_n),
     .test_en          (test_en),
     .run              (run),
     .tick             (tick),

@@ -66,7 +66,8 @@ module ring_tb;
     .slot_shift (slot_shift)
   );
 
-  // Lane E stand-in: takes a pending access in the odd cycle of a random period p, answers at 2p+3
+  // Lane E stand-in: takes a pending access in the odd cycle of a random period p, answers at
+  // 2p+3 and shows read data in cycle 2p+4
   logic [63:0] shaper_mem [1024];
   logic [31:0] aqm_mem [1024];
   int          core_cyc;
@@ -90,14 +91,16 @@ module ring_tb;
         in_flight <= 1'b1;
         done_at   <= core_cyc + 2;
       end
+      // Read data stands in the cycle after the answer only, as from the capture registers
+      cfg_rdata <= 64'hdead_beef_dead_beef;
       if (in_flight && core_cyc + 1 == done_at) begin
         if (cfg_req_write) begin
           if (cfg_req_space == 2'd1) shaper_mem[cfg_req_addr] <= cfg_req_wdata;
           else aqm_mem[cfg_req_addr] <= cfg_req_wdata[31:0];
-          cfg_rdata <= 64'hdead_beef_dead_beef;
-        end else begin
-          cfg_rdata <= (cfg_req_space == 2'd1) ? shaper_mem[cfg_req_addr] : {32'hffff_ffff, aqm_mem[cfg_req_addr]};
         end
+      end
+      if (cfg_done && !cfg_req_write) begin
+        cfg_rdata <= (cfg_req_space == 2'd1) ? shaper_mem[cfg_req_addr] : {32'hffff_ffff, aqm_mem[cfg_req_addr]};
       end
     end
   end
@@ -160,7 +163,7 @@ module ring_tb;
   function automatic frame_t response(input frame_t f, input logic error, input logic [63:0] rdata);
     frame_t r = f;
     r[0] = {f[0][7], 1'b1, error, 5'd0};
-    if (f[0][7]) begin
+    if (f[0][7] || error) begin
       for (int i = 0; i < 8; i++) r[4 + i] = error ? 8'd0 : rdata[63 - 8 * i -: 8];
     end
     return r;
