@@ -106,8 +106,12 @@ module shp_ring (
         HELD: begin
           if (ack_seen) begin
             req        <= 1'b0;
-            state      <= ring_in_valid ? WAIT : SEND;
             byte_index <= '0;
+            if (ring_in_valid) begin
+              state <= WAIT;
+            end else begin
+              state <= SEND;
+            end
           end
         end
         WAIT: begin
