@@ -998,6 +998,8 @@ module shp_tb;
     if (window_end > window_start && window_start >= 0) begin
       $display("workload window clk lines %0d to %0d: %0d grants", window_start, window_end, window_grants);
       $display("FIGURE decisions_per_kcycle %0d", window_grants * 1000 / (window_end - window_start));
+      $display("FIGURE workload_start_ns %0d", (clk_ps / 2 + window_start * clk_ps) / 1000);
+      $display("FIGURE workload_end_ns %0d", (clk_ps / 2 + window_end * clk_ps) / 1000);
     end
     $display("%0d clk lines, %0d rclk lines, %0d grants, %0d lines mismatched, %0d errors",
              clk_line + 1, rclk_line + 1, grants_taken, mismatch_lines, errors);
