@@ -10,7 +10,8 @@ import zlib
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
-from shp_model import (Bench, ModelError, CLK_PS, RCLK_PS, ID_VALUE, NS, aqm_word, frame, shaper_word)  # noqa: E402
+from shp_model import (Bench, ModelError, CLK_PS, RCLK_PS, ID_VALUE, aqm_word, frame, refill,  # noqa: E402
+                       shaper_word)
 
 COMMAND = 'python3 model/gen_cases.py --out tests/cases'
 TESTS = ['workload', 'reset_core', 'reset_ring', 'reset_both', 'backpressure', 'ring', 'heavy', 'overload',
@@ -150,8 +151,12 @@ class Run:
         core = b.core
 
         def quiet():
-            return (not b.classifier.queue and not core.gfifo and not core.table and not b.bm.returns
-                    and not b.master.busy() and all(not s for s in core.slots) and not core.decisions)
+            return (not b.classifier.queue and not core.gfifo and not core.table
+                    and not any(line >= b.k for line in b.bm.returns)
+                    and not b.master.busy() and all(not s for s in core.slots) and not core.decisions
+                    and core.insertion is None and not core.appends and core.e_sel is None
+                    and core.e_read is None and core.postponed is None and not core.retfifo
+                    and core.r_stage is None and core.hl_reg is None)
         self.run_until(quiet, limit, 'drain')
 
     def finish(self, tail=64):
@@ -216,7 +221,7 @@ def test_workload(run):
     ids = [17 + 31 * i for i in range(32)]
     for i, flow in enumerate(ids):
         rate = 300 + 40 * (i % 5)
-        flows[flow] = flow_config(rate, quantum_c=1024 + 256 * (i % 4), quantum_l=768 + 256 * (i % 3),
+        flows[flow] = flow_config(rate, quantum_c=1536 + 256 * (i % 4), quantum_l=1536 + 256 * (i % 3),
                                   aqm=aqm_word(alpha_shift=3, beta_shift=1, target=i % 3, k_shift=1 + i % 2,
                                                ramp_min=2 + i % 5, ramp_shift=9 + i % 3))
     run.setup(flows, control=4)
@@ -224,7 +229,7 @@ def test_workload(run):
     b.bm.latency = lambda word: 3 + (word * 7 >> 11) % 9
     stall = {"until": b.k + 3000}
     b.bm.ready = lambda line, stall=stall: 1 if line >= stall['until'] else 0
-    lengths = [64, 64, 128, 256, 576, 1024, 1500, 1500, 9000, 40]
+    lengths = [64, 64, 128, 256, 576, 1024, 1500, 1500, 1200, 40]
     order = []
     for rep in range(200):
         for i, flow in enumerate(ids):
@@ -232,8 +237,6 @@ def test_workload(run):
             order.append((flow, queue))
     for flow, queue in order:
         length = lengths[run.rng.randrange(len(lengths))]
-        if length == 9000 and run.rng.random() < 0.8:
-            length = 1200
         run.send(flow, queue, length, ecn=run.rng.randrange(4))
     run.run_until(lambda: run.backlog() == 0, what='workload traffic')
     run.drain()
@@ -245,6 +248,674 @@ def test_workload(run):
     count = sum(1 for line in lines if start <= line < end)
     run.summary['window_grants'] = count
     run.summary['decisions_per_kcycle'] = count * 1000 // (end - start)
+    run.finish()
+
+
+
+class Feeder:
+    """Background classifier traffic on a set of flows."""
+
+    def __init__(self, flows, rate, seed, lengths=(64, 128, 256, 576, 1024, 1500), limit=24, queues=(0, 1)):
+        self.flows = list(flows)
+        self.rate = rate
+        self.rng = random.Random(seed)
+        self.lengths = lengths
+        self.limit = limit
+        self.queues = queues
+        self.on = True
+
+    def __call__(self, bench, line):
+        if not self.on or len(bench.classifier.queue) >= 2 or self.rng.random() >= self.rate:
+            return
+        flow = self.flows[self.rng.randrange(len(self.flows))]
+        queue = self.queues[self.rng.randrange(len(self.queues))]
+        if len(bench.bm.fifos[(flow, queue)]) >= self.limit:
+            return
+        word = flow | queue << 10 | self.rng.choice(self.lengths) << 11 | self.rng.randrange(4) << 25
+        if self.rng.random() < 0.3:
+            word |= self.rng.getrandbits(21) << 27
+        bench.classifier.queue.append({'word': word, 'line': 0, 'keep': True})
+
+
+class Ready:
+    """gnt_ready pattern that a test can change while it runs."""
+
+    def __init__(self, seed):
+        self.rng = random.Random(seed)
+        self.mode = 'high'
+        self.until = None
+        self.then = 'high'
+
+    def __call__(self, line):
+        if self.until is not None and line >= self.until:
+            self.mode, self.until = self.then, None
+        mode = self.mode
+        if mode == 'high':
+            return 1
+        if mode == 'low':
+            return 0
+        if mode == 'toggle':
+            return line & 1
+        if mode == 'third':
+            return 1 if line % 3 == 0 else 0
+        if mode == 'random':
+            return 1 if self.rng.random() < 0.5 else 0
+        if mode == 'mostly':
+            return 0 if self.rng.random() < 0.1 else 1
+        raise ValueError(mode)
+
+
+def events(run, kind):
+    return [item for item in run.b.core.events if item[0] == kind]
+
+
+def pops_of(run, flow, after=-1):
+    return [item[1] for item in events(run, 'pop') if item[2] == flow and item[1] > after]
+
+
+def decision_at(run, search):
+    for item in events(run, 'decide'):
+        if item[1] == search:
+            return item[3]
+    return None
+
+
+def predict_pop(run, flow, after, limit=400):
+    """Search cycle of the next pop of a flow, from a copy of the bench."""
+    twin = run.b.fork()
+    twin.core.events = []
+    found = []
+
+    def seen():
+        for item in twin.core.events:
+            if item[0] == 'pop' and item[2] == flow and item[1] > after:
+                found.append(item[1])
+                return True
+        return False
+    twin.run_until(seen, limit, 'predicted pop')
+    return found[0]
+
+
+def service(edge):
+    return (edge >> 1) % 8 == 7
+
+
+def steady_output(bench):
+    """The grant output register neither shifts nor loads at the next edge."""
+    core = bench.core
+    edge = bench.edge_of_next_line()
+    rec = core.decisions.get(edge - 5)
+    return len(core.gfifo) <= 1 and not (edge & 1 and rec is not None and rec.grant)
+
+
+def wait_quiet(run, lines=16):
+    run.drain()
+    run.run(lines)
+
+
+def check(condition, text):
+    if not condition:
+        raise ModelError(text)
+
+
+def test_reset_core(run):
+    flows = {f: flow_config(150 + 20 * (f // 100), depth=16384) for f in range(100, 900, 100)}
+    run.setup(flows)
+    b = run.b
+    b.core.events = []
+    b.bm.latency = lambda word: 2 + (word >> 11) % 29
+    ready = Ready(5)
+    ready.mode = 'mostly'
+    b.bm.ready = ready
+    feeder = Feeder(flows, 0.45, 11)
+    b.hooks.append(feeder)
+    run.run(2500)
+
+    # reset in a cycle in which both a descriptor and a grant would be taken
+    core = b.core
+
+    def both():
+        return (core.enq_ready and len(core.gfifo) == 1 and steady_output(b) and b.classifier.queue
+                and b.classifier.queue[0]['line'] <= b.k and ready(b.k) and b.bm.returns)
+    run.run_until(both, 4000, 'grant and descriptor together')
+    ready.mode = 'high'
+    start = run.core_reset(64)
+    run.summary['reset_line'] = start
+    feeder.on = False
+    run.run(8)
+    check(not core.gfifo and not core.enq_ready, 'core not in reset')
+
+    # a ring read while the core is held in reset is answered with an error after the release
+    run.ring_send(frame(1, 1, 300))
+    run.run_until(lambda: b.cyc0_line is not None, 200, 'release')
+
+    # a return in the first cycle of the count is ignored
+    b.bm.returns[b.line_of_edge(0)] = 200 | 1 << 11
+    run.ring_wait()
+    check(run.last_response()[0] & 0x20, 'access during reset not answered with an error')
+
+    # ring accesses during the clear
+    run.run(40)
+    run.reg_read(0)
+    check(run.last_response()[0] & 0x20, 'register read during the clear without error')
+    run.ring_send(frame(0, 1, 400, flows[400][0]))
+    run.ring_wait()
+    check(run.last_response()[0] & 0x20, 'write during the clear without error')
+
+    # every port in cycle 1,024
+    run.run_until(lambda: b.cycle() >= 1000, 2000, 'end of clear')
+    run.send(300, 0, 700, 1, line=b.line_of_edge(1024))
+    run.send(300, 1, 90, 0, line=b.line_of_edge(1024))
+    b.bm.returns[b.line_of_edge(1024)] = 500 | 1 << 10 | 64 << 11
+    run.run_until(lambda: b.cycle() >= 1030, 200, 'cycle 1,030')
+    check(b.classifier.queue[0]['word'] & 1023 == 300 if b.classifier.queue else True, 'queue')
+    taken = [item for item in events(run, 'enqueue') if item[1] == 1024]
+    check(taken, 'no descriptor taken in cycle 1,024')
+
+    feeder.on = True
+    run.run(2000)
+    feeder.on = False
+    wait_quiet(run)
+    drops, error = run.reg_read(2)
+    check(drops == 1 and not error, 'RETURN_DROPS %d after the reset' % drops)
+    run.summary['return_drops'] = drops
+    run.summary['enq_drops'] = run.reg_read(3)[0]
+    run.summary['grants_register'] = run.reg_read(4)[0]
+    run.finish()
+
+
+def test_reset_ring(run):
+    flows = {f: flow_config(120 + f % 50, depth=16384) for f in (33, 95, 257, 513, 700, 1023)}
+    run.setup(flows)
+    b = run.b
+    b.bm.latency = lambda word: 3 + (word >> 11) % 20
+    feeder = Feeder(flows, 0.2, 21)
+    b.hooks.append(feeder)
+    run.run(600)
+
+    # ring reset with no access in flight, then a read
+    run.ring_reset(64)
+    run.run(200)
+    run.read_flow(33)
+
+    rng = random.Random(7)
+    cut = []
+    plans = [('write', o) for o in [1, 6, 11] + list(range(12, 36))]
+    plans += [('read', o) for o in [3, 11] + list(range(12, 36, 2))]
+    for kind, offset in plans:
+        run.ring_wait()
+        run.run(6)
+        first = b.j + 3
+        if kind == 'write':
+            shaper = flow_config(60 + rng.randrange(300), depth=16384)[0]
+            sent = run.ring_send(frame(0, 1, 513, shaper), line=first)
+        else:
+            sent = run.ring_send(frame(1, 1, 513), line=first)
+        run.ring_reset(64, at=first + offset)
+        run.run_until(lambda: b.j >= first + offset + 70, 1000, 'ring reset release')
+        run.ring_wait()
+        check(b.master.responses[-1][0] is sent, 'frame not sent before the ring reset')
+        answered = b.master.responses[-1][1] is not None
+        run.run(4)
+        done = run.read_flow(513)
+        check(done is not None and done[0] == b.core.cfg_shp[513], 'read back after the ring reset')
+        cut.append('%s%d:%s%s' % (kind[0], offset, 'a' if answered else 'l',
+                                  ('d' if done[0] == shaper else 'n') if kind == 'write' else ''))
+    run.summary['ring_reset_offsets'] = ' '.join(cut)
+
+    # a frame that is still arriving when the ring reset releases is ignored
+    run.ring_wait()
+    start = b.j + 2
+    run.ring_reset(64, at=start)
+    b.master.frames.append({'bytes': frame(1, 1, 33), 'line': start + 60, 'nowait': True})
+    run.ring_wait()
+    run.run(60)
+    run.read_flow(33)
+    feeder.on = False
+    wait_quiet(run)
+    for flow in sorted(flows):
+        run.read_flow(flow)
+    run.finish()
+
+
+def test_reset_both(run):
+    flows = {f: flow_config(200 + f % 37, depth=20000) for f in (12, 140, 268, 396, 524, 652, 780, 908)}
+    run.setup(flows)
+    b = run.b
+    b.bm.latency = lambda word: 2 + (word >> 11) % 25
+    feeder = Feeder(flows, 0.4, 31)
+    b.hooks.append(feeder)
+    run.run(1200 + run.rng.randrange(1500))
+    run.ring_send(frame(1, 2, 396))
+    run.run(run.rng.randrange(30))
+
+    # both resets at once from wherever the traffic stands
+    core = b.core
+    run.run_until(lambda: steady_output(b), 200, 'grant output settled')
+    start = run.core_reset(64)
+    rstart = b.j + 1 if b.rclk_phase == 0 else b.j + 2
+    run.ring_reset(64, at=rstart)
+    feeder.on = False
+    run.summary['both_reset_line'] = start
+    run.run(70)
+    run.run_until(lambda: b.cyc0_line is not None and b.cycle() >= 1024, 2000, 'release')
+    run.run_until(lambda: b.j > rstart + 70, 200, 'ring release')
+    for flow in (12, 396, 908):
+        check(run.read_flow(flow) == flows[flow], 'configuration changed by the resets')
+    feeder.on = True
+    run.run(800)
+    feeder.on = False
+    wait_quiet(run)
+
+    # core reset at every clk offset of a ring write, and at a few of a ring read
+    outcome = []
+    rng = random.Random(3)
+    plans = [('write', o) for o in range(0, 10)] + [('read', o) for o in (1, 3, 5, 7)]
+    for kind, offset in plans:
+        run.ring_wait()
+        run.run(4)
+        shaper = flow_config(50 + rng.randrange(400), depth=20000)[0]
+        if kind == 'write':
+            run.ring_send(frame(0, 1, 652, shaper))
+        else:
+            run.ring_send(frame(1, 1, 652))
+        run.run_until(lambda: b.node.req, 200, 'request')
+        run.run(offset)
+        run.core_reset(64)
+        run.run(70)
+        run.run_until(lambda: b.cyc0_line is not None and b.cycle() >= 1024, 2000, 'release')
+        run.ring_wait()
+        response = b.master.responses[-1][1]
+        got = run.read_flow(652)
+        check(got is not None and got[0] == core.cfg_shp[652], 'read back after the core reset')
+        outcome.append('%s%d:%s%s' % (kind[0], offset, 'e' if response[0] & 0x20 else 'a',
+                                     ('d' if got[0] == shaper else 'n') if kind == 'write' else ''))
+    run.summary['core_reset_offsets'] = ' '.join(outcome)
+    run.finish()
+
+
+def test_backpressure(run):
+    flows = {f: flow_config(250, depth=30000) for f in (2, 3, 130, 258, 386, 514, 642, 770, 898, 1022)}
+    run.setup(flows)
+    b = run.b
+    b.bm.latency = lambda word: 1 + (word >> 11) % 31
+    ready = Ready(9)
+    b.bm.ready = ready
+    feeder = Feeder(flows, 0.5, 41, limit=40)
+    b.hooks.append(feeder)
+    for mode, lines in (('high', 300), ('low', 700), ('high', 200), ('toggle', 600), ('low', 1200),
+                        ('third', 600), ('random', 900), ('low', 150), ('high', 40), ('low', 333),
+                        ('random', 500), ('toggle', 300), ('high', 400)):
+        ready.mode = mode
+        run.run(lines)
+    feeder.on = False
+    ready.mode = 'random'
+    run.run(400)
+    ready.mode = 'high'
+    wait_quiet(run)
+    run.summary['grants_register'] = run.reg_read(4)[0]
+    run.finish()
+
+
+def test_ring(run):
+    flows = {f: flow_config(180, depth=30000) for f in (7, 300, 301, 600, 1000, 1023)}
+    run.setup(flows)
+    b = run.b
+    b.bm.latency = lambda word: 4 + (word >> 11) % 12
+    feeder = Feeder(flows, 0.4, 51)
+    b.hooks.append(feeder)
+    run.run(300)
+
+    # registers during traffic
+    ident = run.reg_read(0)
+    check(ident == (ID_VALUE, 0), 'ID read back as %x' % ident[0])
+    run.reg_read(1)
+    for index in (2, 3, 4, 4):
+        run.reg_read(index)
+    run.reg_write(0, 0x12345678)
+    run.reg_write(4, 0)
+    check(run.reg_read(0)[0] == ID_VALUE, 'ID written')
+
+    # configuration written and read during traffic
+    rng = random.Random(2)
+    for i in range(10):
+        flow = rng.choice(sorted(flows))
+        shaper = flow_config(80 + rng.randrange(400), depth=30000)[0]
+        aqm = aqm_word(rng.randrange(16), rng.randrange(16), rng.randrange(4), rng.randrange(4),
+                       rng.randrange(16), rng.randrange(12))
+        run.write_flow(flow, shaper, aqm)
+        check(run.read_flow(flow) == (shaper, aqm), 'configuration read back')
+
+    # bad space, flow address and register index
+    for space, addr in ((3, 7), (255, 0), (1, 1024), (2, 0xFFFF), (0, 5), (0, 0x100), (1, 0x8007)):
+        for read in (1, 0):
+            run.ring_send(frame(read, space, addr, 0x0123456789ABCDEF))
+            run.ring_wait()
+            check(run.last_response()[0] & 0x20, 'space %d address %d without error' % (space, addr))
+
+    # frames for other nodes and responses pass
+    for hop in range(1, 16):
+        run.ring_send(frame(hop & 1, 1 + hop % 2, hop * 67, rng.getrandbits(64), hop=hop))
+    for header in (0x40, 0x41, 0x4F, 0x60, 0xC0, 0xE5, 0x5A, 0x10 | 3):
+        data = frame(0, 1, 7, rng.getrandbits(64))
+        data[0] = header
+        run.ring_send(data)
+    run.ring_wait()
+
+    # a second frame for this node while it holds one is dropped, and one while it answers
+    for during in ('receive', 'send'):
+        first = b.j + 4
+        held = run.ring_send(frame(1, 1, 300), line=first)
+        if during == 'receive':
+            b.master.frames.append({'bytes': frame(1, 2, 600), 'line': first + 14, 'nowait': True})
+        else:
+            run.run_until(lambda: b.node.state == 'send', 400, 'response')
+            b.master.frames.append({'bytes': frame(1, 2, 600), 'line': b.j + 1, 'nowait': True})
+        run.ring_wait()
+        answer = [data for entry, data in b.master.responses if entry is held]
+        check(answer and answer[0] is not None and answer[0][1] == 1, 'held frame not answered')
+    run.run(20)
+
+    # CONTROL with no traffic in flight
+    feeder.on = False
+    wait_quiet(run)
+    for value in (5, 0x1F, 2, 6):
+        run.reg_write(1, value)
+        check(run.reg_read(1)[0] == value & 15, 'CONTROL read back')
+    run.reg_write(1, 5)
+    feeder.on = True
+    run.run(1500)
+    feeder.on = False
+    wait_quiet(run)
+    for index in range(5):
+        run.reg_read(index)
+    run.finish()
+
+
+def test_heavy(run):
+    flows = {900: flow_config(500, depth=65280, peak=1000, peak_depth=32768, quantum_c=256, quantum_l=256)}
+    for flow in (901, 902, 903, 904):
+        flows[flow] = flow_config(120, depth=4096, peak=240, peak_depth=4096)
+    run.setup(flows)
+    b = run.b
+    b.core.events = []
+    b.bm.latency = lambda word: 1
+    feeder = Feeder(flows, 0.48, 61, lengths=(64, 128, 256, 512), limit=6)
+    b.hooks.append(feeder)
+    run.run(6000)
+    feeder.on = False
+    wait_quiet(run)
+    counts = {}
+    for line, word in b.bm.taken:
+        counts[word & 1023] = counts.get(word & 1023, 0) + 1
+    run.summary['grants_per_flow'] = ' '.join('%d:%d' % item for item in sorted(counts.items()))
+    heads = sum(1 for item in events(run, 'insert') if item[3] == 0)
+    run.summary['insertions_at_offset_0'] = heads
+    check(heads > 50, 'heavy flow seldom reinserted into slot T')
+    run.finish()
+
+
+def test_overload(run):
+    ids = (3, 5, 7, 9, 11, 13, 15, 17)
+    flows = {}
+    for i, flow in enumerate(ids):
+        flows[flow] = flow_config(40 + 15 * i, depth=8192, aqm=aqm_word(alpha_shift=0, beta_shift=0, target=0,
+                                                                       k_shift=1, ramp_min=0, ramp_shift=12))
+    run.setup(flows)
+    b = run.b
+    b.core.events = []
+    b.bm.latency = lambda word: 2 + (word >> 11) % 10
+    rng = random.Random(71)
+    for i in range(6000):
+        run.send(ids[rng.randrange(len(ids))], rng.randrange(2), rng.choice((64, 200, 576, 1500)), rng.randrange(4))
+    run.run(400)
+    run.reg_read(4)
+    run.read_flow(9)
+    run.run(2000)
+    run.write_flow(9, flows[9][0], flows[9][1])
+    run.ring_wait()
+    run.reg_read(3)
+    run.run(3000)
+    run.read_flow(17)
+    run.run(1500)
+    check(b.classifier.queue, 'classifier ran dry')
+    visited = sorted({item[2] for item in events(run, 'visit') if item[2] in flows})
+    run.summary['flows_visited'] = ' '.join(map(str, visited))
+    check(len(visited) == len(ids), 'not every configured flow got its PI update')
+    run.summary['marks'] = sum(1 for line, word in b.bm.taken if word >> 25 & 1)
+    run.summary['still_offered'] = len(b.classifier.queue)
+    run.finish(4)
+
+
+def test_races(run):
+    flows = {flow: flow_config(400, depth=256, peak=500, peak_depth=2048, quantum_c=2048, quantum_l=2048)
+             for flow in (40, 41, 42)}
+    for flow in (50, 51, 52, 53, 54, 55):
+        flows[flow] = flow_config(300, depth=30000)
+    for flow in (60, 61, 62):
+        flows[flow] = flow_config(100, depth=256, peak=200, peak_depth=4096)
+    run.setup(flows, control=4)
+    b = run.b
+    core = b.core
+    core.events = []
+    b.bm.latency = lambda word: 3
+
+    # enqueue on the popped flow at each even offset of its decision
+    covered = []
+    for before in (1, 2):
+        for queue in (0, 1):
+            for offset in (-2, 0, 2, 4, 6):
+                wait_quiet(run)
+                run.run(2)
+                base = run.b.edge_of_next_line() + 8
+                base += base & 1
+                while any(service(e) for e in range(base, base + 2 * before, 2)) or \
+                        service(base + 4 + offset) or service(base + 6 + offset):
+                    base += 2
+                for i in range(before):
+                    run.send(40, 0, 600 + 100 * i, 1, line=b.line_of_edge(base + 2 * i))
+                search = base + 6
+                late = run.send(40, queue, 300, 2, line=b.line_of_edge(search + offset))
+                run.run_until(lambda: 'taken' in late, 300, 'late descriptor')
+                check(late['taken'] == b.line_of_edge(search + offset), 'descriptor missed its offset')
+                run.run_until(lambda: b.cycle() > search + 8, 100, 'decision')
+                check(search in pops_of(run, 40, search - 1), 'flow not popped in the planned cycle')
+                covered.append(offset)
+    run.summary['enqueue_offsets'] = ' '.join(map(str, sorted(set(covered))))
+
+    # head-length return at each offset of a later decision on the same flow
+    held = set()
+    b.bm.latency = lambda word: None if word & 1023 == 41 else 3
+    returned = {}
+    attempts = 0
+    while len(returned) < 10 and attempts < 80:
+        attempts += 1
+        wait_quiet(run)
+        run.run(2 + attempts % 7)
+        for i in range(3):
+            run.send(41, 0, 700, 0)
+        run.run_until(lambda: (41, 0) in b.bm.held, 400, 'grant of flow 41')
+        take_line, reply = b.bm.held.pop((41, 0))
+        take = take_line - 1 - b.cyc0_line
+        second = predict_pop(run, 41, take - 6)
+        wanted = [o for o in range(-3, 7) if o not in returned and take < second + o <= take + 32]
+        if not wanted:
+            b.bm.schedule(take_line + 5, reply, take_line + 32)
+            continue
+        offset = wanted[0]
+        b.bm.schedule(b.line_of_edge(second + offset), reply, take_line + 32)
+        run.run_until(lambda: decision_at(run, second) is not None, 200, 'second decision')
+        returned[offset] = decision_at(run, second)
+        b.bm.latency = lambda word: None if word & 1023 == 41 else 3
+        run.run_until(lambda: (41, 0) in b.bm.held, 400, 'next grant of flow 41')
+        take_line, reply = b.bm.held.pop((41, 0))
+        b.bm.schedule(take_line + 4, reply, take_line + 32)
+        run.run_until(lambda: (41, 0) in b.bm.held, 400, 'last grant of flow 41')
+        take_line, reply = b.bm.held.pop((41, 0))
+        b.bm.schedule(take_line + 4, reply, take_line + 32)
+    check(len(returned) == 10, 'return offsets covered: %s' % sorted(returned))
+    run.summary['return_offsets'] = ' '.join('%d:%s' % (o, returned[o][0]) for o in sorted(returned))
+    b.bm.latency = lambda word: 3
+
+    # several flows in one due slot, popped every two cycles
+    ready = Ready(3)
+    b.bm.ready = ready
+    runs = []
+    inserts = []
+    for attempt in range(8):
+        wait_quiet(run)
+        ready.mode = 'low'
+        for flow in (50, 51):
+            run.send(flow, 0, 200, 0)
+            run.send(flow, 1, 200, 0)
+        run.run(40)
+        check(len(core.gfifo) == 4, 'grant FIFO not full')
+        group = (52, 53, 54, 55) if attempt % 2 == 0 else (60, 61, 62)
+        for flow in group:
+            run.send(flow, 0, 1500, 1)
+        for flow in group:
+            run.send(flow, 0, 1500, 1)
+        run.run(40 + 6 * attempt)
+        mark = run.b.edge_of_next_line()
+        ready.mode = 'high'
+        run.run(80)
+        pops = [item for item in events(run, 'pop') if item[1] > mark]
+        best = 1
+        length = 1
+        for a, c in zip(pops, pops[1:]):
+            length = length + 1 if c[1] == a[1] + 2 and c[3] == a[3] else 1
+            best = max(best, length)
+        runs.append(best)
+        slots = [item for item in events(run, 'insert') if item[1] > mark and item[3] != 0]
+        length = 1
+        for a, c in zip(slots, slots[1:]):
+            length = length + 1 if c[1] == a[1] + 2 and c[4] == a[4] else 1
+            inserts.append(length)
+        run.run(600)
+    run.summary['pops_in_a_row'] = max(runs)
+    run.summary['insertions_in_a_row'] = max(inserts) if inserts else 0
+    check(max(runs) >= 3, 'no three pops from one slot every two cycles')
+    check(inserts and max(inserts) >= 3, 'no three insertions into one slot in consecutive periods')
+    wait_quiet(run)
+    run.finish()
+
+
+def test_drr(run):
+    flows = {20: flow_config(400, depth=65280, quantum_c=3072, quantum_l=1024)}
+    for flow in (21, 22):
+        flows[flow] = flow_config(100, depth=8192)
+    run.setup(flows)
+    b = run.b
+    b.bm.latency = lambda word: 29 + (word >> 11) % 4
+    feeder = Feeder((20,), 0.35, 81, lengths=(64, 300, 700, 1000, 1500), limit=12)
+    other = Feeder((21, 22), 0.1, 82, limit=8)
+    b.hooks.append(feeder)
+    b.hooks.append(other)
+    run.run(9000)
+    stop = b.k
+    feeder.on = other.on = False
+    wait_quiet(run)
+    total = [0, 0]
+    for line, word in b.bm.taken:
+        if word & 1023 == 20 and line < stop:
+            total[word >> 10 & 1] += word >> 11 & 0x3FFF
+    run.summary['flow20_bytes'] = '%d:%d' % tuple(total)
+    ratio = total[0] / float(total[1])
+    run.summary['flow20_ratio'] = '%.3f' % ratio
+    check(abs(total[0] - 3 * total[1]) <= 3 * 1500 + 3072, 'classic to low-latency bytes not 3:1')
+    run.finish()
+
+
+def test_idle_wrap(run):
+    flows = {77: flow_config(2, depth=65280, peak=4, peak_depth=2048)}
+    run.setup(flows)
+    b = run.b
+    core = b.core
+    core.events = []
+    run.send(77, 0, 1500, 1)
+    run.run(60)
+    wait_quiet(run)
+    last = events(run, 'decide')[-1]
+    check(last[3] == 'grant', 'first packet not granted')
+    run.summary['tokens_after_grant'] = '%d %d' % (last[5], last[6])
+    stored = (core.bkt_s[77], core.bkt_p[77])
+    target = last[1] + 262144 + 512
+    run.run_until(lambda: b.cycle() >= target - 4, 300000, 'idle stretch')
+
+    # what a design without the refresh would see: the elapsed time aliased by the wrap
+    now = (target + 2) >> 4 & 0x3FFF
+    shaper = flows[77][0]
+    stale = (refill(stored[0], shaper & 0x7FF, (shaper >> 44 & 255) * 256, now)[0],
+             refill(stored[1], shaper >> 22 & 0x7FF, ((shaper >> 52 & 15) + 1) * 2048, now)[0])
+    run.summary['tokens_without_refresh'] = '%d %d' % stale
+    check(min(stale) < 0, 'idle stretch too short to show the wrap')
+    run.send(77, 0, 400, 2)
+    run.run(40)
+    wait_quiet(run)
+    after = events(run, 'decide')[-1]
+    check(after[3] == 'grant' and after[1] > target - 8, 'flow not granted at once after the idle stretch')
+    run.summary['decision_after_idle'] = '%s %d %d' % (after[3], after[5], after[6])
+    run.finish()
+
+
+def test_review(run):
+    flows = {1: flow_config(400, depth=30000), 2: flow_config(0.01, depth=256, peak=0.02, peak_depth=2048),
+             3: flow_config(300, depth=30000)}
+    run.setup(flows)
+    b = run.b
+    core = b.core
+    core.events = []
+    b.bm.latency = lambda word: None if word & 1023 == 1 else 5
+
+    # empty return crossing a new enqueue, in both orders
+    crossed = []
+    for order in ('enqueue first', 'return first'):
+        wait_quiet(run)
+        run.send(1, 0, 800, 1)
+        run.run_until(lambda: (1, 0) in b.bm.held, 300, 'grant of flow 1')
+        take_line, reply = b.bm.held.pop((1, 0))
+        check(reply >> 27 & 1, 'return not empty')
+        if order == 'enqueue first':
+            late = run.send(1, 0, 333, 2, line=take_line + 3)
+            b.bm.schedule(take_line + 30, reply, take_line + 32)
+        else:
+            b.bm.schedule(take_line + 2, reply, take_line + 32)
+            late = run.send(1, 0, 333, 2, line=take_line + 12)
+        run.run_until(lambda: (1, 0) in b.bm.held, 300, 'grant of the new packet')
+        take_line, reply = b.bm.held.pop((1, 0))
+        b.bm.schedule(take_line + 6, reply, take_line + 32)
+        crossed.append(order)
+    run.summary['crossings'] = ', '.join(crossed)
+    b.bm.latency = lambda word: 5
+
+    # descriptors beyond the bounds
+    run.send(2, 0, 64, 0)
+    wait_quiet(run)
+    for i in range(1023):
+        run.send(2, 0, 64, i & 3)
+    for i in range(3):
+        run.send(2, 0, 64, 1, keep=False)
+    for i in range(256):
+        run.send(2, 1, 16383, 1)
+    for i in range(2):
+        run.send(2, 1, 16383, 1, keep=False)
+    run.run_until(lambda: not b.classifier.queue, 10000, 'bulk descriptors')
+    run.run(20)
+    check(core.occ[0][2] >> 22 == 1023 and core.occ[1][2] & 0x3FFFFF == 256 * 16383, 'queue bounds')
+
+    # returns with no grant waiting, and a second return for one grant
+    b.bm.returns[b.k + 5] = 3 | 1 << 10 | 100 << 11
+    run.send(3, 1, 200, 0)
+    run.run_until(lambda: any(word & 1023 == 3 for line, word in b.bm.taken), 300, 'grant of flow 3')
+    b.bm.returns[b.k + 40] = 3 | 1 << 10 | 1 << 27
+    run.run(200)
+    enq_drops = run.reg_read(3)[0]
+    return_drops = run.reg_read(2)[0]
+    check(enq_drops == 5 and return_drops == 2, 'drop counters %d %d' % (enq_drops, return_drops))
+    run.summary['enq_drops'] = enq_drops
+    run.summary['return_drops'] = return_drops
+    run.send(1, 1, 1000, 3)
+    run.run(100)
     run.finish()
 
 

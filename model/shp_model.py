@@ -28,9 +28,9 @@ def saturate(value, low, high):
     return low if value < low else high if value > high else value
 
 
-def float11(value):
-    """Nearest {e, m} word for a rate or reciprocal, clamped to the format's range."""
-    scaled = value * 16384.0
+def float11(value, scale=16384.0):
+    """Nearest {e, m} word for a rate (scale 2^14) or a reciprocal (scale 2^17), clamped to the format's range."""
+    scaled = value * scale
     if scaled <= 128:
         return 0
     e = 0
@@ -45,16 +45,16 @@ def float11(value):
     return e << 7 | saturate(m, 0, 127)
 
 
-def float11_value(word):
-    return (128 + (word & 127)) * (1 << (word >> 7 & 15)) / 16384.0
+def float11_value(word, scale=16384.0):
+    return (128 + (word & 127)) * (1 << (word >> 7 & 15)) / scale
 
 
 def shaper_word(rate_s, rate_p, depth_s, depth_p, quantum_c, quantum_l):
     """Shaper configuration from rates in bytes per time unit, depths and quanta in bytes."""
     rs = float11(rate_s)
     rp = float11(rate_p)
-    inv_s = float11(1.0 / float11_value(rs))
-    inv_p = float11(1.0 / float11_value(rp))
+    inv_s = float11(1.0 / float11_value(rs), 131072.0)
+    inv_p = float11(1.0 / float11_value(rp), 131072.0)
     ds = saturate(depth_s // 256, 0, 255)
     dp = saturate(depth_p // 2048 - 1, 0, 15)
     qc = saturate(quantum_c // 256 - 1, 0, 15)
@@ -71,10 +71,12 @@ def lfsr_step(state):
     return (state >> 1) ^ (0x80200003 if state & 1 else 0)
 
 
-def refill(word, rate, depth, now):
+def refill(word, rate, depth, now, threshold=0):
     tokens = sext(word, 18)
     last = word >> 18 & 0x3FFF
     elapsed = (now - last) & 0x3FFF
+    if elapsed < threshold:
+        return tokens, last
     added = ((128 + (rate & 127)) * elapsed << (rate >> 7 & 15)) >> 14
     tokens = min(tokens + added, depth)
     if added:
@@ -89,12 +91,12 @@ def pack_bucket(tokens, last):
 
 
 def delay_units(nbytes, recip):
-    return min(65535, (nbytes * (128 + (recip & 127)) << (recip >> 7 & 15)) >> 18)
+    return min(65535, (nbytes * (128 + (recip & 127)) << (recip >> 7 & 15)) >> 21)
 
 
 def slots_for(deficit, recip, k):
     x = deficit * (128 + (recip & 127)) << (recip >> 7 & 15)
-    return (x + (1 << (10 + k)) - 1) >> (10 + k)
+    return (x + (1 << (13 + k)) - 1) >> (13 + k)
 
 
 def head_field(length, ecn):
@@ -255,14 +257,16 @@ class Core:
                 self.ack = 0
                 self.rstate = 'idle'
 
-    def edge(self, enq_valid, enq_data, gnt_ready, hl_valid, hl_data, node):
+    def edge(self, enq_valid, enq_data, gnt_ready, hl_valid, hl_data, node, pin_low=False, visible=True):
         x = self.cyc
         odd = x & 1
         sched = x >= 1024
         k = saturate(self.control & 15, 4, 11)
         gap = (self.w - self.t) % NS
-        enq_take = enq_valid and self.enq_ready
-        gnt_take = gnt_ready and bool(self.gfifo)
+        enq_take = enq_valid and self.enq_ready and not pin_low
+        gnt_take = gnt_ready and bool(self.gfifo) and not pin_low
+        output_before = self.gnt_data
+        fifo_before = len(self.gfifo)
         fifo_free = 4 - len(self.gfifo)
         table_free = 16 - len(self.table)
         returns_held = len(self.retfifo)
@@ -292,11 +296,9 @@ class Core:
             # lane E compare and address
             op = self.e_sel
             self.e_sel = None
-            postponed = False
             if op is not None:
                 if op.kind != 'ring' and op.flow == self.popped.get(x - 1):
                     self.postponed = op
-                    postponed = True
                     self.record('postpone', x, op.kind, op.flow)
                     self.note(x, 'lane E %s flow %d postponed' % (op.kind, op.flow))
                 else:
@@ -317,7 +319,7 @@ class Core:
                 self.w = (self.w + 1) % NS
 
             nxt = x + 1
-            self.enq_ready = 1 if nxt >= 1024 and (nxt >> 1) % 8 != 7 and not postponed else 0
+            self.enq_ready = 1 if nxt >= 1024 and (nxt >> 1) % 8 != 7 and self.postponed is None else 0
         else:
             # background visit write
             visit = self.visits.pop(x, None)
@@ -374,21 +376,24 @@ class Core:
                     self.record('enqueue', x, op.flow, op.queue)
                     self.note(x, 'enqueue taken flow %d queue %d length %d ecn %d'
                               % (op.flow, op.queue, op.length, op.ecn))
-                elif self.postponed is not None:
+                elif self.postponed is not None and not service:
                     op = self.postponed
                     self.postponed = None
                 elif ring_waiting and self.rstate == 'held' and not (service and self.served_ring):
                     op = Op('ring', None, x)
                     self.rstate = 'chosen'
                     self.record('ring', x)
-                else:
+                elif service:
                     op = Op('visit', self.pointer, x)
                     self.pointer = (self.pointer + 1) % NFLOWS
+                else:
+                    op = None
                 if service:
-                    self.served_ring = op.kind == 'ring'
+                    self.served_ring = op is not None and op.kind == 'ring'
                 self.e_sel = op
-                self.note(x, 'lane E period %d: %s%s' % (period, op.kind, '' if op.flow is None else
-                                                           ' flow %d' % op.flow))
+                if op is not None:
+                    self.note(x, 'lane E period %d: %s%s' % (period, op.kind, '' if op.flow is None else
+                                                               ' flow %d' % op.flow))
 
             # lane R, first half
             if sched and returns_held:
@@ -407,6 +412,11 @@ class Core:
 
         if self.gfifo:
             self.gnt_data = self.gfifo[0]
+        if pin_low:
+            # enq_ready and gnt_valid are held low by the pin while the internal reset is still high
+            self.enq_ready = 0
+            if visible and (fifo_before > 1 or self.gnt_data != output_before):
+                raise ModelError('grant output register would load at edge %d while rst_n is low' % x)
         self.req_sync = self.req_meta
         self.req_meta = node.req
         self.lfsr = lfsr_step(self.lfsr)
@@ -471,8 +481,8 @@ class Core:
         target = aqm >> 8 & 255
         prob = saturate(prob + ((d - 64 * target) >> (aqm & 15)) + ((d - d_prev) >> (aqm >> 4 & 15)), 0, 65535)
         now = op.select >> 4 & 0x3FFF
-        ts, ls = refill(self.bkt_s[flow], cfg & 0x7FF, (cfg >> 44 & 255) * 256, now)
-        tp, lp = refill(self.bkt_p[flow], cfg >> 22 & 0x7FF, ((cfg >> 52 & 15) + 1) * 2048, now)
+        ts, ls = refill(self.bkt_s[flow], cfg & 0x7FF, (cfg >> 44 & 255) * 256, now, 4096)
+        tp, lp = refill(self.bkt_p[flow], cfg >> 22 & 0x7FF, ((cfg >> 52 & 15) + 1) * 2048, now, 4096)
         self.visits[x + 4] = [flow, prob | d << 16, pack_bucket(ts, ls), pack_bucket(tp, lp), False]
         self.record('visit', x, flow, prob)
         self.note(x, 'visit flow %d: delay %d p %d tokens %d %d' % (flow, d, prob, ts, tp))
@@ -540,10 +550,11 @@ class Core:
             other = 1 - turn
             if backlog[other]:
                 turn = other
-                dc[other] = saturate(dc[other] + quantum[other], -16384, 16383)
+                dc[other] = dc[other] + quantum[other]
             else:
-                dc[turn] = saturate(dc[turn] + quantum[turn], -16384, 16383)
-        grant = ready[turn] and eligible
+                dc[turn] = dc[turn] + quantum[turn]
+        offered = dc[turn] > 0
+        grant = offered and ready[turn] and eligible
         rec.grant = grant
         rec.queue = turn
         rec.inv_s = inv_s
@@ -570,15 +581,21 @@ class Core:
             if nbytes < 0:
                 raise ModelError('flow %d queue %d byte count below zero' % (flow, turn))
             self.occ[turn][flow] = nbytes | packets << 22
-            dc[turn] = saturate(dc[turn] - length, -16384, 16383)
-            self.dfc[flow] = dc[0] & 0x7FFF | (dc[1] & 0x7FFF) << 15 | turn << 30
+            dc[turn] = dc[turn] - length
             if packets == 0 and (self.occ[1 - turn][flow] >> 22) == 0:
                 rec.reinsert = False
             rec.result = 'grant'
         elif not eligible:
             rec.result = 'ineligible'
+        elif not offered:
+            rec.result = 'in debt'
         else:
             rec.result = 'awaited'
+        if not -16384 <= dc[0] <= 16383 or not -16384 <= dc[1] <= 16383:
+            raise ModelError('flow %d deficit out of its 15-bit field' % flow)
+        dfc = dc[0] & 0x7FFF | (dc[1] & 0x7FFF) << 15 | turn << 30
+        if dfc != word:
+            self.dfc[flow] = dfc
         self.record('decide', s, flow, rec.result, turn, ts, tp)
         rec.deficit_s = max(0, -ts)
         rec.deficit_p = max(0, -tp)
@@ -597,7 +614,7 @@ class Core:
             self.note(x, 'flow %d leaves the wheel' % rec.flow)
             return
         delay = max(slots_for(rec.deficit_s, rec.inv_s, k), slots_for(rec.deficit_p, rec.inv_p, k))
-        if rec.result == 'awaited':
+        if rec.result in ('awaited', 'in debt'):
             offset = min(max(gap + delay, 1), NS - 1)
         else:
             offset = min(gap + delay, NS - 1)
@@ -629,6 +646,7 @@ class RingNode:
         self.ack_meta = 0
         self.ack_q = 0
         self.error = 0
+        self.armed = 0
 
     def note(self, j, text):
         if self.log is not None:
@@ -645,6 +663,13 @@ class RingNode:
         out_valid = 0
         out_data = 0
 
+        # input is ignored after a reset until one idle cycle is seen
+        if not self.armed:
+            if not in_valid:
+                self.armed = 1
+            in_valid = 0
+            in_data = 0
+
         if in_valid and not self.prev_valid:
             self.count = 0
             if in_data & 0x40:
@@ -656,14 +681,12 @@ class RingNode:
                 mode = 'keep'
             else:
                 mode = 'drop'
-            if mode == 'pass' and state == 'send':
+            if state == 'send':
                 mode = 'drop'
             self.mode = mode
             self.note(j, 'frame start header %02x: %s' % (in_data, mode))
         elif in_valid:
             self.count += 1
-        else:
-            self.mode = None
 
         if state == 'send':
             out_valid = 1
@@ -675,30 +698,39 @@ class RingNode:
             out_valid = 1
             out_data = in_data
 
-        if in_valid and self.mode == 'keep' and self.count < 12:
-            self.buf[self.count] = in_data
-            if self.count == 0:
-                self.state = 'receive'
-            if self.count == 11:
-                self.state = 'stored'
+        if state == 'receive':
+            if in_valid and self.count < 12:
+                self.buf[self.count] = in_data
+                if self.count == 11:
+                    self.state = 'stored'
+            else:
+                self.state = 'idle'
+                self.note(j, 'short frame discarded')
+        elif state == 'idle' and in_valid and self.mode == 'keep':
+            self.buf[0] = in_data
+            self.state = 'receive'
         elif state == 'stored':
-            self.req = 1
-            self.state = 'request'
-            self.note(j, 'request raised')
+            if in_valid:
+                self.state = 'idle'
+                self.note(j, 'long frame discarded')
+            else:
+                self.req = 1
+                self.state = 'request'
+                self.note(j, 'request raised')
         elif state == 'request' and ack_q:
             self.req = 0
             self.note(j, 'acknowledge seen, request dropped')
             self.error = error
-            if self.buf[0] >> 7:
-                data = 0 if error else rdata if self.buf[1] == 1 else rdata & MASK32
-                self.buf[4:12] = list(data.to_bytes(8, 'big'))
+            if self.buf[0] >> 7 or error:
+                self.buf[4:12] = list(rdata.to_bytes(8, 'big'))
             self.state = 'send' if not in_valid else 'wait'
-            if not in_valid:
-                self.index = 0
+            self.index = 0
         elif state == 'wait' and not in_valid:
             self.state = 'send'
             self.index = 0
 
+        if not in_valid:
+            self.mode = None
         self.out_valid = out_valid
         self.out_data = out_data
         self.prev_valid = in_valid
@@ -795,20 +827,26 @@ class RingMaster:
         self.responses = []
         self.timeout = 400
         self.current = None
+        self.lost = False
+        self.injecting = []
 
     def reset(self):
-        self.sending = None
-        self.waiting = False
-        self.collected = []
-        self.gap = 4
         if self.current is not None:
-            self.responses.append((self.current, None))
-            self.current = None
+            self.lost = True
 
     def busy(self):
-        return bool(self.frames) or self.sending is not None or self.waiting
+        return bool(self.frames) or self.sending is not None or self.waiting or bool(self.injecting)
 
     def drive(self, line):
+        if self.injecting:
+            return 1, self.injecting.pop(0)
+        if self.sending is None and self.frames and self.frames[0].get('nowait') and \
+                self.frames[0]['line'] <= line:
+            # sent without waiting for anything, to test frames that the node must drop
+            entry = self.frames.popleft()
+            self.injecting = list(entry['bytes'][1:])
+            self.responses.append((entry, 'injected'))
+            return 1, entry['bytes'][0]
         if self.sending is not None:
             byte = self.sending[self.index]
             self.index += 1
@@ -830,7 +868,16 @@ class RingMaster:
         return 0, 0
 
     def observe(self, out_valid, out_data):
-        if not self.waiting:
+        if not self.waiting and self.sending is None:
+            return
+        if self.lost and self.sending is None:
+            self.responses.append((self.current, None))
+            self.current = None
+            self.waiting = False
+            self.lost = False
+            self.gap = 1
+            return
+        if self.sending is not None and (not out_valid or self.lost):
             return
         self.wait_lines += 1
         if out_valid:
@@ -864,6 +911,7 @@ class Bench:
         self.clk_phase = 0
         self.rclk_phase = 0
         self.rst_n = 0
+        self.rst_n_before = 0
         self.rrst_n = 0
         self.rst_meta = 0
         self.rst_sync = 0
@@ -930,20 +978,25 @@ class Bench:
     def clk_fall(self):
         k = self.k
         rst = self.rst_plan.pop(k, self.rst_n)
-        if not rst:
-            if self.rst_n:
-                if k * CLK_PS % RCLK_PS == RCLK_PS // 2:
-                    raise ModelError('core reset asserted at an rclk edge (line %d)' % k)
-                self.classifier.reset()
-                self.bm.reset()
-                self.cyc0_line = None
-                self.note_line('core reset asserted')
-            self.core.async_reset()
-            self.rst_meta = self.rst_sync = 0
+        if not rst and self.rst_n:
+            self.note_line('rst_n falls')
+        elif not rst and self.rst_n_before:
+            # the classifier and buffer manager are reset with the core, one cycle after the pin falls,
+            # so that the pin falls in a cycle in which they offer transfers
+            self.classifier.reset()
+            self.bm.reset()
+        self.rst_n_before = self.rst_n
         self.rst_n = rst
         for hook in self.hooks:
             hook(self, k)
         enq_valid, enq_data = self.classifier.drive(k)
+        desc = self.classifier.offered
+        if desc is not None and not desc.get('stored'):
+            # the packet is in the buffer manager before its descriptor is offered
+            desc['stored'] = True
+            if desc['keep']:
+                self.bm.fifos[(enq_data & 1023, enq_data >> 10 & 1)].append((enq_data >> 11 & 0x3FFF,
+                                                                             enq_data >> 25 & 3))
         gnt_ready = self.bm.ready(k)
         hl_valid, hl_data = self.bm.drive(k)
         self.inputs = (enq_valid, enq_data, gnt_ready, hl_valid, hl_data)
@@ -951,28 +1004,34 @@ class Bench:
     def clk_rise(self):
         enq_valid, enq_data, gnt_ready, hl_valid, hl_data = self.inputs
         core = self.core
-        enq_take = enq_valid and core.enq_ready and self.rst_sync
-        gnt_take = gnt_ready and bool(core.gfifo) and self.rst_sync
+        active = self.rst_sync
+        pin_low = not self.rst_n
+        enq_take = enq_valid and core.enq_ready and active and not pin_low
+        gnt_take = gnt_ready and bool(core.gfifo) and active and not pin_low
         gnt_word = core.gfifo[0] if gnt_take else None
-        if self.rst_sync:
-            core.edge(enq_valid, enq_data, gnt_ready, hl_valid, hl_data, self.node)
+        if active:
+            core.edge(enq_valid, enq_data, gnt_ready, hl_valid, hl_data, self.node, pin_low, self.rst_meta)
         else:
             core.idle_edge()
-        if self.rst_n:
-            if not self.rst_sync and self.rst_meta:
-                self.cyc0_line = self.k
-                self.note_line('core cycle 0')
-            self.rst_sync = self.rst_meta
-            self.rst_meta = 1
+
+        # two-stage synchronizer of rst_n, for assertion and release
+        released = self.rst_meta
+        self.rst_meta = self.rst_n
+        if active and not released:
+            core.async_reset()
+            self.cyc0_line = None
+            self.note_line('internal core reset asserted')
+        elif released and not active:
+            self.cyc0_line = self.k
+            self.note_line('core cycle 0')
+        self.rst_sync = released
+
         if self.record:
             self.clk_lines.append('%x %x %012x %x %x %08x %x %x %08x' % (
                 self.rst_n, enq_valid, enq_data, gnt_ready, hl_valid, hl_data,
-                core.enq_ready, 1 if core.gfifo else 0, core.gnt_data))
+                0 if pin_low else core.enq_ready, 1 if core.gfifo and not pin_low else 0, core.gnt_data))
         if enq_take:
             desc = self.classifier.queue.popleft()
-            if desc['keep']:
-                self.bm.fifos[(enq_data & 1023, enq_data >> 10 & 1)].append((enq_data >> 11 & 0x3FFF,
-                                                                             enq_data >> 25 & 3))
             desc['taken'] = self.k
         if gnt_take:
             self.bm.take(self.k, gnt_word)
@@ -988,16 +1047,14 @@ class Bench:
     def rclk_fall(self):
         j = self.j
         rst = self.rrst_plan.pop(j, self.rrst_n)
-        if not rst:
-            if self.rrst_n:
-                self.master.reset()
-                if self.debug:
-                    self.debug('R%-7d          ring reset asserted' % j)
-            self.node.async_reset()
-            self.rrst_meta = self.rrst_sync = 0
-            self.master.gap = max(self.master.gap, 4)
+        if not rst and self.rrst_n:
+            self.master.reset()
+            if self.debug:
+                self.debug('R%-7d          rrst_n falls' % j)
         self.rrst_n = rst
-        if rst and self.rrst_sync:
+        master = self.master
+        if master.sending is not None or master.injecting or (rst and self.rrst_sync) or \
+                (master.frames and master.frames[0].get('nowait') and master.frames[0]['line'] <= j):
             self.rinputs = self.master.drive(j)
         else:
             self.rinputs = (0, 0)
@@ -1005,11 +1062,16 @@ class Bench:
     def rclk_rise(self):
         in_valid, in_data = self.rinputs
         node = self.node
-        if self.rrst_sync:
+        active = self.rrst_sync
+        if active:
             node.edge(self.j, in_valid, in_data, self.core.ack, self.core.rdata, self.core.rerr)
-        if self.rrst_n:
-            self.rrst_sync = self.rrst_meta
-            self.rrst_meta = 1
+        released = self.rrst_meta
+        self.rrst_meta = self.rrst_n
+        if active and not released:
+            node.async_reset()
+            if self.debug:
+                self.debug('R%-7d          internal ring reset asserted' % self.j)
+        self.rrst_sync = released
         if self.record:
             self.rclk_lines.append('%x %x %02x %x %02x' % (self.rrst_n, in_valid, in_data,
                                                           node.out_valid, node.out_data))
