@@ -1133,6 +1133,7 @@ module shp_fsp #(
   logic        e3_accept;
   logic        e3_was_empty;
   logic        e3_flow_idle;
+  logic        enq_over;
 
   assign e3_occ_c     = e3_fwd_occ_c_hit ? e3_fwd_occ_c : cap_occ_c;
   assign e3_occ_l     = e3_fwd_occ_l_hit ? e3_fwd_occ_l : cap_occ_l;
@@ -1145,11 +1146,14 @@ module shp_fsp #(
   assign e3_was_empty = e3_held[31:22] == 10'd0;
   assign e3_flow_idle = e3_occ_c[31:22] == 10'd0 && e3_occ_l[31:22] == 10'd0;
 
+  // ENQ_DROPS counts at edge 2p+6, the edge of the write that was not done
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       hist_1_valid <= 1'b0;
       hist_2_valid <= 1'b0;
       ins_e_valid  <= 1'b0;
+      enq_over     <= 1'b0;
       enq_drop     <= 1'b0;
     end else begin
       if (!odd) begin
@@ -1157,7 +1161,8 @@ module shp_fsp #(
         hist_2_valid <= hist_1_valid;
       end
       ins_e_valid <= e3_accept && e3_flow_idle;
-      enq_drop    <= e3_enq && e3_over;
+      enq_over    <= e3_enq && e3_over;
+      enq_drop    <= enq_over;
     end
   end
 
