@@ -255,8 +255,8 @@ whose hop count is not zero passes with its hop count less one. Passing takes on
 A frame without the response bit and with hop count 0 is for this node. The node keeps it, does the access, and
 then sends the frame back on ``ring_out`` as a response: the response bit set, the error bit as the access went,
 hop count 0, bytes 1 to 3 as received, and bytes 4 to 11 holding the data read (reads) or the data received
-(writes). In a read of space 0 or 2, bytes 4 to 7 are 0. The response starts in the first cycle in which the node
-is not passing a frame and ``ring_in_valid`` was low in the cycle before. A frame for this node that arrives while
+(writes). In a read of space 0 or 2, bytes 4 to 7 are 0. The response starts once the node has its answer and has sampled ``ring_in_valid`` low, as the plan's section
+Ring node and crossing gives to the edge. A frame for this node that arrives while
 it holds a frame or sends a response is dropped, and so is any frame that arrives while it sends a response. A frame
 for this node that is not exactly 12 bytes long is dropped.
 
@@ -287,8 +287,12 @@ index  name              access  reset        contents
 
 Writes to read-only registers are ignored and answered without error. Counters wrap.
 
-Per-flow configuration, space 1 (shaper, 64 bits) and space 2 (AQM, 32 bits), one word per flow. Neither is reset,
-so every flow must be written before its first descriptor. The fields are given in the plan (section Memories).
+Per-flow configuration, space 1 (shaper, 64 bits) and space 2 (AQM, 32 bits), one word per flow. Neither is reset.
+The fields are given in the plan (section Memories). The background engine visits every flow, configured or not, and
+a visit of a flow whose configuration was never written leaves undefined bucket and AQM state behind it. Software
+therefore brings the block up in this order: release both resets, wait for cycle 1,024, write the configuration of
+every flow in use, then apply a core reset, which clears the flow state and keeps the configuration. A flow whose
+configuration is changed later keeps its state, and the new values apply from its next refill.
 
 Reset
 -----
