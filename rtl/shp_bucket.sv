@@ -15,6 +15,9 @@ module shp_bucket #(
   input  logic          a_load,
   input  logic          a_refresh,
   input  logic [31:0]   a_word,
+  input  logic          a_forward,
+  input  logic [31:0]   a_forward_word,
+  input  logic [13:0]   a_forward_elapsed,
   input  logic [10:0]   a_rate,
   input  logic [10:0]   a_inverse,
   input  logic [16:0]   a_depth,
@@ -31,13 +34,16 @@ module shp_bucket #(
   output logic [AW-1:0] c_offset
 );
 
-  // stage A: tokens added since the last refill
+  // stage A: tokens added since the last refill. A forwarded word comes with
+  // its elapsed time already formed, so that its select follows the subtractor.
+  logic [31:0] a_stored;
   logic [13:0] a_elapsed;
   logic [21:0] a_product;
   logic [36:0] a_scaled;
   logic [22:0] a_added;
 
-  assign a_elapsed = a_now - a_word[31:18];
+  assign a_stored  = a_forward ? a_forward_word : a_word;
+  assign a_elapsed = a_forward ? a_forward_elapsed : a_now - a_word[31:18];
   assign a_product = {1'b1, a_rate[6:0]} * a_elapsed;
   assign a_scaled  = {15'd0, a_product} << a_rate[10:7];
   assign a_added   = a_scaled[36:14];
@@ -59,8 +65,8 @@ module shp_bucket #(
   );
 
   always_ff @(posedge a_gclk) begin
-    b_tokens  <= a_word[17:0];
-    b_last    <= a_word[31:18];
+    b_tokens  <= a_stored[17:0];
+    b_last    <= a_stored[31:18];
     b_now     <= a_now;
     b_added   <= a_added;
     b_depth   <= a_depth;
@@ -108,21 +114,44 @@ module shp_bucket #(
   end
 
   // stage C: ceil(deficit x inverse / 2^(13 + k)) as one right shift by
-  // 13 + k - e, which stays at 2 or more for k from 4 and e up to 15; the bits
-  // shifted out round the quotient up through the carry of the gap addition
+  // 13 + k - e, which stays at 2 or more for k from 4 and e up to 15. The
+  // product loses nonzero bits exactly when its trailing zeros, those of the
+  // deficit plus those of 128 + m, are fewer than the shift, which is known
+  // long before the product; the round-up then enters as the carry of the gap
+  // addition.
   logic [25:0] c_product;
   logic [4:0]  c_shift;
   logic [25:0] c_quotient;
-  logic [25:0] c_lost_mask;
+  logic [4:0]  c_zeros_deficit;
+  logic [2:0]  c_zeros_mantissa;
+  logic [5:0]  c_zeros;
   logic        c_lost;
   logic [AW:0] c_sum;
   logic        c_over;
 
+  always_comb begin
+    c_zeros_deficit = 5'd18;
+    for (int i = 17; i >= 0; i--) begin
+      if (c_deficit[i]) begin
+        c_zeros_deficit = 5'(i);
+      end
+    end
+  end
+
+  always_comb begin
+    c_zeros_mantissa = 3'd7;
+    for (int i = 6; i >= 0; i--) begin
+      if (c_inverse[i]) begin
+        c_zeros_mantissa = 3'(i);
+      end
+    end
+  end
+
   assign c_product   = c_deficit * {1'b1, c_inverse[6:0]};
   assign c_shift     = 5'd13 + {1'b0, c_slot_shift} - {1'b0, c_inverse[10:7]};
   assign c_quotient  = c_product >> c_shift;
-  assign c_lost_mask = ~({26{1'b1}} << c_shift);
-  assign c_lost      = |(c_product & c_lost_mask);
+  assign c_zeros     = {1'b0, c_zeros_deficit} + {3'd0, c_zeros_mantissa};
+  assign c_lost      = c_deficit != 18'd0 && c_zeros < {1'b0, c_shift};
   assign c_sum       = {1'b0, c_gap} + {1'b0, c_quotient[AW-1:0]} + {{AW{1'b0}}, c_lost};
   assign c_over      = |c_quotient[25:AW] || c_sum[AW];
   assign c_offset    = c_over ? AW'(NS - 1) : c_sum[AW-1:0];

@@ -902,14 +902,12 @@ module shp_fsp #(
   logic        e3_fwd_bkt_hit;
   logic [31:0] e3_fwd_bkt_s;
   logic [31:0] e3_fwd_bkt_p;
-  logic [31:0] bucket_s_in;
-  logic [31:0] bucket_p_in;
+  logic [13:0] e3_fwd_elapsed_s;
+  logic [13:0] e3_fwd_elapsed_p;
   logic [13:0] bucket_now;
   logic        bucket_load;
 
   assign e3_visit    = e3_valid && e3_kind == OP_VISIT;
-  assign bucket_s_in = e3_fwd_bkt_hit ? e3_fwd_bkt_s : cap_bkt_s;
-  assign bucket_p_in = e3_fwd_bkt_hit ? e3_fwd_bkt_p : cap_bkt_p;
   assign bucket_now  = e3_visit ? visit_now : now_2;
   assign bucket_load = c3_valid || e3_visit;
 
@@ -921,43 +919,49 @@ module shp_fsp #(
   logic [AW-1:0] offset_p;
 
   shp_bucket #(.NS(NS)) u_bucket_s (
-    .clk          (clk),
-    .test_en      (test_en),
-    .a_load       (bucket_load),
-    .a_refresh    (e3_visit),
-    .a_word       (bucket_s_in),
-    .a_rate       (cfg_rate_s),
-    .a_inverse    (cfg_inv_s),
-    .a_depth      (cfg_depth_s),
-    .a_now        (bucket_now),
-    .b_load       (c4_valid),
-    .b_grant      (c4_grant),
-    .b_len        (c4_len),
-    .b_eligible   (eligible_s),
-    .b_word       (bucket_s_word),
-    .c_slot_shift (slot_shift),
-    .c_gap        (gap),
-    .c_offset     (offset_s)
+    .clk               (clk),
+    .test_en           (test_en),
+    .a_load            (bucket_load),
+    .a_refresh         (e3_visit),
+    .a_word            (cap_bkt_s),
+    .a_forward         (e3_fwd_bkt_hit),
+    .a_forward_word    (e3_fwd_bkt_s),
+    .a_forward_elapsed (e3_fwd_elapsed_s),
+    .a_rate            (cfg_rate_s),
+    .a_inverse         (cfg_inv_s),
+    .a_depth           (cfg_depth_s),
+    .a_now             (bucket_now),
+    .b_load            (c4_valid),
+    .b_grant           (c4_grant),
+    .b_len             (c4_len),
+    .b_eligible        (eligible_s),
+    .b_word            (bucket_s_word),
+    .c_slot_shift      (slot_shift),
+    .c_gap             (gap),
+    .c_offset          (offset_s)
   );
 
   shp_bucket #(.NS(NS)) u_bucket_p (
-    .clk          (clk),
-    .test_en      (test_en),
-    .a_load       (bucket_load),
-    .a_refresh    (e3_visit),
-    .a_word       (bucket_p_in),
-    .a_rate       (cfg_rate_p),
-    .a_inverse    (cfg_inv_p),
-    .a_depth      (cfg_depth_p),
-    .a_now        (bucket_now),
-    .b_load       (c4_valid),
-    .b_grant      (c4_grant),
-    .b_len        (c4_len),
-    .b_eligible   (eligible_p),
-    .b_word       (bucket_p_word),
-    .c_slot_shift (slot_shift),
-    .c_gap        (gap),
-    .c_offset     (offset_p)
+    .clk               (clk),
+    .test_en           (test_en),
+    .a_load            (bucket_load),
+    .a_refresh         (e3_visit),
+    .a_word            (cap_bkt_p),
+    .a_forward         (e3_fwd_bkt_hit),
+    .a_forward_word    (e3_fwd_bkt_p),
+    .a_forward_elapsed (e3_fwd_elapsed_p),
+    .a_rate            (cfg_rate_p),
+    .a_inverse         (cfg_inv_p),
+    .a_depth           (cfg_depth_p),
+    .a_now             (bucket_now),
+    .b_load            (c4_valid),
+    .b_grant           (c4_grant),
+    .b_len             (c4_len),
+    .b_eligible        (eligible_p),
+    .b_word            (bucket_p_word),
+    .c_slot_shift      (slot_shift),
+    .c_gap             (gap),
+    .c_offset          (offset_p)
   );
 
   // c4 registers
@@ -1118,6 +1122,8 @@ module shp_fsp #(
     e3_fwd_bkt_hit   <= e2_valid && e2_kind == OP_VISIT && e2_d_res_hit;
     e3_fwd_bkt_s     <= d_res_bkt_s;
     e3_fwd_bkt_p     <= d_res_bkt_p;
+    e3_fwd_elapsed_s <= visit_now - d_res_bkt_s[31:18];
+    e3_fwd_elapsed_p <= visit_now - d_res_bkt_p[31:18];
   end
 
   // ---------------------------------------------------------------------------

@@ -136,6 +136,9 @@ module fsp_arith_tb;
   logic          bkt_a_load;
   logic          bkt_a_refresh;
   logic [31:0]   bkt_a_word;
+  logic          bkt_a_forward;
+  logic [31:0]   bkt_a_forward_word;
+  logic [13:0]   bkt_a_forward_elapsed;
   logic [10:0]   bkt_a_rate;
   logic [10:0]   bkt_a_inverse;
   logic [16:0]   bkt_a_depth;
@@ -153,8 +156,11 @@ module fsp_arith_tb;
     .clk          (clk),
     .test_en      (1'b0),
     .a_load       (bkt_a_load),
-    .a_refresh    (bkt_a_refresh),
-    .a_word       (bkt_a_word),
+    .a_refresh         (bkt_a_refresh),
+    .a_word            (bkt_a_word),
+    .a_forward         (bkt_a_forward),
+    .a_forward_word    (bkt_a_forward_word),
+    .a_forward_elapsed (bkt_a_forward_elapsed),
     .a_rate       (bkt_a_rate),
     .a_inverse    (bkt_a_inverse),
     .a_depth      (bkt_a_depth),
@@ -267,7 +273,8 @@ module fsp_arith_tb;
   endfunction
 
   function automatic logic [17:0] random_tokens(input longint depth);
-    case ($urandom_range(0, 5))
+    case ($urandom_range(0, 6))
+      5: return 18'(-(32'd1 << $urandom_range(0, 16)));
       0: return 18'(-$signed(18'($urandom_range(0, 81663))));
       1: return 18'(depth);
       2: return 18'd0;
@@ -291,7 +298,9 @@ module fsp_arith_tb;
       word          = {14'($urandom), random_tokens(depth)};
       bkt_a_load    = 1'b1;
       bkt_a_refresh = ($urandom_range(0, 3) == 0);
-      bkt_a_word    = word;
+      bkt_a_forward = ($urandom_range(0, 3) == 0);
+      bkt_a_word    = bkt_a_forward ? $urandom : word;
+      bkt_a_forward_word = bkt_a_forward ? word : $urandom;
       bkt_a_rate    = random_float();
       bkt_a_inverse = random_float();
       bkt_a_depth   = 17'(depth);
@@ -300,6 +309,7 @@ module fsp_arith_tb;
         1: bkt_a_now = word[31:18] + 14'($urandom_range(4094, 4097));
         default: bkt_a_now = 14'($urandom);
       endcase
+      bkt_a_forward_elapsed = bkt_a_now - word[31:18];
       @(negedge clk);
       bkt_a_load    = 1'b0;
       bkt_b_load    = 1'b1;
@@ -307,7 +317,7 @@ module fsp_arith_tb;
       bkt_b_len     = 14'($urandom_range(1, 16383));
       k             = $urandom_range(4, 11);
       gapv          = ($urandom_range(0, 3) == 0) ? $urandom_range(200, 255) : $urandom_range(0, 40);
-      bucket_ref(bkt_a_word, bkt_a_rate, bkt_a_inverse, depth, bkt_a_now, bkt_a_refresh, bkt_b_grant, bkt_b_len, k, gapv, eligible, word_next, offset);
+      bucket_ref(word, bkt_a_rate, bkt_a_inverse, depth, bkt_a_now, bkt_a_refresh, bkt_b_grant, bkt_b_len, k, gapv, eligible, word_next, offset);
       #1;
       if ((!bkt_a_refresh && bkt_b_eligible !== eligible) || bkt_b_word !== word_next) begin
         errors++;
