@@ -83,7 +83,6 @@ module shp_bucket #(
   logic signed [17:0] b_debited;
   logic signed [17:0] b_tokens_next;
   logic [13:0]        b_last_next;
-  logic [17:0]        b_deficit;
 
   assign b_sum         = 25'(b_tokens) + $signed({2'b00, b_added});
   assign b_sum_less    = b_sum - $signed({11'd0, b_len});
@@ -95,11 +94,67 @@ module shp_bucket #(
   assign b_tokens_next = b_grant ? b_debited : b_kept;
   assign b_last_next   = (b_added == 23'd0) ? b_last : b_now;
   assign b_word        = b_keep ? {b_last, b_tokens} : {b_last_next, b_tokens_next};
-  assign b_deficit     = b_tokens_next[17] ? -b_tokens_next : 18'd0;
 
-  logic        b_gclk;
-  logic [17:0] c_deficit;
-  logic [10:0] c_inverse;
+  // The deficit max(0, -t'') is formed from candidates that do not wait for
+  // the grant: max(0, len - t') after a grant and max(0, -t') otherwise. It
+  // never exceeds 16,383, because tokens are only debited from 0 or more by at
+  // most 16,383, so 14 bits carry it; a wider value can only come from a
+  // corrupted word and is sent to the far end of the wheel.
+  logic signed [24:0] b_short_sum;
+  logic signed [24:0] b_short_depth;
+  logic signed [24:0] b_short_granted;
+  logic signed [24:0] b_short_idle;
+  logic signed [24:0] b_need;
+  logic [13:0]        b_deficit;
+  logic               b_deficit_over;
+
+  assign b_short_sum     = $signed({11'd0, b_len}) - 25'(b_tokens) - $signed({2'b00, b_added});
+  assign b_short_depth   = -25'(b_depth_less);
+  assign b_short_granted = b_full ? b_short_depth : b_short_sum;
+  assign b_short_idle    = -b_sum;
+  assign b_need          = b_grant ? b_short_granted : b_short_idle;
+  assign b_deficit_over  = !b_need[24] && |b_need[23:14];
+  assign b_deficit       = b_need[24] ? 14'd0 : b_need[13:0];
+
+  // deficit x (128 + m) as a carry-save pair: eight rows, four levels of 3:2
+  // compressors; the carry-propagate addition is left to stage C
+  localparam int PW = 22;
+
+  logic [PW-1:0] b_row [8];
+  logic [PW-1:0] b_l1 [6];
+  logic [PW-1:0] b_l2 [4];
+  logic [PW-1:0] b_l3 [3];
+  logic [PW-1:0] b_save_sum;
+  logic [PW-1:0] b_save_carry;
+
+  always_comb begin
+    for (int i = 0; i < 7; i++) begin
+      b_row[i] = b_inverse[i] ? PW'({8'd0, b_deficit}) << i : '0;
+    end
+    b_row[7] = PW'({8'd0, b_deficit}) << 7;
+    b_l1[0] = b_row[0] ^ b_row[1] ^ b_row[2];
+    b_l1[1] = ((b_row[0] & b_row[1]) | (b_row[0] & b_row[2]) | (b_row[1] & b_row[2])) << 1;
+    b_l1[2] = b_row[3] ^ b_row[4] ^ b_row[5];
+    b_l1[3] = ((b_row[3] & b_row[4]) | (b_row[3] & b_row[5]) | (b_row[4] & b_row[5])) << 1;
+    b_l1[4] = b_row[6];
+    b_l1[5] = b_row[7];
+    b_l2[0] = b_l1[0] ^ b_l1[1] ^ b_l1[2];
+    b_l2[1] = ((b_l1[0] & b_l1[1]) | (b_l1[0] & b_l1[2]) | (b_l1[1] & b_l1[2])) << 1;
+    b_l2[2] = b_l1[3] ^ b_l1[4] ^ b_l1[5];
+    b_l2[3] = ((b_l1[3] & b_l1[4]) | (b_l1[3] & b_l1[5]) | (b_l1[4] & b_l1[5])) << 1;
+    b_l3[0] = b_l2[0] ^ b_l2[1] ^ b_l2[2];
+    b_l3[1] = ((b_l2[0] & b_l2[1]) | (b_l2[0] & b_l2[2]) | (b_l2[1] & b_l2[2])) << 1;
+    b_l3[2] = b_l2[3];
+    b_save_sum   = b_l3[0] ^ b_l3[1] ^ b_l3[2];
+    b_save_carry = ((b_l3[0] & b_l3[1]) | (b_l3[0] & b_l3[2]) | (b_l3[1] & b_l3[2])) << 1;
+  end
+
+  logic          b_gclk;
+  logic [13:0]   c_deficit;
+  logic          c_deficit_over;
+  logic [PW-1:0] c_save_sum;
+  logic [PW-1:0] c_save_carry;
+  logic [10:0]   c_inverse;
 
   shp_icg u_icg_b (
     .clk     (clk),
@@ -109,8 +164,11 @@ module shp_bucket #(
   );
 
   always_ff @(posedge b_gclk) begin
-    c_deficit <= b_deficit;
-    c_inverse <= b_inverse;
+    c_deficit      <= b_deficit;
+    c_deficit_over <= b_deficit_over;
+    c_save_sum     <= b_save_sum;
+    c_save_carry   <= b_save_carry;
+    c_inverse      <= b_inverse;
   end
 
   // stage C: ceil(deficit x inverse / 2^(13 + k)) as one right shift by
@@ -119,21 +177,21 @@ module shp_bucket #(
   // deficit plus those of 128 + m, are fewer than the shift, which is known
   // long before the product; the round-up then enters as the carry of the gap
   // addition.
-  logic [25:0] c_product;
-  logic [4:0]  c_shift;
-  logic [25:0] c_quotient;
-  logic [4:0]  c_zeros_deficit;
-  logic [2:0]  c_zeros_mantissa;
-  logic [5:0]  c_zeros;
-  logic        c_lost;
-  logic [AW:0] c_sum;
-  logic        c_over;
+  logic [PW-1:0] c_product;
+  logic [4:0]    c_shift;
+  logic [PW-1:0] c_quotient;
+  logic [3:0]    c_zeros_deficit;
+  logic [2:0]    c_zeros_mantissa;
+  logic [4:0]    c_zeros;
+  logic          c_lost;
+  logic [AW:0]   c_sum;
+  logic          c_over;
 
   always_comb begin
-    c_zeros_deficit = 5'd18;
-    for (int i = 17; i >= 0; i--) begin
+    c_zeros_deficit = 4'd14;
+    for (int i = 13; i >= 0; i--) begin
       if (c_deficit[i]) begin
-        c_zeros_deficit = 5'(i);
+        c_zeros_deficit = 4'(i);
       end
     end
   end
@@ -147,13 +205,13 @@ module shp_bucket #(
     end
   end
 
-  assign c_product   = c_deficit * {1'b1, c_inverse[6:0]};
-  assign c_shift     = 5'd13 + {1'b0, c_slot_shift} - {1'b0, c_inverse[10:7]};
-  assign c_quotient  = c_product >> c_shift;
-  assign c_zeros     = {1'b0, c_zeros_deficit} + {3'd0, c_zeros_mantissa};
-  assign c_lost      = c_deficit != 18'd0 && c_zeros < {1'b0, c_shift};
-  assign c_sum       = {1'b0, c_gap} + {1'b0, c_quotient[AW-1:0]} + {{AW{1'b0}}, c_lost};
-  assign c_over      = |c_quotient[25:AW] || c_sum[AW];
-  assign c_offset    = c_over ? AW'(NS - 1) : c_sum[AW-1:0];
+  assign c_product  = c_save_sum + c_save_carry;
+  assign c_shift    = 5'd13 + {1'b0, c_slot_shift} - {1'b0, c_inverse[10:7]};
+  assign c_quotient = c_product >> c_shift;
+  assign c_zeros    = {1'b0, c_zeros_deficit} + {2'd0, c_zeros_mantissa};
+  assign c_lost     = c_deficit != 14'd0 && c_zeros < c_shift;
+  assign c_sum      = {1'b0, c_gap} + {1'b0, c_quotient[AW-1:0]} + {{AW{1'b0}}, c_lost};
+  assign c_over     = c_deficit_over || |c_quotient[PW-1:AW] || c_sum[AW];
+  assign c_offset   = c_over ? AW'(NS - 1) : c_sum[AW-1:0];
 
 endmodule

@@ -50,6 +50,7 @@ module fsp_arith_tb;
     deficit  = (after < 0) ? -after : 0;
     x        = deficit * float_value(inverse) * (longint'(1) << inverse[10:7]);
     slots    = ceil_div_pow2(x, 13 + k);
+    if (deficit > 16383) slots = NS;
     total    = longint'(gapv) + slots;
     offset   = (total > NS - 1) ? NS - 1 : int'(total);
   endtask
@@ -275,7 +276,7 @@ module fsp_arith_tb;
   function automatic logic [17:0] random_tokens(input longint depth);
     case ($urandom_range(0, 6))
       5: return 18'(-(32'd1 << $urandom_range(0, 16)));
-      0: return 18'(-$signed(18'($urandom_range(0, 81663))));
+      0: return 18'(-$signed(18'($urandom_range(0, 16383))));
       1: return 18'(depth);
       2: return 18'd0;
       3: return 18'(-1);
@@ -313,10 +314,11 @@ module fsp_arith_tb;
       @(negedge clk);
       bkt_a_load    = 1'b0;
       bkt_b_load    = 1'b1;
-      bkt_b_grant   = bkt_a_refresh ? 1'b0 : 1'($urandom);
       bkt_b_len     = 14'($urandom_range(1, 16383));
       k             = $urandom_range(4, 11);
       gapv          = ($urandom_range(0, 3) == 0) ? $urandom_range(200, 255) : $urandom_range(0, 40);
+      bucket_ref(word, bkt_a_rate, bkt_a_inverse, depth, bkt_a_now, bkt_a_refresh, 1'b0, bkt_b_len, k, gapv, eligible, word_next, offset);
+      bkt_b_grant   = !bkt_a_refresh && eligible && 1'($urandom);
       bucket_ref(word, bkt_a_rate, bkt_a_inverse, depth, bkt_a_now, bkt_a_refresh, bkt_b_grant, bkt_b_len, k, gapv, eligible, word_next, offset);
       #1;
       if ((!bkt_a_refresh && bkt_b_eligible !== eligible) || bkt_b_word !== word_next) begin
