@@ -1,10 +1,8 @@
-// One token bucket. Stage A refills the stored tokens from the time elapsed since
-// the last refill, stage B clamps to the depth, tells eligibility and debits a
-// grant, stage C turns the remaining deficit into wheel slots. Decisions use
-// stage A in odd cycles and visits of the background engine in even cycles, so
-// the two never meet; only decisions use stage C. A visit refreshes the bucket
-// only when 4,096 time units or more have passed, and otherwise returns the word
-// it was given.
+// One token bucket. Stage A refills the tokens for the time elapsed since the
+// last refill, stage B clamps them to the depth, tells eligibility and debits a
+// grant, and stage C turns the remaining deficit into wheel slots. Decisions use
+// stages A and B in odd and even cycles and visits in even and odd ones, so the
+// two never meet; a visit leaves the word as it is unless 4,096 time units passed.
 module shp_bucket #(
   parameter int NS = 256,
   localparam int AW = $clog2(NS)

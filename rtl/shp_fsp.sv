@@ -349,7 +349,6 @@ module shp_fsp #(
   logic        e1_queue;
   logic [13:0] e1_len;
   logic        e1_ecn;
-  logic        e1_write;
   logic        e1_space_aqm;
   logic        e2_valid;
   logic [1:0]  e2_kind;
@@ -357,7 +356,6 @@ module shp_fsp #(
   logic        e2_queue;
   logic [13:0] e2_len;
   logic        e2_ecn;
-  logic        e2_write;
   logic        e2_space_aqm;
   logic        e3_valid;
   logic [1:0]  e3_kind;
@@ -365,7 +363,6 @@ module shp_fsp #(
   logic        e3_queue;
   logic [13:0] e3_len;
   logic        e3_ecn;
-  logic        e3_write;
   logic        e3_space_aqm;
   logic        e3_cancel;
   logic        e4_visit;
@@ -392,21 +389,18 @@ module shp_fsp #(
     e1_queue     <= op_queue;
     e1_len       <= op_len;
     e1_ecn       <= op_ecn;
-    e1_write     <= cfg_req_write;
     e1_space_aqm <= cfg_req_space == 2'd2;
     e2_kind      <= e1_kind;
     e2_flow      <= e1_flow;
     e2_queue     <= e1_queue;
     e2_len       <= e1_len;
     e2_ecn       <= e1_ecn;
-    e2_write     <= e1_write;
     e2_space_aqm <= e1_space_aqm;
     e3_kind      <= e2_kind;
     e3_flow      <= e2_flow;
     e3_queue     <= e2_queue;
     e3_len       <= e2_len;
     e3_ecn       <= e2_ecn;
-    e3_write     <= e2_write;
     e3_space_aqm <= e2_space_aqm;
     e4_flow      <= e3_flow;
   end
