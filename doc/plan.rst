@@ -134,7 +134,8 @@ the reciprocal {e, m} of each bucket, is::
     slots    = ceil(x / 2^(13 + k))                           (per bucket)
     delay    = max(slots_s, slots_p)
 
-Tokens never fall below -16,383 - 65,280 in practice, and ``delay`` is clamped by the wheel in any case.
+A grant is made only with both buckets at 0 or more, so tokens never fall below -16,383 and the deficit fits 14
+bits. ``delay`` is clamped by the wheel in any case.
 
 Deficit round robin
 -------------------
@@ -262,7 +263,8 @@ queue held no packet, it also writes the queue's head (length, known 1, ECN-capa
 Forwarding. Every read-modify-write of a flow's state by D or lane E sees every earlier one, in the order of their
 read edges. D forwards from lane E operations that read at edges s-2 and s, and from lane R's write at edge s+1.
 Lane E forwards from lane E operations that read at edges e-4 and e-2 and from a decision that read at edge e-3.
-Enqueues and visits touch disjoint fields, so they never forward to each other.
+An enqueue forwards its ``u_occ_c`` result into a later visit's delay estimate. A visit writes only fields that
+enqueues never read, so nothing flows the other way.
 The postponement above removes the one case in which forwarding would come too late.
 
 Memory access table
@@ -352,7 +354,8 @@ From there:
 * while ``run`` is low, or for a bad space, address or register index, it answers with an error at the next edge;
 * a register access (space 0) is done and answered at the next edge;
 * a configuration access (spaces 1 and 2) waits for lane E, which reads or writes at edge 2p+2 of its period. It is
-  answered at edge 2p+3, with the read data captured at that edge.
+  answered at edge 2p+3. The read data reaches the crossing's data register at edge 2p+4, which the ring side
+  samples no sooner than two ``rclk`` edges after it sees the answer.
 
 Answering sets ``ack`` and loads the read data (0 with an error, and 0 in bits 63:32 for spaces 0 and 2) and error
 flag into registers with no reset. ``ack`` falls at the
