@@ -13,6 +13,6 @@ iverilog -g2012 -DFUNCTIONAL -o "$out/xcheck.vvp" -s xcheck_tb \
   $sram/RM_IHPSG13_2P_1024x32_c2_bm_bist.v $sram/RM_IHPSG13_2P_256x32_c2_bm_bist.v \
   $sram/RM_IHPSG13_2P_512x32_c2_bm_bist.v \
   $sram/RM_IHPSG13_1P_core_behavioral_bm_bist.v $sram/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v \
-  $cells 2>&1 | tee "$out/compile.log"
+  $cells $(dirname $cells)/sg13g2_udp.v 2>&1 | tee "$out/compile.log"
 vvp -n "$out/xcheck.vvp" | tee "$out/run.log"
 grep -q "XCHECK PASS" "$out/run.log"
