@@ -13,8 +13,8 @@ Units
 =================  ==========================================================================================
 unit               function
 =================  ==========================================================================================
-``shp_wheel``      occupancy vector, head registers of every slot, one-cycle rotated find-first, T and W,
-                   tails and links in ``u_slot`` and ``u_link``, insertion
+``shp_wheel``      occupancy vector, head registers of every slot, next-slot registers, one-cycle rotated
+                   find-first, T and W, tails and links in ``u_slot`` and ``u_link``, insertion
 ``shp_fsp``        flow-state pipeline: the decision (D), update lanes R and E, memory clear after reset,
                    forwarding, credits, cycle count and phase; the only user of the nine per-flow memories
 ``shp_bucket``     refill, eligibility, debit and eligible delay of one token bucket (two instances)
@@ -311,12 +311,23 @@ From cycle 1,024 on, W advances by one at every edge x for which ``cyc[k-1:0]`` 
 (W - T) mod NS, with T as after edge x, is already NS - 1, in which case W holds. T moves only at even edges. The buckets keep their own time, so a held W
 delays flows without changing their tokens.
 
-A flow is back on the wheel six cycles after its pop, two cycles inside the limit of eight. The find-first is a
-two-level 16 x 16 search on a thermometer mask from T, with no barrel shifter. Head registers of every slot make
-the popped flow a multiplexer away from the search. For slot T and the next occupied slot the wheel also keeps the
-second flow and the tail in registers, and a link read is issued for a flow as soon as it becomes second, so that
-consecutive pops from one slot come every two cycles. Tails of other slots come from ``u_slot``, and the last two
-insertions bypass a tail read of a later insertion into the same slot.
+A flow is back on the wheel six cycles after its pop, two cycles inside the limit of eight, and no multicycle
+exception lies on the loop.
+
+The popped slot can only be T, the next occupied slot after T, a slot that was empty and receives this cycle's
+insertion, or none. The wheel therefore keeps the next occupied slot in a register, and the search in c0 compares
+offsets: the insertion's offset, the next slot's offset and the gap. The rotated find-first over the occupancy
+vector runs in the odd cycle after T moves onto the next slot, as a two-level 16 x 16 search on a thermometer mask
+from T with no barrel shifter, followed by the head multiplexer, and reloads the next-slot registers. Every slot has
+an occupancy bit, a single-flow flag and a head register behind its own clock gate. For slot T and the next slot the
+wheel also keeps the second flow and the tail in registers, and issues a link read for a flow as soon as it becomes
+the last one known, so that consecutive pops from one slot come every two cycles.
+
+``u_slot`` holds the tails of slots other than T. An insertion in even cycle s writes ``u_slot`` at edge s+2. When it
+appends to a slot whose tail is not in registers, it reads that tail at edge s+1 and writes the link at edge s+3. An
+append from lane E in odd cycle x writes the link at edge x+1. Link writes that a read has missed are forwarded from
+the held insertions and the write pins, and the insertion of the period before bypasses a tail read of the same
+slot (R3).
 
 Clocks and resets
 -----------------
