@@ -71,18 +71,29 @@ foreach net [$block getNets] {
 }
 result [expr {$wires == 0}] "no supply wire in the keep-out ($wires)"
 
-# Utilization: standard cells and macros over the core less the keep-out
+# Utilization: standard cells and macros over the core less the keep-out. The starting
+# figure leaves out the buffers and ties that placement adds, as the floorplan did.
 set cell_area 0.0
+set added_area 0.0
 set macro_area 0.0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   set area [expr {[to_um [$master getWidth]] * [to_um [$master getHeight]]}]
-  if {[$master isBlock]} { set macro_area [expr {$macro_area + $area}] } else { set cell_area [expr {$cell_area + $area}] }
+  if {[$master isBlock]} {
+    set macro_area [expr {$macro_area + $area}]
+  } elseif {[string match sg13g2_buf_* [$master getName]] || [string match sg13g2_tie* [$master getName]]} {
+    set added_area [expr {$added_area + $area}]
+  } else {
+    set cell_area [expr {$cell_area + $area}]
+  }
 }
 set keepout_area [expr {($core_x1 - $keepout_x0) * ($core_y1 - $keepout_y0)}]
-set utilization [expr {($cell_area + $macro_area) / ($core_width * $core_height - $keepout_area)}]
-puts $report [format "cells %.0f um2, macros %.0f um2, utilization %.1f%%" $cell_area $macro_area [expr {100 * $utilization}]]
-result [expr {$utilization >= 0.50 && $utilization <= 0.56}] "starting utilization about 52%"
+set free_area [expr {$core_width * $core_height - $keepout_area}]
+set utilization [expr {($cell_area + $macro_area) / $free_area}]
+puts $report [format "cells %.0f um2, buffers and ties %.0f um2, macros %.0f um2" $cell_area $added_area $macro_area]
+puts $report [format "utilization %.1f%% at the start, %.1f%% with buffers and ties" [expr {100 * $utilization}] \
+  [expr {100 * ($cell_area + $added_area + $macro_area) / $free_area}]]
+result [expr {$utilization >= 0.50 && $utilization <= 0.54}] "starting utilization about 52%"
 
 # Macros: upright, on the manufacturing grid, in their rows
 set grid [$tech getManufacturingGrid]
@@ -100,6 +111,19 @@ foreach inst [$block getInsts] {
   result [expr {[$inst getOrient] in {R0 MX}}] "[$inst getName] upright ([$inst getOrient])"
   result [expr {$x % $grid == 0 && $y % $grid == 0}] "[$inst getName] on the manufacturing grid"
   result [expr {[$inst getPlacementStatus] in {FIRM LOCKED COVER}}] "[$inst getName] fixed"
+}
+set macros {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} { lappend macros [list $inst [box_um [$inst getBBox]]] }
+}
+foreach entry $macros {
+  lassign $entry inst box
+  lassign $box x0 y0 x1 y1
+  set clear [expr {$x0 >= $core_x0 && $y0 >= $core_y0 && $x1 <= $core_x1 && $y1 <= $core_y1 && ![overlaps $box $keepout]}]
+  foreach other $macros {
+    if {[lindex $other 0] ne $inst && [overlaps $box [lindex $other 1]]} { set clear 0 }
+  }
+  result $clear "[$inst getName] inside the core, clear of the keep-out and the other macros"
 }
 set row_s_top 0
 foreach name {u_bkt_s u_cfg_shp u_bkt_p u_cfg_aqm} {
@@ -149,6 +173,23 @@ foreach bterm [$block getBTerms] {
     default { set ok 0; set side "no side" }
   }
   result [expr {$ok && $layer in {Metal2 Metal3}}] "pin $name on the $side ($layer [format %.1f,%.1f $x0 $y0])"
+}
+
+# Supplies: every supply pin on its net, and the grid whole down to the SRAMs. Cells are
+# not legal yet at global placement, so their rails are judged by sign-off.
+set floating 0
+foreach inst [$block getInsts] {
+  foreach iterm [$inst getITerms] {
+    set type [[$iterm getMTerm] getSigType]
+    if {$type ni {POWER GROUND}} continue
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ne $type} { incr floating }
+  }
+}
+result [expr {$floating == 0}] "every supply pin on a supply net ($floating not)"
+foreach net {VDD VSS} {
+  set whole [expr {![catch {check_power_grid -net $net -floorplanning} message]}]
+  result $whole "grid of $net whole and on every macro supply pin [expr {$whole ? "" : "($message)"}]"
 }
 
 # Signals on Metal2 to Metal5

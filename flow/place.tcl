@@ -23,6 +23,9 @@ detailed_placement
 optimize_mirroring
 check_placement -verbose
 
+# Supplies of the cells added here
+global_connect
+
 # Reports: functional mode, slow corner, ideal clocks
 # Shift held off again, as in sign-off's functional mode.
 set_case_analysis 0 [get_ports scan_en]

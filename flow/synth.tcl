@@ -28,8 +28,9 @@ foreach lib [glob $sram_dir/lib/RM_IHPSG13_*_slow_1p08V_125C.lib] {
 read_slang -D SYNTHESIS --ignore-assertions --top shp_top -G NS=$::env(NS) {*}$::env(RTL_FILES)
 hierarchy -check -top shp_top
 
-# Generic synthesis, flat
-synth -top shp_top -flatten -noabc
+# Generic synthesis, flat. Carries use Kogge-Stone lookahead: the default ripple
+# carry of a 32-bit counter alone takes 6 ns at the slow corner.
+synth -top shp_top -flatten -noabc -extra-map +/choices/kogge-stone.v
 opt_clean -purge
 
 # Registers are named after the nets they drive, one bit each, so that
