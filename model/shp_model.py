@@ -6,7 +6,7 @@ import collections
 import copy
 import sys
 
-NS = 256
+NS = 128
 NFLOWS = 1024
 CLK_PS = 9430
 RCLK_PS = 20000

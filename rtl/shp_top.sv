@@ -5,7 +5,7 @@
 // meant to reach asynchronous and synchronous inputs alike
 /* verilator lint_off SYNCASYNCNET */
 module shp_top #(
-  parameter int NS = 256
+  parameter int NS = 128
 ) (
   input  logic        clk,
   input  logic        rst_n,
