@@ -1,5 +1,5 @@
 # Raw reset pins may reach only the synchronizers and the two handshake outputs.
-# Usage: sta -exit tests/netlist/check_reset_fanout.tcl  (NETLIST in the environment)
+# Usage: NETLIST=build/shp/synth.v sta -no_splash -exit tests/netlist/check_reset_fanout.tcl
 
 set lib_dir $env(PDK_ROOT)/ihp-sg13g2/libs.ref
 read_liberty $lib_dir/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
@@ -10,6 +10,10 @@ foreach macro {RM_IHPSG13_1P_1024x64_c2_bm_bist RM_IHPSG13_1P_1024x32_c2_bm_bist
 read_verilog $env(NETLIST)
 link_design shp_top
 
+# functional mode: the scan bypass of the synchronizers is off
+set_case_analysis 0 [get_ports scan_mode]
+set_case_analysis 0 [get_ports scan_en]
+
 # allowed endpoints
 set allowed {
   rst_n  {*rst_sync*meta*/D *enq_ready*/RESET_B *gnt_valid*/RESET_B}
@@ -18,11 +22,20 @@ set allowed {
 
 set failures 0
 foreach {port patterns} $allowed {
-  set endpoints [all_fanout -from [get_ports $port] -endpoints_only -flat]
-  set count 0
-  foreach pin $endpoints {
+  set reached [get_fanout -from [get_ports $port] -flat -trace_arcs enabled]
+  set registers 0
+  foreach pin $reached {
     set name [get_full_name $pin]
-    incr count
+    set cell [[[$pin instance] cell] name]
+    if {[string match RM_IHPSG13_* $cell]} {
+      puts "RESET FANOUT FAIL: $port reaches SRAM pin $name"
+      incr failures
+      continue
+    }
+    if {![string match sg13g2_*df* $cell]} {
+      continue
+    }
+    incr registers
     set ok 0
     foreach pattern $patterns {
       if {[string match $pattern $name]} {
@@ -30,20 +43,20 @@ foreach {port patterns} $allowed {
       }
     }
     if {!$ok} {
-      puts "RESET FANOUT FAIL: $port reaches $name"
+      puts "RESET FANOUT FAIL: $port reaches $name ($cell)"
       incr failures
     }
   }
-  if {$count == 0} {
-    puts "RESET FANOUT FAIL: $port reaches nothing"
+  if {$registers == 0} {
+    puts "RESET FANOUT FAIL: $port reaches no register"
     incr failures
   }
-  puts "$port: $count endpoints"
+  puts "$port: [llength $reached] pins, $registers register pins"
 }
 
 if {$failures == 0} {
   puts "RESET FANOUT PASS"
 } else {
-  puts "RESET FANOUT FAIL: $failures endpoints"
+  puts "RESET FANOUT FAIL: $failures pins"
   exit 1
 }
