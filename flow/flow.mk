@@ -1,7 +1,8 @@
 # Physical flow of shp_top: synthesis to placement, one OpenROAD or Yosys script a stage
 
 THREADS ?= 8
-NS ?= 256
+# Slot count; empty keeps the RTL's default, which sign-off elaborates too
+NS ?=
 DESIGN_JSON ?= design.json
 BUILD_DIR ?= build/shp
 SIGNOFF_CONFIG ?= signoff/shp.toml

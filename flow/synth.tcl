@@ -25,7 +25,9 @@ foreach lib [glob $sram_dir/lib/RM_IHPSG13_*_slow_1p08V_125C.lib] {
 }
 
 # RTL
-read_slang -D SYNTHESIS --ignore-assertions --top shp_top -G NS=$::env(NS) {*}$::env(RTL_FILES)
+set parameters {}
+if {$::env(NS) ne ""} { lappend parameters -G NS=$::env(NS) }
+read_slang -D SYNTHESIS --ignore-assertions --top shp_top {*}$parameters {*}$::env(RTL_FILES)
 hierarchy -check -top shp_top
 
 # Generic synthesis, flat. Carries use Kogge-Stone lookahead: the default ripple
