@@ -30,7 +30,7 @@ global_connect
 # Shift held off again, as in sign-off's functional mode.
 set_case_analysis 0 [get_ports scan_en]
 estimate_parasitics -placement
-report_design_area > $reports/place_area.txt
+report_design_area
 report_checks -scenes slow -path_delay max -group_path_count 10 -endpoint_path_count 1 \
   -fields {slew capacitance fanout} -digits 3 > $reports/place_setup.txt
 report_checks -scenes slow -path_delay max -format end -group_path_count 200 > $reports/place_setup_ends.txt
