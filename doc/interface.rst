@@ -287,7 +287,7 @@ index  name              access  reset        contents
 
 Writes to read-only registers are ignored and answered without error. Counters wrap. ``ENQ_DROPS`` counts at the
 sixth edge after the descriptor is taken, ``RETURN_DROPS`` at the edge at which the return is found unmatched or
-finds the buffer full, and ``GRANTS`` at the edge of the transfer. A read returns the value before its own edge.
+finds the buffer full, and ``GRANTS`` at the edge after the transfer. A read returns the value before its own edge.
 
 Per-flow configuration, space 1 (shaper, 64 bits) and space 2 (AQM, 32 bits), one word per flow. Neither is reset.
 The fields are given in the plan (section Memories). The background engine visits every flow, configured or not, and

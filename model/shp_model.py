@@ -164,6 +164,7 @@ class Core:
         self.return_drops = 0
         self.enq_drops = 0
         self.grants = 0
+        self.grant_taken_q = 0
         self.popped = {}
         self.decisions = {}
         self.insertion = None
@@ -280,9 +281,11 @@ class Core:
             self.lane_r(x)
 
         # grant output
+        if self.grant_taken_q:
+            self.grants = (self.grants + 1) & MASK32
+        self.grant_taken_q = 1 if gnt_take else 0
         if gnt_take:
             word = self.gfifo.pop(0)
-            self.grants = (self.grants + 1) & MASK32
             self.note(x, 'grant taken %s' % grant_text(word))
 
         if odd:

@@ -26,6 +26,7 @@ module shp_regs (
   logic [31:0] return_drops;
   logic [31:0] enq_drops;
   logic [31:0] grants;
+  logic        grant_taken_q;
 
   assign acc_known = (acc_index < 16'd5);
 
@@ -38,20 +39,24 @@ module shp_regs (
     end
   end
 
-  // Counters, wrapping; both drop causes can hit in one cycle
+  // Counters, wrapping; both drop causes can hit in one cycle.
+  // GRANTS steps one edge after the transfer: gnt_ready arrives 5.0 ns into the
+  // cycle, too late to enable a 32-bit increment.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      return_drops <= '0;
-      enq_drops    <= '0;
-      grants       <= '0;
+      return_drops  <= '0;
+      enq_drops     <= '0;
+      grants        <= '0;
+      grant_taken_q <= 1'b0;
     end else begin
+      grant_taken_q <= gnt_taken;
       if (ret_overflow || ret_unmatched) begin
         return_drops <= return_drops + 32'(ret_overflow) + 32'(ret_unmatched);
       end
       if (enq_drop) begin
         enq_drops <= enq_drops + 32'd1;
       end
-      if (gnt_taken) begin
+      if (grant_taken_q) begin
         grants <= grants + 32'd1;
       end
     end
