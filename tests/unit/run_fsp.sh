@@ -2,7 +2,7 @@
 # Unit tests of the flow-state pipeline under Verilator
 set -e
 root=$(cd "$(dirname "$0")/../.." && pwd)
-build=${FSP_BUILD:-/var/cache/colombo-shp/fsp/unit}
+build=${FSP_BUILD:-build/unit/fsp}
 sram=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
 mkdir -p "$build"
 
