@@ -19,3 +19,11 @@ signoff-function:
 
 ci:
 	bash tests/ci_steps.sh
+
+.PHONY: xcheck check-reset-fanout
+
+xcheck:
+	bash tests/xcheck/run_xcheck.sh
+
+check-reset-fanout: build/shp/synth.v
+	NETLIST=build/shp/synth.v sta -no_splash -exit tests/netlist/check_reset_fanout.tcl
