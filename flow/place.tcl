@@ -1,4 +1,4 @@
-# Electrical repair, detailed placement and the first timing report
+# Electrical and setup repair, detailed placement and the first timing report
 source [file dirname [info script]]/setup.tcl
 load_stage gpl
 
@@ -19,6 +19,11 @@ insert_buffer -buffer_cell sg13g2_buf_4 -net [get_nets [[[[ord::get_db_block] fi
 # Slew, capacitance and fanout, then legal places
 estimate_parasitics -placement
 repair_design
+detailed_placement
+
+# Setup at both corners with ideal clocks. Hold waits for the clock tree.
+estimate_parasitics -placement
+repair_timing -setup -setup_margin 0.1 -repair_tns 100
 detailed_placement
 optimize_mirroring
 check_placement -verbose
