@@ -10,8 +10,8 @@ import zlib
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
-from shp_model import (Bench, ModelError, CLK_PS, RCLK_PS, ID_VALUE, aqm_word, frame, refill,  # noqa: E402
-                       shaper_word)
+from shp_model import (Bench, ModelError, CLK_PS, RCLK_PS, ID_VALUE, NS, aqm_word, frame, lfsr_step,  # noqa: E402
+                       refill, saturate, shaper_word)
 
 COMMAND = 'python3 model/gen_cases.py --out tests/cases'
 TESTS = ['workload', 'reset_core', 'reset_ring', 'reset_both', 'backpressure', 'ring', 'heavy', 'overload',
@@ -145,15 +145,15 @@ class Run:
     def backlog(self):
         return len(self.b.classifier.queue)
 
-    def drain(self, limit=100000):
-        """Run until nothing is offered, granted or awaited."""
+    def drain(self, limit=100000, parked=()):
+        """Run until nothing is offered, granted or awaited, apart from flows parked on the wheel."""
         b = self.b
         core = b.core
 
         def quiet():
             return (not b.classifier.queue and not core.gfifo and not core.table
-                    and not any(line >= b.k for line in b.bm.returns)
-                    and not b.master.busy() and all(not s for s in core.slots) and not core.decisions
+                    and not any(line >= b.k for line in b.bm.returns) and not b.master.busy()
+                    and all(flow in parked for slot in core.slots for flow in slot) and not core.decisions
                     and core.insertion is None and not core.appends and core.e_sel is None
                     and core.e_read is None and core.postponed is None and not core.retfifo
                     and core.r_stage is None and core.hl_reg is None)
@@ -348,8 +348,8 @@ def steady_output(bench):
     return len(core.gfifo) <= 1 and not (edge & 1 and rec is not None and rec.grant)
 
 
-def wait_quiet(run, lines=16):
-    run.drain()
+def wait_quiet(run, lines=16, parked=()):
+    run.drain(parked=parked)
     run.run(lines)
 
 
@@ -535,7 +535,8 @@ def test_reset_both(run):
 
 def test_backpressure(run):
     flows = {f: flow_config(250, depth=30000) for f in (2, 3, 130, 258, 386, 514, 642, 770, 898, 1022)}
-    run.setup(flows)
+    busy = {f: flow_config(400, depth=30000, quantum_c=256, quantum_l=256) for f in range(600, 608)}
+    run.setup({**flows, **busy})
     b = run.b
     b.bm.latency = lambda word: 1 + (word >> 11) % 31
     ready = Ready(9)
@@ -552,6 +553,26 @@ def test_backpressure(run):
     run.run(400)
     ready.mode = 'high'
     wait_quiet(run)
+
+    # A slow buffer manager with flows that hand the turn over after every packet, so that the grant
+    # table runs full and decisions look up its upper entries.
+    run.reg_write(1, 4)
+    b.bm.latency = lambda word: 29 + (word >> 11) % 3
+    slow = Feeder(list(flows) + list(busy), 0.5, 42, lengths=(256, 320), limit=40)
+    b.hooks.append(slow)
+    peak = {'table': 0}
+
+    def watch(bench, line):
+        peak['table'] = max(peak['table'], len(bench.core.table))
+    b.hooks.append(watch)
+    ready.mode = 'low'
+    run.run(400)
+    ready.mode = 'high'
+    run.run(1000)
+    slow.on = False
+    wait_quiet(run)
+    check(peak['table'] == 16, 'grant table never full')
+    run.summary['table_peak'] = peak['table']
     run.summary['grants_register'] = run.reg_read(4)[0]
     run.finish()
 
@@ -660,12 +681,24 @@ def test_overload(run):
     for i, flow in enumerate(ids):
         flows[flow] = flow_config(40 + 15 * i, depth=8192, aqm=aqm_word(alpha_shift=0, beta_shift=0, target=0,
                                                                        k_shift=1, ramp_min=0, ramp_shift=12))
+    # a flow whose classic backlog drives p' past the coupling limit at its first visit, so that every
+    # later low-latency grant is marked
+    coupled = 100
+    flows[coupled] = flow_config(16, depth=65280, quantum_c=256, quantum_l=4096,
+                                 aqm=aqm_word(alpha_shift=0, beta_shift=0, target=0, k_shift=3, ramp_min=255,
+                                              ramp_shift=0))
     run.setup(flows)
     b = run.b
     b.core.events = []
     b.bm.latency = lambda word: 2 + (word >> 11) % 10
     rng = random.Random(71)
+    for i in range(16):
+        run.send(coupled, 0, 64, 1)
+    for i in range(66):
+        run.send(coupled, 0, 16383, 1)
     for i in range(6000):
+        if i % 20 == 10:
+            run.send(coupled, 1, 64, 1)
         run.send(ids[rng.randrange(len(ids))], rng.randrange(2), rng.choice((64, 200, 576, 1500)), rng.randrange(4))
     run.run(400)
     run.reg_read(4)
@@ -680,8 +713,14 @@ def test_overload(run):
     check(b.classifier.queue, 'classifier ran dry')
     visited = sorted({item[2] for item in events(run, 'visit') if item[2] in flows})
     run.summary['flows_visited'] = ' '.join(map(str, visited))
-    check(len(visited) == len(ids), 'not every configured flow got its PI update')
+    check(len(visited) == len(flows), 'not every configured flow got its PI update')
     run.summary['marks'] = sum(1 for line, word in b.bm.taken if word >> 25 & 1)
+    visit = [item for item in events(run, 'visit') if item[2] == coupled]
+    check(visit and visit[0][3] >= 8192, 'coupled flow visited without reaching the coupling limit')
+    late = [word >> 25 & 1 for line, word in b.bm.taken
+            if word & 1023 == coupled and word >> 10 & 1 and line > b.line_of_edge(visit[0][1] + 8)]
+    check(len(late) >= 8 and all(late), 'low-latency grants after the visit not all marked')
+    run.summary['coupled_marks'] = '%d p %d' % (len(late), visit[0][3])
     run.summary['still_offered'] = len(b.classifier.queue)
     run.finish(4)
 
@@ -693,6 +732,8 @@ def test_races(run):
         flows[flow] = flow_config(300, depth=30000)
     for flow in (60, 61, 62):
         flows[flow] = flow_config(100, depth=256, peak=200, peak_depth=4096)
+    flows[0] = flow_config(200, depth=30000)
+    flows[70] = flow_config(400, depth=65280, peak=1 / 32.0, peak_depth=2048)
     run.setup(flows, control=4)
     b = run.b
     core = b.core
@@ -755,13 +796,47 @@ def test_races(run):
     run.summary['return_offsets'] = ' '.join('%d:%s' % (o, returned[o][0]) for o in sorted(returned))
     b.bm.latency = lambda word: 3
 
+    wait_quiet(run)
+
+    # A peak deficit of 8,192 bytes at the slowest reciprocal is exactly 2^18 slots, which must still go to
+    # the far end of the wheel. We make that grant while T is early in the last group, so that the flow
+    # waits below T in that group and the find after the next pop of flow 60 wraps round to it.
+    top = NS - 16
+    run.run_until(lambda: core.t == core.w and top + 1 <= core.w <= top + 6, 5000, 'T early in the last group')
+    burst = [(70, 0, 8000), (70, 0, 64)] + [(60, 0, 1000)] * 3
+    burst += [(50 + i % 4, i // 4 % 2, 300) for i in range(16)]
+    twin = b.fork()
+    twin.core.events = []
+    for flow, queue, length in burst:
+        twin.classifier.queue.append({'word': flow | queue << 10 | length << 11, 'line': 0, 'keep': True})
+    twin.run_until(lambda: any(item[0] == 'decide' and item[2] == 70 for item in twin.core.events), 400,
+                   'decision on flow 70')
+    tokens = [item for item in twin.core.events if item[0] == 'decide' and item[2] == 70][0][6] + 8000
+    burst[0] = (70, 0, tokens + 8192)
+    for flow, queue, length in burst:
+        run.send(flow, queue, length, 1)
+    run.run_until(lambda: any(item[2] == 70 for item in events(run, 'insert')), 400, 'flow 70 back on the wheel')
+    decided = [item for item in events(run, 'decide') if item[2] == 70][-1]
+    check(decided[3] == 'grant' and -decided[6] == 8192 and decided[5] >= 0, 'peak deficit of flow 70')
+    insert = [item for item in events(run, 'insert') if item[2] == 70][-1]
+    check(insert[3] == NS - 1 and insert[4] >= top, 'flow 70 not parked in the last group')
+    run.summary['parked'] = 'slot %d deficit %d' % (insert[4], -decided[6])
+
+    # A find that misses the last group names flow 0, the head register of an empty group. Flow 0 must be
+    # popped only after its own enqueue.
+    run.run_until(lambda: 2 <= core.w < 10, 3000, 'wall clock past slot 0')
+    for length in (500, 700, 900):
+        run.send(0, 0, length, 1)
+    run.run(400)
+    parked = (70,)
+
     # several flows in one due slot, popped every two cycles
     ready = Ready(3)
     b.bm.ready = ready
     runs = []
     inserts = []
     for attempt in range(8):
-        wait_quiet(run)
+        wait_quiet(run, parked=parked)
         ready.mode = 'low'
         for flow in (50, 51):
             run.send(flow, 0, 200, 0)
@@ -794,7 +869,7 @@ def test_races(run):
     run.summary['insertions_in_a_row'] = max(inserts) if inserts else 0
     check(max(runs) >= 3, 'no three pops from one slot every two cycles')
     check(inserts and max(inserts) >= 3, 'no three insertions into one slot in consecutive periods')
-    wait_quiet(run)
+    wait_quiet(run, parked=parked)
     run.finish()
 
 
@@ -856,9 +931,46 @@ def test_idle_wrap(run):
     run.finish()
 
 
+def lfsr_at(cycle):
+    state = 1
+    for _ in range(cycle):
+        state = lfsr_step(state)
+    return state
+
+
+def narrow_mark(run, flow, pick, tries=64):
+    """Line and length of a low-latency packet whose probability is picked from the decision's r.
+
+    The flow's probability must equal its queued bytes (p' of 0, k_shift 0, ramp from 0 with slope 1 and
+    a reciprocal of 16 time units per byte). The decision cycle does not depend on the length, so a copy
+    of the bench finds it first."""
+    b = run.b
+    for delay in range(0, 2 * tries, 2):
+        line = b.k + 4 + delay
+        twin = b.fork()
+        twin.core.events = []
+        twin.classifier.queue.append({'word': flow | 1 << 10 | 1 << 11, 'line': line, 'keep': True})
+        twin.run_until(lambda: any(item[0] == 'decide' and item[2] == flow for item in twin.core.events), 400,
+                       'decision on flow %d' % flow)
+        search = [item for item in twin.core.events if item[0] == 'decide' and item[2] == flow][0][1]
+        r = lfsr_at(search + 4) & 0xFFFF
+        length = pick(r)
+        if length is not None:
+            return line, length, r
+    raise ModelError('no decision cycle with a usable random number')
+
+
+def decisions_on(events, flow):
+    return [item for item in events if item[0] == 'decide' and item[2] == flow]
+
+
 def test_review(run):
     flows = {1: flow_config(400, depth=30000), 2: flow_config(0.01, depth=256, peak=0.02, peak_depth=2048),
-             3: flow_config(300, depth=30000)}
+             3: flow_config(300, depth=30000), 6: flow_config(135, depth=256, quantum_c=4096)}
+    for flow, target in ((4, 255), (5, 0)):
+        flows[flow] = flow_config(1 / 16.0, depth=2048, peak=1 / 8.0, peak_depth=2048,
+                                  aqm=aqm_word(alpha_shift=4, beta_shift=2, target=target, k_shift=0,
+                                               ramp_min=0, ramp_shift=0))
     run.setup(flows)
     b = run.b
     core = b.core
@@ -912,6 +1024,52 @@ def test_review(run):
     check(enq_drops == 5 and return_drops == 2, 'drop counters %d %d' % (enq_drops, return_drops))
     run.summary['enq_drops'] = enq_drops
     run.summary['return_drops'] = return_drops
+
+    # Low-latency marks at probabilities next to r: one just above it with bit 2 set, and one 15 below it
+    # on a flow whose visits found a zero sum, so that p' must stay 0 and not become any other small value.
+    def above(r):
+        return next((n for n in range(r + 1, r + 5) if n & 4 and n < 16384), None)
+
+    def below(r):
+        return r - 15 if 16 <= r < 16384 + 15 else None
+
+    narrow = []
+    for flow, pick, mark in ((4, above, 1), (5, below, 0)):
+        line, length, r = narrow_mark(run, flow, pick)
+        run.send(flow, 1, length, 1, line=line)
+        run.run_until(lambda: any(word & 1023 == flow for _, word in b.bm.taken), 400,
+                      'grant of flow %d' % flow)
+        check([word >> 25 & 1 for _, word in b.bm.taken if word & 1023 == flow] == [mark],
+              'flow %d marked wrongly' % flow)
+        narrow.append('r %d p %d' % (r, length))
+    run.summary['narrow_marks'] = ', '.join(narrow)
+
+    # Eligible delays whose products fall just short of a slot boundary (deficit 4,315, 31 short at k = 6)
+    # and just past one (deficit 12,406, 2 over), so that an error in a partial product moves the flow by a
+    # slot. A pop one slot early finds the flow not yet eligible and changes nothing else, so a descriptor
+    # is taken in exactly that search cycle, where a pop would postpone it.
+    deficits = (4315, 12406)
+    lengths = [8000, 8000, 64]
+    for i, deficit in enumerate(deficits):
+        twin = b.fork()
+        twin.core.events = []
+        for length in lengths:
+            twin.classifier.queue.append({'word': 6 | length << 11, 'line': 0, 'keep': True})
+        twin.run_until(lambda: len(decisions_on(twin.core.events, 6)) > i, 4000, 'decision on flow 6')
+        lengths[i] += decisions_on(twin.core.events, 6)[i][5] + deficit
+    for length in lengths:
+        run.send(6, 0, length, 0)
+    twin = b.fork()
+    twin.core.events = []
+    twin.run_until(lambda: len(decisions_on(twin.core.events, 6)) > 2, 6000, 'third decision on flow 6')
+    slot_cycles = 1 << saturate(core.control & 15, 4, 11)
+    search = decisions_on(twin.core.events, 6)[2][1]
+    check(search % slot_cycles == 0, 'flow 6 not popped at the slot boundary')
+    trap = run.send(6, 0, 64, 0, line=b.line_of_edge(search - slot_cycles))
+    run.run_until(lambda: len(decisions_on(core.events, 6)) > 2, 6000, 'third decision on flow 6')
+    done = decisions_on(core.events, 6)
+    check([-item[5] for item in done[:2]] == list(deficits), 'deficits of flow 6')
+    check(trap['taken'] == b.line_of_edge(search - slot_cycles), 'descriptor of flow 6 not taken a slot early')
     run.send(1, 1, 1000, 3)
     run.run(100)
     run.finish()
