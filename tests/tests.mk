@@ -15,7 +15,7 @@ test-unit:
 	@for script in tests/unit/run_*.sh; do echo "== $$script"; bash $$script || exit 1; done
 
 signoff-function:
-	$(SIGNOFF) run signoff/shp.toml --only lock,design,bench
+	$(SIGNOFF) run signoff/shp.toml --only lock,design,bench,coverage,mutants
 
 ci:
 	bash tests/ci_steps.sh

@@ -39,8 +39,8 @@ The test command, which CI runs through `.ci/run`, is:
     make ci
 
 It checks that the committed traces equal the reference model's, runs the unit testbenches, runs
-`signoff run signoff/shp.toml --only lock,design,bench` (the top-level testbench on the RTL against the model's
-traces), and runs the flow through global placement with `signoff run --early` and the floorplan and scan check
+`signoff run signoff/shp.toml --only lock,design,bench,coverage,mutants` (the top-level testbench on the RTL
+against the model's traces, line and branch coverage, and mutants), and runs the flow through global placement with `signoff run --early` and the floorplan and scan check
 (`flow/check_floorplan.tcl`). It ends with a line `N passed, N failed`.
 
 Other targets:
@@ -65,7 +65,8 @@ Closed:
   placement, the early sign-off of the constraints in both modes, and the floorplan check.
 
 Open:
-- Mutants: the bench catches 20 of 30 drawn mutants (26 needed); better stimulus is being added.
+- Mutants: the bench catches 25 of 30 drawn mutants over all modules (26 needed) and 18 of 20 in control logic.
+  The five survivors are not visible at the ports in the base revision; `signoff/pending` gives the reason for each.
 - Placed timing, clock tree, routing, GDS and the complete sign-off run.
 - The functional change (reinsertion at the tail of slot T) as an ECO.
 
