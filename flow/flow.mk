@@ -1,4 +1,4 @@
-# Physical flow of shp_top: synthesis to placement, one OpenROAD or Yosys script a stage
+# Physical flow of shp_top: synthesis to the routed layout, one OpenROAD or Yosys script a stage
 
 THREADS ?= 8
 # Slot count; empty keeps the RTL's default, which sign-off elaborates too
@@ -31,8 +31,11 @@ $(eval $(call stamp,synth,$(DESIGN_JSON) $(RTL_FILES) flow/synth.tcl,CLK_PERIOD=
 $(eval $(call stamp,floorplan,$(BUILD_DIR)/synth.v flow/floorplan.tcl $(SETUP)))
 $(eval $(call stamp,scan,$(BUILD_DIR)/floorplan.odb flow/scan.tcl $(SETUP)))
 $(eval $(call stamp,pdn,$(BUILD_DIR)/scan.odb flow/pdn.tcl $(SETUP)))
-$(eval $(call stamp,gpl,$(BUILD_DIR)/pdn.odb flow/gpl.tcl flow/stitch.tcl flow/shp_func.sdc $(SETUP)))
+$(eval $(call stamp,gpl,$(BUILD_DIR)/pdn.odb flow/gpl.tcl flow/spares.tcl flow/stitch.tcl flow/shp_func.sdc $(SETUP)))
 $(eval $(call stamp,place,$(BUILD_DIR)/gpl.odb flow/place.tcl flow/shp_func.sdc $(SETUP)))
+$(eval $(call stamp,cts,$(BUILD_DIR)/place.odb flow/cts.tcl flow/clock_report.tcl flow/shp_func.sdc $(SETUP)))
+$(eval $(call stamp,grt,$(BUILD_DIR)/cts.odb flow/grt.tcl flow/clock_report.tcl flow/shp_func.sdc $(SETUP)))
+$(eval $(call stamp,route,$(BUILD_DIR)/grt.odb flow/route.tcl flow/shp_func.sdc $(SETUP)))
 
 $(BUILD_DIR)/synth.v: $(BUILD_DIR)/.synth.hash
 	@mkdir -p $(LOGS)
@@ -44,13 +47,43 @@ $(BUILD_DIR)/%.odb: $(BUILD_DIR)/.%.hash
 	@mkdir -p $(LOGS)
 	$(OPENROAD) flow/$*.tcl > $(LOGS)/$*.log 2>&1 || { tail -20 $(LOGS)/$*.log; exit 1; }
 
-.PHONY: synth floorplan scan pdn gpl place image ci-flow check-floorplan FORCE
+# The route stage writes the final database, its DEF for streaming and the SPEF
+$(BUILD_DIR)/final.odb: $(BUILD_DIR)/.route.hash
+	@mkdir -p $(LOGS)
+	$(OPENROAD) flow/route.tcl > $(LOGS)/route.log 2>&1 || { tail -20 $(LOGS)/route.log; exit 1; }
+$(BUILD_DIR)/final.def: $(BUILD_DIR)/final.odb
+
+# GDS from the kit's layer map and cell and SRAM layouts. The technology file lists its
+# LEFs relative to the DEF's folder; from anywhere else the GDS would lose its vias.
+PLATFORM_DIR = $(FLOW_HOME)/platforms/ihp-sg13g2
+KIT_REF = $(PDK_ROOT)/ihp-sg13g2/libs.ref
+MACROS = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_JSON)"))["macros"]))')
+STREAM_LEFS = $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef $(MACROS:%=$(KIT_REF)/sg13g2_sram/lef/%.lef)
+STREAM_GDS = $(KIT_REF)/sg13g2_stdcell/gds/sg13g2_stdcell.gds $(MACROS:%=$(KIT_REF)/sg13g2_sram/gds/%.gds)
+LAYER_MAP = $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/sg13g2.map
+# The SRAM layouts hold empty placeholder cells
+SRAM_EMPTY_CELLS = RM_IHPSG13_\dP_BITKIT_16x2_(CORNER|EDGE_TB|LE_con_corner|LE_con_edge_lr|LE_con_tap_lr|POWER_ramtap|TAP|TAP_LR)
+
+$(BUILD_DIR)/final.gds: $(BUILD_DIR)/final.def
+	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PLATFORM_DIR)/sg13g2.lyt \
+	  --output $(BUILD_DIR)/klayout.lyt --lef-files $(STREAM_LEFS) --reference-dir $(BUILD_DIR) --map-files $(LAYER_MAP)
+	GDS_ALLOW_EMPTY='$(SRAM_EMPTY_CELLS)' klayout -zz -rd design_name=shp_top -rd in_def=$(BUILD_DIR)/final.def \
+	  -rd in_files="$(STREAM_GDS)" -rd seal_file= -rd out_file=$(BUILD_DIR)/final.new.gds -rd tech_file=$(BUILD_DIR)/klayout.lyt \
+	  -rd layer_map=$(LAYER_MAP) -r $(FLOW_HOME)/util/def2stream.py > $(LOGS)/gds.log 2>&1 \
+	  || { tail -20 $(LOGS)/gds.log; exit 1; }
+	mv $(BUILD_DIR)/final.new.gds $@
+
+.PHONY: synth floorplan scan pdn gpl place cts grt route gds image ci-flow check-floorplan FORCE
 synth: $(BUILD_DIR)/synth.v
 floorplan: $(BUILD_DIR)/floorplan.odb
 scan: $(BUILD_DIR)/scan.odb
 pdn: $(BUILD_DIR)/pdn.odb
 gpl: $(BUILD_DIR)/gpl.odb
 place: $(BUILD_DIR)/place.odb
+cts: $(BUILD_DIR)/cts.odb
+grt: $(BUILD_DIR)/grt.odb
+route: $(BUILD_DIR)/final.odb
+gds: $(BUILD_DIR)/final.gds
 FORCE:
 
 # Floorplan and scan targets held on the placed database
