@@ -13,6 +13,12 @@ synth-128  82f698b (NS = 128)       synthesis    n/a        n/a          n/a    
 place-1    634de81                  placement    -4.016     -143.0       not run     0 (trial  n/a    570,778 + repair
                                                                                      global
                                                                                      route)
+place-2    820f087                  placement    -0.029     -0.039       not run     n/a       n/a    52.5% util
+cts-1      820f087                  clock tree   0.000      0.000        0.000       n/a       n/a    874 hold buf.
 =========  =======================  ===========  =========  ===========  ==========  ========  =====  ==============
 
-Records: ``synth_size.rst`` (synth-256, synth-128), ``place_first.rst`` (place-1).
+Records: ``synth_size.rst`` (synth-256, synth-128), ``place_first.rst`` (place-1, and place-2 with its fix).
+place-2 added ``repair_timing`` at both corners after detailed placement (commit a270d2a), which took the slow
+corner from -1.00 to -0.03 ns. cts-1 (commit 7ad6785) built both trees with the SRAM clock pins 0.63 ns ahead of
+the registers at the slow corner (0.21 ns at fast), and met setup and hold at both corners with 874 hold buffers;
+its skew over the clk registers is 1.33 ns at the slow corner, which the sign-off clock check will judge.
