@@ -8,7 +8,7 @@ puts the flow back on the wheel. Descriptors come in on a 48-bit valid/ready por
 valid/ready port, the buffer manager returns head lengths, and an 8-bit daisy-chained ring carries configuration.
 The block holds about 38,000 cells and 11 SRAM macros and runs at 106 MHz.
 
-![Placed layout](runs/place.png)
+![Layout after the clock tree](runs/cts.png)
 
 The specification is in `doc/`: `doc/interface.rst` (ports, formats, protocols, registers, resets and the outcome
 wherever requests meet), `doc/plan.rst` (pipeline, memories, wheel, lanes, ring, clocks and resets) and
@@ -20,14 +20,16 @@ Figures are from the runs named in the last column, on the commit given under St
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock, slow 1.08 V 125 C | 9.43 ns, 280 ps setup uncertainty, 5% derates | placed WNS: see runs/runs.rst | `make place` |
+| core clock, slow 1.08 V 125 C | 9.43 ns, 280 ps setup uncertainty, 5% derates | WNS -0.029 ns placed, 0.000 after the clock tree (flow's own timing, no extracted parasitics) | `make place`, `make cts` (runs/runs.rst) |
+| hold, fast and slow | 50 ps uncertainty | met after the clock tree, 874 hold buffers (flow's own timing) | `make cts` |
+| SRAM clock lead (R11) | about 0.6 ns | 0.62 ns slow, 0.21 ns fast | `make cts` (flow/clock_report.tcl) |
 | decisions | 500 grants per 1,000 cycles | 500 | `make signoff-function` (bench, `test=workload`) |
 | cells | about 30,000 (NS 128 to 512) | 37,913 cells, 31,846 logic cells, NS = 128 | `make synth`, runs/synth_size.rst |
 | SRAM macros | 11 | 11 | `make synth` |
 | starting utilization | 52% of core less keep-out | 52.0% | `make floorplan` |
 | outline | 1.2:1, keep-out NE 1/5 x 1/3 | 2806 x 2340 um core | `make floorplan` |
 | static IR drop | 3% per rail | not yet measured by sign-off | |
-| hold at fast corner, ports, DRC, LVS | sign-off | not yet run | |
+| sign-off timing with extracted parasitics, DRC, LVS | sign-off | not yet run | |
 
 ## Using it
 
@@ -62,12 +64,14 @@ Closed:
 - Specification, reference model (both revisions), RTL of every unit, top-level testbench. All 12 testbench runs pass
   against the model's traces, and signoff's design, bench and coverage checks pass.
 - Synthesis at full size, floorplan, scan replacement and stitching (9 chains), power grid, global and detailed
-  placement, the early sign-off of the constraints in both modes, and the floorplan check.
+  placement with timing repair, the early sign-off of the constraints in both modes, the floorplan check, spare
+  cells for the ECO, and the clock trees.
 
 Open:
 - Mutants: the bench catches 25 of 30 drawn mutants over all modules (26 needed) and 18 of 20 in control logic.
   The five survivors are not visible at the ports in the base revision; `signoff/pending` gives the reason for each.
-- Placed timing, clock tree, routing, GDS and the complete sign-off run.
+- Routing, GDS and the complete sign-off run. The clk tree's skew over registers is 1.33 ns at the slow corner
+  (gated branches), which the sign-off clock check will judge.
 - The functional change (reinsertion at the tail of slot T) as an ECO.
 
 Known weaknesses:
