@@ -58,7 +58,7 @@ Other targets:
 
 ## Status
 
-Figures above come from commit a270d2a.
+Figures above come from commit 7ad6785 (RTL, flow and traces); later commits change only documents.
 
 Closed:
 - Specification, reference model (both revisions), RTL of every unit, top-level testbench. All 12 testbench runs pass
