@@ -73,7 +73,7 @@ $(BUILD_DIR)/final.gds: $(BUILD_DIR)/final.def
 	  || { tail -20 $(LOGS)/gds.log; exit 1; }
 	mv $(BUILD_DIR)/final.new.gds $@
 
-.PHONY: synth floorplan scan pdn gpl place cts grt route gds image ci-flow check-floorplan FORCE
+.PHONY: synth floorplan scan pdn gpl place cts grt route gds image final-image ci-flow check-floorplan FORCE
 synth: $(BUILD_DIR)/synth.v
 floorplan: $(BUILD_DIR)/floorplan.odb
 scan: $(BUILD_DIR)/scan.odb
@@ -101,3 +101,8 @@ $(BUILD_DIR)/place.png: $(BUILD_DIR)/place.odb flow/image.py
 	echo 'read_db $(BUILD_DIR)/place.odb; write_def $(BUILD_DIR)/place.def' | $(OPENROAD) > $(LOGS)/image.log 2>&1
 	QT_QPA_PLATFORM=offscreen klayout -z -nc -rx -r flow/image.py -rd def=$(BUILD_DIR)/place.def -rd png=$@ >> $(LOGS)/image.log 2>&1
 image: $(BUILD_DIR)/place.png
+
+# Layout picture of the routed block
+$(BUILD_DIR)/final.png: $(BUILD_DIR)/final.def flow/image.py
+	QT_QPA_PLATFORM=offscreen klayout -z -nc -rx -r flow/image.py -rd def=$(BUILD_DIR)/final.def -rd png=$@ > $(LOGS)/final_image.log 2>&1
+final-image: $(BUILD_DIR)/final.png
