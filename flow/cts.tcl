@@ -28,6 +28,40 @@ estimate_parasitics -placement
 clock_tree_synthesis -sink_clustering_enable -sink_clustering_size 8 -distance_between_buffers 100 \
   -buf_list $tree_buffers -root_buf sg13g2_buf_16 -repair_clock_nets -dont_use_dummy_load
 
+# The builder moves buffers that fall on a macro to the macro's far edge, up to 400 um
+# from their loads, which costs about 1 ns at global route. Each tree buffer goes back to
+# the middle of the pins it connects, and legalization then takes it to the nearest rows.
+proc pin_centroid {inst} {
+  set xs {}
+  set ys {}
+  foreach iterm [$inst getITerms] {
+    if {!([$iterm isInputSignal] || [$iterm isOutputSignal]) || [$iterm getNet] eq "NULL"} continue
+    foreach other [[$iterm getNet] getITerms] {
+      if {[$other getInst] eq $inst} continue
+      lassign [[$other getInst] getLocation] x y
+      lappend xs $x
+      lappend ys $y
+    }
+  }
+  if {![llength $xs]} { return {} }
+  return [list [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}] [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]]
+}
+set moved_buffers 0
+for {set pass 0} {$pass < 2} {incr pass} {
+  foreach inst [$block getInsts] {
+    if {![regexp {^(clkbuf|delaybuf|wire)} [$inst getName]]} continue
+    set centroid [pin_centroid $inst]
+    if {$centroid eq ""} continue
+    lassign $centroid x y
+    lassign [$inst getLocation] x0 y0
+    if {abs($x - $x0) + abs($y - $y0) > [um 50]} {
+      $inst setLocation $x $y
+      if {$pass == 0} { incr moved_buffers }
+    }
+  }
+}
+detailed_placement
+
 # SRAM tree, built by hand since it has only 20 sinks over the whole die: a buffer
 # beside each macro's clock pins, one for each macro row and a root beside the clock pin
 proc clock_buffer {name master x y input output} {
@@ -156,6 +190,7 @@ write_clock_report $reports/cts_tree.txt
 set lead_report [open $reports/cts_lead.txt w]
 puts $lead_report "sram_lead_steps_ns $lead_steps"
 puts $lead_report "fanout_split_buffers $splits"
+puts $lead_report "tree_buffers_moved $moved_buffers"
 close $lead_report
 
 # Port budgets now count from the tree's mean arrival
