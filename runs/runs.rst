@@ -15,6 +15,7 @@ place-1    634de81                  placement    -4.016     -143.0       not run
                                                                                      route)
 place-2    820f087                  placement    -0.029     -0.039       not run     n/a       n/a    52.5% util
 cts-1      820f087                  clock tree   0.000      0.000        0.000       n/a       n/a    874 hold buf.
+route-1    820f087 (flow 2589006)   routed       -0.225     -0.94        -0.150 fast 0         0      52% util
 =========  =======================  ===========  =========  ===========  ==========  ========  =====  ==============
 
 Records: ``synth_size.rst`` (synth-256, synth-128), ``place_first.rst`` (place-1, and place-2 with its fix).
@@ -22,3 +23,8 @@ place-2 added ``repair_timing`` at both corners after detailed placement (commit
 corner from -1.00 to -0.03 ns. cts-1 (commit 7ad6785) built both trees with the SRAM clock pins 0.63 ns ahead of
 the registers at the slow corner (0.21 ns at fast), and met setup and hold at both corners with 874 hold buffers;
 its skew over the clk registers is 1.33 ns at the slow corner, which the sign-off clock check will judge.
+route-1 (flow commit 2589006) is the first routed layout: no overflow, no router markers, no antenna violations,
+about 1,840 hold buffers. Its timing is the flow's own extraction; the excerpts are in ``route_timing.txt``,
+``cts_skew.txt`` and ``grt_congestion.txt``. One clock buffer pushed to a macro edge makes a branch 1.1 ns late,
+which drives most of the hold buffers, and slew and fanout limits are still broken on a few nets. Sign-off has not
+run on it.

@@ -8,7 +8,7 @@ puts the flow back on the wheel. Descriptors come in on a 48-bit valid/ready por
 valid/ready port, the buffer manager returns head lengths, and an 8-bit daisy-chained ring carries configuration.
 The block holds about 38,000 cells and 11 SRAM macros and runs at 106 MHz.
 
-![Layout after the clock tree](runs/cts.png)
+![Routed layout](runs/final.png)
 
 The specification is in `doc/`: `doc/interface.rst` (ports, formats, protocols, registers, resets and the outcome
 wherever requests meet), `doc/plan.rst` (pipeline, memories, wheel, lanes, ring, clocks and resets) and
@@ -70,8 +70,9 @@ Closed:
 Open:
 - Mutants: the bench catches 25 of 30 drawn mutants over all modules (26 needed) and 18 of 20 in control logic.
   The five survivors are not visible at the ports in the base revision; `signoff/pending` gives the reason for each.
-- Routing, GDS and the complete sign-off run. The clk tree's skew over registers is 1.33 ns at the slow corner
-  (gated branches), which the sign-off clock check will judge.
+- The first routed layout and GDS exist (`make gds`, flow commit 2589006): no overflow and no router markers, but
+  slow setup -0.225 ns and hold -0.15 ns (fast) on the flow's own extraction, a late clock branch, and a few slew
+  and fanout misses (runs/runs.rst, route-1). The complete sign-off run has not been made.
 - The functional change (reinsertion at the tail of slot T) as an ECO.
 
 Known weaknesses:
