@@ -119,7 +119,7 @@ Ports
      - out
      - 9
      -
-     - scan chain outputs, 0 in functional mode before scan insertion
+     - scan chain outputs, 0 while ``scan_en`` is low
 
 Every output is driven straight from a flip-flop. A transfer on a valid/ready pair takes place at a rising edge of
 its clock at which both are high. All clocked inputs are sampled at the rising edge.
@@ -141,16 +141,16 @@ bits      field     meaning
 
 Grant (``gnt_data``):
 
-========  ==========  ===================================================
-bits      field       meaning
-========  ==========  ===================================================
-9:0       flow        flow number
-10        queue       queue of the granted packet
-24:11     length      length of the granted packet
-25        congestion  1 when the AQM marks the packet: a CE mark for an ECN-capable packet, a drop otherwise
-26        ecn_capable the head packet was ECN-capable
-31:27     reserved    0
-========  ==========  ===================================================
+========  ===========  ===================================================
+bits      field        meaning
+========  ===========  ===================================================
+9:0       flow         flow number
+10        queue        queue of the granted packet
+24:11     length       length of the granted packet
+25        congestion   1 when the AQM marks the packet: a CE mark for an ECN-capable packet, a drop otherwise
+26        ecn_capable  the head packet was ECN-capable
+31:27     reserved     0
+========  ===========  ===================================================
 
 Head-length return (``hl_data``):
 

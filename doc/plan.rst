@@ -285,8 +285,8 @@ memory           odd edges (2p+1)                even edges (2p+2)              
 ``u_hlen``       A: D read; B: lane R write      A: none; B: E write (enqueue)
 ``u_aqm_st``     A: D read                       A: E read; B: E write (visit)
 ``u_dfc``        A: D read; B: D write           none
-``u_link``       A and B: wheel, at most one each    A and B: wheel, at most one each
-``u_slot``       A and B: wheel, at most one each    A and B: wheel, at most one each
+``u_link``       A and B: wheel, one each        A and B: wheel, one each
+``u_slot``       A and B: wheel, one each        A and B: wheel, one each
 ===============  ==============================  ==============================  ==============================
 
 During the clear (cycles 0 to 1,023) port B of each per-flow two-port macro writes zero at address ``cyc``. The
@@ -380,3 +380,72 @@ response is dropped. A passing frame keeps bit 4 of its header as received, and 
 
 A core reset clears ``ack`` and the clk side of the handshake. A request that is still high after the release is
 answered with an error during the clear. While the core is held in reset no answer comes, so the ring waits. A ring reset clears ``req``, the byte count and the output registers.
+
+Floorplan
+---------
+
+The core is sized from the synthesized netlist, with every flip-flop counted as its scan twin: 570,979 um2 of
+standard cells and 2,613,734 um2 of macros at 52% of the core less the keep-out. With the keep-out at a fifth of
+the width and a third of the height, that is (570,979 + 2,613,734) / 0.52 / (1 - 1/15) = 6,563,000 um2, which at
+1.2:1 gives a core of 2,806.56 x 2,339.82 um (whole sites and rows) inside a margin of 20.16 um by 22.68 um. The
+keep-out covers x from 2,265.60 um and y from 1,583.82 um up to the die's corner on every layer, so no pin or wire
+passes between it and the outline.
+
+Every signal pin of a macro lies on its bottom edge, so the macros stand upright, in R0 with their pins facing
+south or in MX with them facing north, 20 um apart and with a 20 um halo that holds no rows.
+
+========  ======================================  ======  ============================================
+row       macros, west to east                    faces   place
+========  ======================================  ======  ============================================
+S, west   ``u_bkt_s``, ``u_cfg_shp``              north   south edge, west of the channel
+S, east   ``u_bkt_p``, ``u_cfg_aqm``              north   south edge, east of the channel
+M         ``u_link``, ``u_hlen``, ``u_dfc``       south   y = 1,118 um, centred
+N         ``u_occ_c``, ``u_occ_l``, ``u_aqm_st``  south   north edge, west of the keep-out
+slot      ``u_slot``                              north   in band S under ``u_link``, pins toward the wheel
+========  ======================================  ======  ============================================
+
+The channel between the two halves of row S is 154 um wide (x = 1,530 to 1,685 um) and takes the south pins.
+
+Band S, between rows S and M, takes 60% of the height that the rows leave, because it holds the wheel, the buckets,
+DRR and AQM. The enqueue pins sit on the west edge and the grant and head-length pins on the east edge, both
+within band S, and ring, scan, clock and reset pins in the channel of row S, clocks and resets in its middle 30 um.
+Signal pins are on Metal2 (south) and Metal3 (east and west). Signals route on Metal2 to Metal5 on tracks of
+0.48 um and 0.42 um, the cells' own grid.
+
+Power grid
+----------
+
+The grid has Metal1 rails along the rows, TopMetal1 and TopMetal2 straps 4 um wide at a 75.6 um pitch, and over
+each macro Metal5 stripes 2 um wide every 20 um that cross the macro's Metal4 supply pins (``VDD!``,
+``VDDARRAY!``, ``VSS!``) and join TopMetal1. The block's supply pins are the TopMetal2 straps. The core has no
+Metal5 stripes, because they would block the rails' via stacks to TopMetal1.
+
+The block draws about 0.1 W over 6.8 mm2, or 12 nA/um2. With every TopMetal2 strap fed, the worst drop lies along a
+Metal1 rail halfway between TopMetal1 straps and in the via stack under them: about 10 uV along the rail, 3.5 uV in
+TopMetal1 and 0.16 mV in a stack of four cut levels, against the 36 mV (3% of 1.2 V) that the specification allows.
+The straps are therefore sized for current density and for the router, not for drop.
+
+Clock trees
+-----------
+
+The register tree of ``clk`` is built with sinks in clusters of at most 8, because Liberty's fanout limit of 8
+holds on clock nets too, and buffers of 2, 4 and 8 under a root of 16. The 153 clock gates each drive a small tree
+of their own. The 20 SRAM clock pins are taken off the register tree and driven by a tree built by hand: a buffer
+beside each macro's clock pins, one buffer for each macro row and a root beside the clock pin. Delay cells then go
+in front of whichever tree is early until the macros are clocked 0.6 ns (within 0.1 ns) before the mean register
+at the slow corner, because their inputs need about 0.85 ns of hold at that corner. ``rclk`` has its own small
+tree. After the trees the constraints are read again, so that port budgets count from the tree's mean arrival, and
+setup and hold are repaired.
+
+Scan and spare cells
+--------------------
+
+Every flip-flop is a scan flip-flop. Nine chains are stitched by location after global placement, eight on
+``clk`` of 629 to 635 flip-flops and one on ``rclk`` of 154. A chain never crosses a clock, and a synchronizer's two
+stages stay together in a chain, first stage first, so no chain ends on a first stage. Each ``scan_out`` is the
+last flip-flop's output gated by ``scan_en``, so it stays low in functional mode. Shift runs at 25 MHz with
+``scan_mode`` high, which opens every clock gate and bypasses the reset synchronizers.
+
+For the functional change, 72 groups of spare cells (a scan flip-flop on the ``clk`` tree and chains, NAND2, NOR2,
+MUX2 and an inverter, each group with its own tie cells, 504 cells in all) are placed over the wheel after global
+placement, in the middle 80% of the wheel's cells.

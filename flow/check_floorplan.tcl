@@ -240,7 +240,7 @@ proc loads_of {net} {
   foreach iterm [$net getITerms] {
     if {![$iterm isInputSignal]} continue
     set cell [$iterm getInst]
-    if {[string match sg13g2_buf_* [[$cell getMaster] getName]]} {
+    if {[string match sg13g2_buf_* [[$cell getMaster] getName]] || [string match scan_out_gate_* [$cell getName]]} {
       set out [[$cell findITerm X] getNet]
       if {$out ne "NULL"} { lappend found {*}[loads_of $out] }
     } else {

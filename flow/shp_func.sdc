@@ -19,6 +19,11 @@ if {![info exists ::scan_enable_free] || !$::scan_enable_free} {
   # Shift off. The flow leaves scan_en free while it repairs, so that the chains get
   # hold repair at the functional period in the same pass.
   set_case_analysis 0 [get_ports scan_en]
+} else {
+  # While scan_en is free, its path through the scan output gates is a shift path only,
+  # timed in the shift mode at 40 ns; at the functional period it would hold repair on
+  # an endpoint that cannot be met.
+  set_false_path -from [get_ports scan_en] -to [get_ports {scan_out[*]}]
 }
 
 # Port environment

@@ -165,7 +165,19 @@ proc stitch {index chain} {
       [$inst findITerm Q] connect $previous
     }
   }
-  drive_port "scan_out\[$index\]" $previous
+
+  # The chain's output is gated by scan_en, so that scan_out stays low in functional
+  # mode as it did before insertion and the port does not toggle with the last flop
+  set last [lindex $chain end]
+  set gate [odb::dbInst_create [ord::get_db_block] [[ord::get_db] findMaster sg13g2_and2_1] "scan_out_gate_$index"]
+  lassign [$last getLocation] x y
+  $gate setLocation $x $y
+  $gate setPlacementStatus PLACED
+  [$gate findITerm A] connect $previous
+  [$gate findITerm B] connect $enable
+  set gated [odb::dbNet_create [ord::get_db_block] "scan_out_gated_$index"]
+  [$gate findITerm X] connect $gated
+  drive_port "scan_out\[$index\]" $gated
 }
 
 set report [open $reports/scan_chains.txt w]
