@@ -63,7 +63,9 @@ for {set pass 0} {$pass < 2} {incr pass} {
 detailed_placement
 
 # SRAM tree, built by hand since it has only 20 sinks over the whole die: a buffer
-# beside each macro's clock pins, one for each macro row and a root beside the clock pin
+# beside each macro's clock pins, one for each macro row and a root beside the clock pin.
+# Nets and buffers get different names, since a SPEF reader drops a net that is named
+# like an instance.
 proc clock_buffer {name master x y input output} {
   set inst [odb::dbInst_create $::block [$::db findMaster $master] $name]
   $inst setLocation [expr {round($x)}] [expr {round($y)}]
@@ -85,7 +87,7 @@ set sram_rows {
   north {u_occ_c u_occ_l u_aqm_st}
 }
 dict for {row names} $sram_rows {
-  set row_net [new_clock_net clk_sram_$row]
+  set row_net [new_clock_net clk_sram_row_$row]
   set leaves {}
   foreach name $names {
     set macro [find_macro $name]
@@ -101,7 +103,7 @@ dict for {row names} $sram_rows {
     # Pins face south in R0 and north in MX; the buffer stands just outside the halo
     set box [$macro getBBox]
     set y [expr {[$macro getOrient] eq "MX" ? [$box yMax] + [um 25] : [$box yMin] - [um 25]}]
-    set leaf_net [new_clock_net clk_sram_$name]
+    set leaf_net [new_clock_net clk_sram_leaf_$name]
     foreach iterm $pins {
       $iterm disconnect
       $iterm connect $leaf_net

@@ -36,6 +36,8 @@ proc repair_round {name} {
   repair_design
   repair_timing -setup -setup_margin 0.0 -repair_tns 100
   repair_timing -hold -hold_margin 0.05
+  # Timing repair can leave a net over the fanout or slew limit, so design repair goes last
+  repair_design
   detailed_placement
   global_route -end_incremental -congestion_report_file $::reports/grt_congestion_$name.rpt
   estimate_parasitics -global_routing
