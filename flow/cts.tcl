@@ -25,7 +25,7 @@ foreach iterm [$clock_net getITerms] {
 # Register trees. Liberty's fanout limit of 8 holds on clock nets too.
 set tree_buffers {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8}
 estimate_parasitics -placement
-clock_tree_synthesis -sink_clustering_enable -sink_clustering_size 8 -distance_between_buffers 100 \
+clock_tree_synthesis -sink_clustering_enable -sink_clustering_size 8 -distance_between_buffers 250 \
   -buf_list $tree_buffers -root_buf sg13g2_buf_16 -repair_clock_nets -dont_use_dummy_load
 
 # The builder moves buffers that fall on a macro to the macro's far edge, up to 400 um
@@ -153,6 +153,48 @@ foreach inst [$block getInsts] {
   }
 }
 
+# Gated branches. The builder balances a clock gate's own small tree against the
+# register tree only coarsely, and left the gated registers 0.2 ns early on the median
+# and up to 0.5 ns early. A gate whose registers arrive early by more than 0.15 ns at
+# the slow corner gets a delay cell in front of its clock pin, one per round.
+set_propagated_clock [all_clocks]
+proc tree_sinks {net} {
+  set found {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set inst [$iterm getInst]
+    if {[string match sg13g2_sdf* [[$inst getMaster] getName]]} {
+      lappend found [sta::find_pin "[$inst getName]/CLK"]
+    } elseif {[string match sg13g2_buf_* [[$inst getMaster] getName]]} {
+      lappend found {*}[tree_sinks [[$inst findITerm X] getNet]]
+    }
+  }
+  return $found
+}
+set gates {}
+foreach inst [$block getInsts] {
+  if {[string match sg13g2_slgcp_* [[$inst getMaster] getName]]} { lappend gates $inst }
+}
+set gate_delays 0
+for {set round 0} {$round < 4} {incr round} {
+  estimate_parasitics -placement
+  set target [mean_arrival [dict get [clock_sinks] registers] clk slow]
+  set early_gates {}
+  foreach gate $gates {
+    set sinks [tree_sinks [[$gate findITerm GCLK] getNet]]
+    if {[llength $sinks] && $target - [mean_arrival $sinks clk slow] > 0.15} { lappend early_gates $gate }
+  }
+  if {![llength $early_gates]} break
+  foreach gate $early_gates {
+    set clock_pin [$gate findITerm CLK]
+    insert_buffer -buffer_cell sg13g2_dlygate4sd1_1 -net [sta::find_net [[$clock_pin getNet] getName]] \
+      -load_pins [list [sta::find_pin "[$gate getName]/CLK"]] \
+      -buffer_name clk_gate_delay_$gate_delays -net_name clk_gate_delayed_$gate_delays
+    incr gate_delays
+  }
+}
+detailed_placement
+
 # SRAM lead. The macros need about 0.85 ns of input hold at the slow corner, so their
 # clock pins are reached about 0.6 ns before the registers. Delay cells go in front of
 # whichever tree is early, one at a time, until the lead is within 0.1 ns.
@@ -193,6 +235,7 @@ set lead_report [open $reports/cts_lead.txt w]
 puts $lead_report "sram_lead_steps_ns $lead_steps"
 puts $lead_report "fanout_split_buffers $splits"
 puts $lead_report "tree_buffers_moved $moved_buffers"
+puts $lead_report "gate_delay_cells $gate_delays"
 close $lead_report
 
 # Port budgets now count from the tree's mean arrival

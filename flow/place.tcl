@@ -16,6 +16,46 @@ buffer_ports -inputs -outputs
 insert_buffer -buffer_cell sg13g2_buf_4 -net [get_nets [[[[ord::get_db_block] findBTerm scan_mode] getNet] getName]] \
   -buffer_name scan_mode_buffer -net_name scan_mode_buffered
 
+# Read capture. Every SRAM read port is captured by a register beside the macro's pins,
+# with at most one bypass multiplexer in front of it, because read data leaves a macro
+# only about 1.2 ns before the edge. The placer may leave such a register hundreds of
+# microns away, which breaks the output pin's capacitance limit, so each one and its
+# multiplexer go to their pin, just outside the halo; legalization spreads them.
+set block [ord::get_db_block]
+proc only_load {net} {
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} { lappend loads $iterm }
+  }
+  return [expr {[llength $loads] == 1 ? [lindex $loads 0] : ""}]
+}
+set captured 0
+foreach macro [$block getInsts] {
+  if {![[$macro getMaster] isBlock]} continue
+  set box [$macro getBBox]
+  foreach iterm [$macro getITerms] {
+    if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
+    set load [only_load [$iterm getNet]]
+    if {$load eq ""} continue
+    set cells [list [$load getInst]]
+    if {![string match sg13g2_sdf* [[[$load getInst] getMaster] getName]]} {
+      set output [[$load getInst] findITerm X]
+      if {$output eq "NULL" || [$output getNet] eq "NULL"} continue
+      set next [only_load [$output getNet]]
+      if {$next eq "" || ![string match sg13g2_sdf* [[[$next getInst] getMaster] getName]]} continue
+      lappend cells [$next getInst]
+    }
+    set pin_box [$iterm getBBox]
+    set x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+    set y [expr {[$macro getOrient] eq "MX" ? [$box yMax] + [um 22] : [$box yMin] - [um 26]}]
+    foreach cell $cells {
+      $cell setLocation $x $y
+      incr captured
+    }
+  }
+}
+puts "read capture cells moved to their pins: $captured"
+
 # Slew, capacitance and fanout, then legal places
 estimate_parasitics -placement
 repair_design
