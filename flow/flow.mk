@@ -35,7 +35,8 @@ $(eval $(call stamp,gpl,$(BUILD_DIR)/pdn.odb flow/gpl.tcl flow/spares.tcl flow/s
 $(eval $(call stamp,place,$(BUILD_DIR)/gpl.odb flow/place.tcl flow/shp_func.sdc $(SETUP)))
 $(eval $(call stamp,cts,$(BUILD_DIR)/place.odb flow/cts.tcl flow/clock_report.tcl flow/shp_func.sdc $(SETUP)))
 $(eval $(call stamp,grt,$(BUILD_DIR)/cts.odb flow/grt.tcl flow/clock_report.tcl flow/shp_func.sdc $(SETUP)))
-$(eval $(call stamp,route,$(BUILD_DIR)/grt.odb flow/route.tcl flow/shp_func.sdc $(SETUP)))
+$(eval $(call stamp,route,$(BUILD_DIR)/grt.odb flow/route.tcl flow/extract.tcl flow/shp_func.sdc $(SETUP)))
+$(eval $(call stamp,finish,$(BUILD_DIR)/route.odb flow/finish.tcl flow/extract.tcl flow/clock_report.tcl flow/shp_func.sdc $(SETUP)))
 
 $(BUILD_DIR)/synth.v: $(BUILD_DIR)/.synth.hash
 	@mkdir -p $(LOGS)
@@ -47,11 +48,12 @@ $(BUILD_DIR)/%.odb: $(BUILD_DIR)/.%.hash
 	@mkdir -p $(LOGS)
 	$(OPENROAD) flow/$*.tcl > $(LOGS)/$*.log 2>&1 || { tail -20 $(LOGS)/$*.log; exit 1; }
 
-# The route stage writes the final database, its DEF for streaming and the SPEF
-$(BUILD_DIR)/final.odb: $(BUILD_DIR)/.route.hash
+# The finish stage repairs on the routed parasitics and writes the final database, its
+# DEF for streaming and the SPEF
+$(BUILD_DIR)/final.odb: $(BUILD_DIR)/.finish.hash
 	@mkdir -p $(LOGS)
-	$(OPENROAD) flow/route.tcl > $(LOGS)/route.log 2>&1 || { tail -20 $(LOGS)/route.log; exit 1; }
-$(BUILD_DIR)/final.def: $(BUILD_DIR)/final.odb
+	$(OPENROAD) flow/finish.tcl > $(LOGS)/finish.log 2>&1 || { tail -20 $(LOGS)/finish.log; exit 1; }
+$(BUILD_DIR)/final.def $(BUILD_DIR)/final_slow.spef: $(BUILD_DIR)/final.odb
 
 # GDS from the kit's layer map and cell and SRAM layouts. The technology file lists its
 # LEFs relative to the DEF's folder; from anywhere else the GDS would lose its vias.
@@ -73,7 +75,7 @@ $(BUILD_DIR)/final.gds: $(BUILD_DIR)/final.def
 	  || { tail -20 $(LOGS)/gds.log; exit 1; }
 	mv $(BUILD_DIR)/final.new.gds $@
 
-.PHONY: synth floorplan scan pdn gpl place cts grt route gds image final-image ci-flow check-floorplan FORCE
+.PHONY: synth floorplan scan pdn gpl place cts grt route finish gds image final-image ci-flow check-floorplan utilization views FORCE
 synth: $(BUILD_DIR)/synth.v
 floorplan: $(BUILD_DIR)/floorplan.odb
 scan: $(BUILD_DIR)/scan.odb
@@ -82,7 +84,8 @@ gpl: $(BUILD_DIR)/gpl.odb
 place: $(BUILD_DIR)/place.odb
 cts: $(BUILD_DIR)/cts.odb
 grt: $(BUILD_DIR)/grt.odb
-route: $(BUILD_DIR)/final.odb
+route: $(BUILD_DIR)/route.odb
+finish: $(BUILD_DIR)/final.odb
 gds: $(BUILD_DIR)/final.gds
 FORCE:
 
@@ -90,6 +93,18 @@ FORCE:
 check-floorplan: $(BUILD_DIR)/gpl.odb
 	$(OPENROAD) flow/check_floorplan.tcl > $(LOGS)/check_floorplan.log 2>&1; \
 	  status=$$?; cat $(BUILD_DIR)/reports/check_floorplan.txt; exit $$status
+
+# Hand-off views: GDS, abstract LEF, Liberty at each corner, netlist, SPEF and SDC
+$(BUILD_DIR)/views/shp_top_%.lib: $(BUILD_DIR)/final.odb $(BUILD_DIR)/final.gds flow/views.tcl
+	VIEW_CORNER=$* $(OPENROAD) flow/views.tcl > $(LOGS)/views_$*.log 2>&1 || { tail -20 $(LOGS)/views_$*.log; exit 1; }
+views: $(BUILD_DIR)/views/shp_top_slow.lib $(BUILD_DIR)/views/shp_top_fast.lib
+	@ls $(BUILD_DIR)/views
+
+# Utilization as the plan defines it, on the final layout
+utilization: $(BUILD_DIR)/final.odb
+	UTIL_STAGE=final $(OPENROAD) flow/utilization.tcl > $(LOGS)/utilization.log 2>&1 \
+	  || { tail -20 $(LOGS)/utilization.log; exit 1; }
+	@cat $(BUILD_DIR)/reports/utilization_final.txt
 
 # CI: the flow through global placement, the early sign-off and the floorplan check
 ci-flow: $(BUILD_DIR)/gpl.odb

@@ -1,4 +1,4 @@
-# Detailed routing, antenna repair, fill and the final database
+# Detailed routing, antenna repair and fill
 source [file dirname [info script]]/setup.tcl
 load_stage grt
 set block [ord::get_db_block]
@@ -34,21 +34,14 @@ puts $figures "antenna_rounds $round"
 close $figures
 report_design_area
 
-write_db $build/final.odb
+write_db $build/route.odb
 
-# The keep-out's routing obstructions stay in the database; the DEF for streaming goes without them
-foreach obstruction [$block getObstructions] {
-  odb::dbObstruction_destroy $obstruction
-}
-write_def $build/final.def
-
-# Timing on extracted parasitics, functional mode
+# Timing on extracted parasitics, functional mode. Extraction drops the router's
+# patches, so it comes after the database is written and is repaired in the next stage.
+source [file dirname [info script]]/extract.tcl
 set ::clock_tree_built 1
 read_sdc [file dirname [info script]]/shp_func.sdc
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $build/final.spef
-read_spef $build/final.spef
+extract_corners route
 report_checks -scenes slow -path_delay max -group_path_count 5 -endpoint_path_count 1 \
   -fields {slew capacitance fanout} -digits 3 > $reports/route_setup.txt
 foreach corner {slow fast} {
