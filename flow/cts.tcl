@@ -120,7 +120,10 @@ dict for {row names} $sram_rows {
   clock_buffer clk_sram_${row}_row sg13g2_buf_16 [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}] \
     [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}] $sram_net $row_net
 }
-repair_clock_nets
+# A leaf of a small gated tree can take a register hundreds of microns from the rest,
+# which the router then takes round a macro (0.41 pF and 518 ps of slew at the typical
+# corner on one leaf); such wires get buffers
+repair_clock_nets -max_wire_length 200
 
 # Clock nets over the fanout limit. On a small gated tree the builder leaves branch
 # points unbuffered and its root can drive 16 leaf buffers, so such loads are split by

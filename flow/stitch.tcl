@@ -147,7 +147,13 @@ proc drive_port {name net} {
       if {[string match sg13g2_tie* [[$tie getMaster] getName]]} {
         odb::dbInst_destroy $tie
         odb::dbNet_destroy $old
+        set old NULL
       }
+    }
+    # A tie that drives other pins stays, and its net loses the port's name, which a
+    # written netlist would otherwise join to the port
+    if {$old ne "NULL" && [$old getName] eq $name} {
+      $old rename "[string map {[ _ ] {}} $name]_tie"
     }
   }
   $bterm connect $net

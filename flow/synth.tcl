@@ -31,8 +31,35 @@ read_slang -D SYNTHESIS --ignore-assertions --top shp_top {*}$parameters {*}$::e
 hierarchy -check -top shp_top
 
 # Generic synthesis, flat. Carries use Kogge-Stone lookahead: the default ripple
-# carry of a 32-bit counter alone takes 6 ns at the slow corner.
-synth -top shp_top -flatten -noabc -extra-map +/choices/kogge-stone.v
+# carry of a 32-bit counter alone takes 6 ns at the slow corner. The memory step runs
+# without opt_mem_widen, which would merge the words of a register array into wider
+# words and name its flops after bits that the RTL does not have.
+set synth_args {-top shp_top -flatten -noabc -extra-map +/choices/kogge-stone.v}
+synth {*}$synth_args -run begin:coarse
+yosys proc
+yosys flatten
+yosys opt_expr
+yosys opt_clean
+yosys check
+yosys opt -nodffe -nosdff
+yosys fsm
+yosys opt
+yosys wreduce
+yosys peepopt
+yosys opt_clean
+yosys alumacc
+yosys share
+yosys opt
+yosys opt_mem
+yosys opt_mem_priority
+yosys opt_mem_feedback
+yosys memory_bmux2rom
+yosys memory_dff
+yosys opt_clean
+yosys memory_share
+yosys memory_collect
+yosys opt_clean
+synth {*}$synth_args -run fine:
 opt_clean -purge
 
 # Registers are named after the nets they drive, one bit each, so that
