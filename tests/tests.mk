@@ -27,3 +27,14 @@ xcheck:
 
 check-reset-fanout: build/shp/synth.v
 	NETLIST=build/shp/synth.v sta -no_splash -exit tests/netlist/check_reset_fanout.tcl
+
+# Full sign-off from the committed files; hours, so outside CI
+.PHONY: signoff
+signoff:
+	bash tests/signoff_steps.sh
+
+.PHONY: scan-flush
+
+# Shift through every scan chain of the routed netlist
+scan-flush: $(BUILD_DIR)/final.odb
+	bash tests/scan/run_scan_flush.sh $(BUILD_DIR)/final.odb $(BUILD_DIR)/scan_flush
