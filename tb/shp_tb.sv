@@ -14,6 +14,7 @@ module shp_tb;
   localparam int          FIRST_CYCLE    = 1024;
   localparam int          CORE_RESET_MIN = 64;
   localparam int          RING_RESET_MIN = 64;
+  localparam int          RESET_SYNC     = 2;
   localparam int          FRAME_BYTES    = 12;
   localparam logic [31:0] BLOCK_ID       = 32'h5348_5031;
   localparam logic [3:0]  CONTROL_RESET  = 4'h6;
@@ -150,7 +151,8 @@ module shp_tb;
   // Current clk line and its expected outputs
   int          clk_line = -1;
   bit          clk_done = 0;
-  bit          clk_compare = 0;
+  int          core_low_lines = 0;
+  bit          core_known = 0;
   logic        expect_enq_ready = 0;
   logic        expect_gnt_valid = 0;
   logic [31:0] expect_gnt_data = 0;
@@ -188,19 +190,23 @@ module shp_tb;
     expect_gnt_data  = field[8][31:0];
     clk_text[clk_line % 4] = text;
     clk_seen[clk_line % 4] = "";
-    if (!rst_n) clk_compare = 1'b1;
+
+    // At power-up the registers are judged only from the edge after the synchronized core reset asserts, which is
+    // the second edge that samples rst_n low
+    if (core_low_lines >= RESET_SYNC) core_known = 1'b1;
+    core_low_lines = rst_n ? 0 : core_low_lines + 1;
   endtask
 
-  // Outputs are judged only once a core reset has acted on them
+  // The raw rst_n clears enq_ready and gnt_valid at once, and scan_out is low while scan_en is low
   task automatic compare_clk_line();
     string difference = "";
-    if (!clk_compare) return;
+    bit    handshake = core_known || !rst_n;
     clk_seen[clk_line % 4] = $sformatf("%0d %0d %08h %03h", enq_ready, gnt_valid, gnt_data, scan_out);
-    if (enq_ready !== expect_enq_ready)
+    if (handshake && enq_ready !== expect_enq_ready)
       difference = {difference, $sformatf(" enq_ready expected %0d got %0d;", expect_enq_ready, enq_ready)};
-    if (gnt_valid !== expect_gnt_valid)
+    if (handshake && gnt_valid !== expect_gnt_valid)
       difference = {difference, $sformatf(" gnt_valid expected %0d got %0d;", expect_gnt_valid, gnt_valid)};
-    if (gnt_data !== expect_gnt_data)
+    if (core_known && gnt_data !== expect_gnt_data)
       difference = {difference, $sformatf(" gnt_data expected %08h got %08h;", expect_gnt_data, gnt_data)};
     if (scan_out !== 9'd0)
       difference = {difference, $sformatf(" scan_out expected 000 got %03h;", scan_out)};
@@ -216,7 +222,8 @@ module shp_tb;
   // Current rclk line
   int         rclk_line = -1;
   bit         rclk_done = 0;
-  bit         rclk_compare = 0;
+  int         ring_low_lines = 0;
+  bit         ring_known = 0;
   logic       expect_ring_valid = 0;
   logic [7:0] expect_ring_data = 0;
   string      rclk_text [4];
@@ -247,13 +254,16 @@ module shp_tb;
     expect_ring_data  = field[4][7:0];
     rclk_text[rclk_line % 4] = text;
     rclk_seen[rclk_line % 4] = "";
-    if (!rrst_n) rclk_compare = 1'b1;
+
+    // The same holds for the ring registers and the ring reset
+    if (ring_low_lines >= RESET_SYNC) ring_known = 1'b1;
+    ring_low_lines = rrst_n ? 0 : ring_low_lines + 1;
   endtask
 
   task automatic compare_rclk_line();
     string difference = "";
-    if (!rclk_compare) return;
     rclk_seen[rclk_line % 4] = $sformatf("%0d %02h", ring_out_valid, ring_out_data);
+    if (!ring_known) return;
     if (ring_out_valid !== expect_ring_valid)
       difference = {difference, $sformatf(" ring_out_valid expected %0d got %0d;", expect_ring_valid, ring_out_valid)};
     if (ring_out_data !== expect_ring_data)
