@@ -120,10 +120,7 @@ dict for {row names} $sram_rows {
   clock_buffer clk_sram_${row}_row sg13g2_buf_16 [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}] \
     [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}] $sram_net $row_net
 }
-# A leaf of a small gated tree can take a register hundreds of microns from the rest,
-# which the router then takes round a macro (0.41 pF and 518 ps of slew at the typical
-# corner on one leaf); such wires get buffers
-repair_clock_nets -max_wire_length 200
+repair_clock_nets
 
 # Clock nets over the fanout limit. On a small gated tree the builder leaves branch
 # points unbuffered and its root can drive 16 leaf buffers, so such loads are split by
@@ -155,6 +152,47 @@ foreach inst [$block getInsts] {
     }
   }
 }
+
+# Stray leaf registers. A leaf of a small gated tree can take a register hundreds of
+# microns from the rest, which the router then takes round a macro (0.41 pF and 518 ps
+# of clock slew at the typical corner on one leaf). Registers more than 400 um from
+# their leaf buffer get a buffer of their own beside them.
+set stray_buffers 0
+foreach inst [$block getInsts] {
+  if {![string match sg13g2_buf_* [[$inst getMaster] getName]]} continue
+  set output [$inst findITerm X]
+  set net [$output getNet]
+  if {$net eq "NULL" || [$net getSigType] ne "CLOCK"} continue
+  lassign [$inst getLocation] x0 y0
+  set far {}
+  set far_iterms {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal] || ![string match sg13g2_sdf* [[[$iterm getInst] getMaster] getName]]} continue
+    lassign [[$iterm getInst] getLocation] x y
+    if {abs($x - $x0) + abs($y - $y0) > [um 400]} {
+      lappend far [sta::find_pin "[[$iterm getInst] getName]/CLK"]
+      lappend far_iterms $iterm
+    }
+  }
+  if {![llength $far]} continue
+  insert_buffer -buffer_cell sg13g2_buf_4 -net [sta::find_net [$net getName]] -load_pins $far \
+    -buffer_name clk_stray_$stray_buffers -net_name clk_stray_$stray_buffers
+  foreach iterm [[[lindex $far_iterms 0] getNet] getITerms] {
+    if {[$iterm isOutputSignal]} { set stray [$iterm getInst] }
+  }
+  set xs {}
+  set ys {}
+  foreach iterm [[[$stray findITerm X] getNet] getITerms] {
+    if {[$iterm isInputSignal]} {
+      lassign [[$iterm getInst] getLocation] x y
+      lappend xs $x
+      lappend ys $y
+    }
+  }
+  $stray setLocation [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}] [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
+  incr stray_buffers
+}
+detailed_placement
 
 # Gated branches. The builder balances a clock gate's own small tree against the
 # register tree only coarsely, and left the gated registers 0.2 ns early on the median
@@ -239,6 +277,7 @@ puts $lead_report "sram_lead_steps_ns $lead_steps"
 puts $lead_report "fanout_split_buffers $splits"
 puts $lead_report "tree_buffers_moved $moved_buffers"
 puts $lead_report "gate_delay_cells $gate_delays"
+puts $lead_report "stray_leaf_buffers $stray_buffers"
 close $lead_report
 
 # Port budgets now count from the tree's mean arrival

@@ -22,6 +22,7 @@ foreach {layer adjustment} {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15} {
 remove_fillers
 global_route -start_incremental
 estimate_parasitics -global_routing
+global_route -end_incremental
 dict for {corner scale} $corner_rc_scale {
   read_spef -corner $corner $build/route_$corner.spef
 }
@@ -55,6 +56,7 @@ set count_before [llength [$block getInsts]]
 repair_timing -hold -hold_margin 0.05
 set hold_buffers [expr {[llength [$block getInsts]] - $count_before}]
 repair_design
+global_route -start_incremental
 detailed_placement
 
 # Wires of every net whose pins changed, moved or were resized go, and those nets are

@@ -32,12 +32,15 @@ proc hold_buffer_count {} {
 }
 set hold_before [hold_buffer_count]
 proc repair_round {name} {
-  global_route -start_incremental
   repair_design
   repair_timing -setup -setup_margin 0.0 -repair_tns 100
   repair_timing -hold -hold_margin 0.05
   # Timing repair can leave a net over the fanout or slew limit, so design repair goes last
   repair_design
+  # The repairs route their own changes; legalization's moves are routed here. An outer
+  # incremental session around the repairs themselves corrupted the router's edge usage
+  # (GRT-0228).
+  global_route -start_incremental
   detailed_placement
   global_route -end_incremental -congestion_report_file $::reports/grt_congestion_$name.rpt
   estimate_parasitics -global_routing
