@@ -16,9 +16,13 @@ place-1    634de81                  placement    -4.016     -143.0       not run
 place-2    820f087                  placement    -0.029     -0.039       not run     n/a       n/a    52.5% util
 cts-1      820f087                  clock tree   0.000      0.000        0.000       n/a       n/a    874 hold buf.
 route-1    820f087 (flow 2589006)   routed       -0.225     -0.94        -0.150 fast 0         0      52% util
+route-2    820f087 (flow cc3d1ab)   sign-off     -0.525     n/a          -0.011 slow 0         0      51.5% util
+route-3    820f087 (flow ac93457)   sign-off     -0.523     n/a          +0.038      0         n/a    n/a
+route-4    820f087 (flow 24a4929)   sign-off     -0.115     -0.324       +0.011      0         0      55.2% util
 =========  =======================  ===========  =========  ===========  ==========  ========  =====  ==============
 
-Records: ``synth_size.rst`` (synth-256, synth-128), ``place_first.rst`` (place-1, and place-2 with its fix).
+Records: ``synth_size.rst`` (synth-256, synth-128), ``place_first.rst`` (place-1, and place-2 with its fix),
+``signoff_first.rst`` (route-2 and route-3), ``signoff_route4.rst`` (route-4), ``scan_flush.rst``.
 place-2 added ``repair_timing`` at both corners after detailed placement (commit a270d2a), which took the slow
 corner from -1.00 to -0.03 ns. cts-1 (commit 7ad6785) built both trees with the SRAM clock pins 0.63 ns ahead of
 the registers at the slow corner (0.21 ns at fast), and met setup and hold at both corners with 874 hold buffers;
@@ -28,3 +32,12 @@ about 1,840 hold buffers. Its timing is the flow's own extraction; the excerpts 
 ``cts_skew.txt`` and ``grt_congestion.txt``. One clock buffer pushed to a macro edge makes a branch 1.1 ns late,
 which drives most of the hold buffers, and slew and fanout limits are still broken on a few nets. Sign-off has not
 run on it.
+
+From route-2 on, the timing columns are sign-off's (``signoff run signoff/shp.toml`` on a copy of the build folder,
+extracted parasitics at the slow corner with maximum RC; hold is the worst over all corners), and the DRC column is
+the kit's deck as sign-off runs it. route-2 used the flow's first finish stage, whose own extraction read
+-0.011 ns where sign-off read -0.525; its rules and via resistances now match sign-off's. route-3 placed the SRAM
+read capture beside the pins and rebuilt the clock tree (0.484 ns of register skew at the slow corner on placement
+parasitics instead of 0.97), which passed port skew and hold. route-4 also repairs on the sign-off extraction after
+routing, synthesizes register arrays word by word and buffers far clock-tree registers: -0.115 ns on 8 endpoints,
+all in the wheel's search loop.
