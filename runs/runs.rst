@@ -5,21 +5,21 @@ Each row is one run of the flow that decided something. Timing is func mode at t
 0.28 ns setup uncertainty; before the clock tree the clocks are ideal. The records beside this file give the cause
 and fix of each.
 
-=========  =======================  ===========  =========  ===========  ==========  ========  =====  ==============
-run        RTL commit               stage        WNS (ns)   TNS (ns)     hold (ns)   overflow  DRC    cell area um2
-=========  =======================  ===========  =========  ===========  ==========  ========  =====  ==============
-synth-256  3f988a3 (NS = 256)       synthesis    n/a        n/a          n/a         n/a       n/a    689,676
-synth-128  82f698b (NS = 128)       synthesis    n/a        n/a          n/a         n/a       n/a    567,427
-place-1    634de81                  placement    -4.016     -143.0       not run     0 (trial  n/a    570,778 + repair
-                                                                                     global
-                                                                                     route)
-place-2    820f087                  placement    -0.029     -0.039       not run     n/a       n/a    52.5% util
-cts-1      820f087                  clock tree   0.000      0.000        0.000       n/a       n/a    874 hold buf.
-route-1    820f087 (flow 2589006)   routed       -0.225     -0.94        -0.150 fast 0         0      52% util
-route-2    820f087 (flow cc3d1ab)   sign-off     -0.525     n/a          -0.011 slow 0         0      51.5% util
-route-3    820f087 (flow ac93457)   sign-off     -0.523     n/a          +0.038      0         n/a    n/a
-route-4    820f087 (flow 24a4929)   sign-off     -0.115     -0.324       +0.011      0         0      55.2% util
-=========  =======================  ===========  =========  ===========  ==========  ========  =====  ==============
+=========  =======================  ===========  =========  ===========  ============  ========  =====  ==============
+run        RTL commit               stage        WNS (ns)   TNS (ns)     hold (ns)     overflow  DRC    cell area um2
+=========  =======================  ===========  =========  ===========  ============  ========  =====  ==============
+synth-256  3f988a3 (NS = 256)       synthesis    n/a        n/a          n/a           n/a       n/a    689,676
+synth-128  82f698b (NS = 128)       synthesis    n/a        n/a          n/a           n/a       n/a    567,427
+place-1    634de81                  placement    -4.016     -143.0       not run       0 (trial  n/a    570,778 + repair
+                                                                                       global
+                                                                                       route)
+place-2    820f087                  placement    -0.029     -0.039       not run       n/a       n/a    52.5% util
+cts-1      820f087                  clock tree   0.000      0.000        0.000         n/a       n/a    874 hold buf.
+route-1    820f087 (flow 2589006)   routed       -0.225     -0.94        -0.150 fast   0         0      52% util
+route-2    820f087 (flow cc3d1ab)   sign-off     -0.525     n/a          -0.0105       0         0      51.5% util
+route-3    820f087 (flow ac93457)   sign-off     -0.523     n/a          +0.038        0         n/a    n/a
+route-4    820f087 (flow 24a4929)   sign-off     -0.115     -0.324       +0.011        0         0      55.2% util
+=========  =======================  ===========  =========  ===========  ============  ========  =====  ==============
 
 Records: ``synth_size.rst`` (synth-256, synth-128), ``place_first.rst`` (place-1, and place-2 with its fix),
 ``signoff_first.rst`` (route-2 and route-3), ``signoff_route4.rst`` (route-4), ``scan_flush.rst``.

@@ -11,30 +11,42 @@ The block holds about 38,000 cells and 11 SRAM macros and runs at 106 MHz.
 ![Routed layout](runs/final.png)
 
 The specification is in `doc/`: `doc/interface.rst` (ports, formats, protocols, registers, resets and the outcome
-wherever requests meet), `doc/plan.rst` (pipeline, memories, wheel, lanes, ring, clocks and resets) and
-`doc/design_review.rst` (the review findings, their fixes and the tests that cover them).
+wherever requests meet), `doc/plan.rst` (pipeline, memories, wheel, lanes, ring, clocks and resets, floorplan,
+power grid, clock trees, scan and spare cells) and `doc/design_review.rst` (the review findings, their fixes and
+the tests that cover them).
 
 ## Targets and results
 
-Figures are from the runs named in the last column, on the commit given under Status.
+Measured on the layout route-4 (`runs/runs.rst`): flow and scripts at commit 24a4929, RTL at 820f087, judged by
+`signoff run signoff/shp.toml` on a copy of that build (`-D build=FOLDER`, recorded in `runs/signoff.csv`). The
+slow corner is 1.08 V and 125 C with maximum RC, the fast one 1.32 V and -40 C with minimum RC, with 5% derates.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock, slow 1.08 V 125 C | 9.43 ns, 280 ps setup uncertainty, 5% derates | WNS -0.029 ns placed, 0.000 after the clock tree (flow's own timing, no extracted parasitics) | `make place`, `make cts` (runs/runs.rst) |
-| hold, fast and slow | 50 ps uncertainty | met after the clock tree, 874 hold buffers (flow's own timing) | `make cts` |
-| SRAM clock lead (R11) | about 0.6 ns | 0.62 ns slow, 0.21 ns fast | `make cts` (flow/clock_report.tcl) |
-| decisions | 500 grants per 1,000 cycles | 500 | `make signoff-function` (bench, `test=workload`) |
-| cells | about 30,000 (NS 128 to 512) | 37,913 cells, 31,846 logic cells, NS = 128 | `make synth`, runs/synth_size.rst |
+| core clock, setup, func | 9.43 ns, 280 ps uncertainty, slow corner | -0.115 ns on 8 endpoints (TNS -0.324 ns), all in the wheel's search loop; +1.865 ns typical, +2.677 ns fast | sign-off, slack |
+| hold, func | 50 ps uncertainty, every corner | +0.060 ns slow, +0.059 ns typical, +0.011 ns fast | sign-off, slack |
+| scan shift, 25 MHz | setup and hold, every corner | setup +2.238 ns slow, hold +0.011 ns fast | sign-off, slack |
+| port budgets | enqueue 3.8 ns, grants 5.0 ns, head lengths 4.7 ns, ring 8 ns | met (sdc, slack and port skew checks pass) | sign-off |
+| clock tree | fanout 8, clock-pin slew 150 ps typical, port registers near the mean | passes; register skew 1.41 ns slow, mean insertion 2.94 ns slow | sign-off, clocks; `runs/final_clock.txt` |
+| SRAM clock lead (R11) | about 0.6 ns | 0.62 ns slow, 0.29 ns fast | `make finish` (flow/clock_report.tcl) |
+| slew, capacitance, fanout | Liberty's and the SDC's | 6 SRAM address and data pins over 0.595 ns (worst 0.769 ns), 3 nets over 300 fF (worst 346 fF) | sign-off, electrical |
+| decisions | 500 grants per 1,000 cycles | 500 | sign-off, bench and goals |
+| static IR drop | 3% per rail | 0.09% on VDD (1.11 mV) and on VSS (1.08 mV), fed at the 83 TopMetal2 supply pins of each rail | sign-off, ir |
+| power | (none; on the sustained workload) | 54.4 mW at the typical corner (clock 15.8 mW, macros 19.4 mW) | sign-off, power |
+| DRC, LVS | kit decks, no waiver | DRC: 0 violations; LVS: clean | sign-off, drc and lvs |
+| cells | about 30,000 (NS 128 to 512) | 38,115 cells at synthesis, 32,078 logic cells, 5,136 flops, NS = 128 | `make synth` |
 | SRAM macros | 11 | 11 | `make synth` |
-| starting utilization | 52% of core less keep-out | 52.0% | `make floorplan` |
-| outline | 1.2:1, keep-out NE 1/5 x 1/3 | 2806 x 2340 um core | `make floorplan` |
-| static IR drop | 3% per rail | not yet measured by sign-off | |
-| sign-off timing with extracted parasitics, DRC, LVS | sign-off | not yet run | |
+| outline | 1.2:1, keep-out NE 1/5 x 1/3 | die 2,846.88 x 2,385.18 um, core 2,806.56 x 2,339.82 um | `make floorplan` |
+| utilization | 52% at the start, (cells + macros) / (core - keep-out) | 52.1% at global placement, 55.2% routed (with 1,812 clock-tree and 1,835 hold cells) | `make check-floorplan`, `make utilization` (`runs/utilization.txt`) |
+| signal layers | Metal1 to Metal5 | Metal2 to Metal5 | sign-off, routing |
+| scan | 9 chains, balanced within 10% | 631 to 632 flops on clk, 154 on rclk; every chain flushes | `make scan-flush` |
 
 ## Using it
 
 The tools are the ones installed on the machine: Yosys (with read_slang), OpenROAD, OpenSTA, Verilator, Icarus,
-KLayout, Python 3 and the project's sign-off command `signoff`. The PDK is IHP SG13G2 in `$PDK_ROOT`.
+KLayout, Python 3 and the sign-off command `signoff`, which is the project's sign-off and is needed to run the
+checks. The PDK is IHP SG13G2 in `$PDK_ROOT`; the flow also reads the OpenROAD platform files of
+`$FLOW_HOME/platforms/ihp-sg13g2`.
 
 The test command, which CI runs through `.ci/run`, is:
 
@@ -42,42 +54,63 @@ The test command, which CI runs through `.ci/run`, is:
 
 It checks that the committed traces equal the reference model's, runs the unit testbenches, runs
 `signoff run signoff/shp.toml --only lock,design,bench,coverage,mutants` (the top-level testbench on the RTL
-against the model's traces, line and branch coverage, and mutants), and runs the flow through global placement with `signoff run --early` and the floorplan and scan check
-(`flow/check_floorplan.tcl`). It ends with a line `N passed, N failed`.
+against the model's traces, line and branch coverage, and mutants), and runs the flow through global placement
+with `signoff run --early` and the floorplan and scan check (`flow/check_floorplan.tcl`). It ends with a line
+`N passed, N failed`.
 
 Other targets:
 
 | target | what it does |
 |---|---|
 | `make cases` | regenerate the traces in `tests/cases/` from `model/gen_cases.py` |
-| `make synth floorplan scan pdn gpl place` | the flow stages, each saving a database in `build/shp/` |
+| `make synth floorplan scan pdn gpl place cts grt route finish gds` | the flow stages, each saving a database in `build/shp/`; a stage reruns when the content of its inputs changes |
+| `make views` | hand-off views in `build/shp/views/`: GDS, abstract LEF, Liberty at the slow and fast corners, netlist, SPEF per corner, SDC |
+| `make utilization` | utilization as the plan defines it, on the final layout |
+| `make scan-flush` | shift through every scan chain of the routed netlist |
 | `make xcheck` | four-state Icarus run: no control output unknown after reset |
+| `make check-floorplan` | floorplan and scan targets on the placed database (also in CI) |
 | `make check-reset-fanout` | no SRAM pin and no register but the synchronizers and two handshake flops on a raw reset |
+| `make eco` | the functional change on the routed database (see below) |
+| `make signoff` | everything above from a clean checkout, then `signoff` on both revisions and the project's own checks; hours |
 
 `build/` may be a link to a cache folder. Every result is rebuilt from the committed files.
 
+## The functional change
+
+The one functional change (a flow reinserted into the slot being served joins its tail) is an ECO on the routed
+base database: `eco/` holds the RTL change and the test change as patches, which `make eco` applies to a copy of the
+sources, synthesizes with the same script and implements on the base layout with spare cells.
+`signoff/shp_eco.toml` is its sign-off configuration, with the same limits and a `[frozen]` table. It has not yet been taken through to a routed database in this repository, so its sign-off is open.
+
 ## Status
 
-Figures above come from commit 7ad6785 (RTL, flow and traces); later commits change only documents.
+The RTL is frozen at commit 820f087 (`rtl/` and `design.json`). A later change to the RTL needs a reason from a
+report, a review or a failing test, named in its commit. Coverage runs in CI.
 
-Closed:
-- Specification, reference model (both revisions), RTL of every unit, top-level testbench. All 12 testbench runs pass
-  against the model's traces, and signoff's design, bench and coverage checks pass.
-- Synthesis at full size, floorplan, scan replacement and stitching (9 chains), power grid, global and detailed
-  placement with timing repair, the early sign-off of the constraints in both modes, the floorplan check, spare
-  cells for the ECO, and the clock trees.
+The design is not signed off. The last complete sign-off run (route-4, above) passed lock, design, size,
+structure, bench, coverage, gatesim, crossings, equiv, rtl, placement, macros, grid, routing, antenna, power, ir,
+lvs, corners, parasitics, clocks, sdc, constrained and exceptions. It failed slack and electrical, and mutants is
+open. Each miss has its row in `signoff/pending`:
 
-Open:
-- Mutants: the bench catches 25 of 30 drawn mutants over all modules (26 needed) and 18 of 20 in control logic.
-  The five survivors are not visible at the ports in the base revision; `signoff/pending` gives the reason for each.
-- The first routed layout and GDS exist (`make gds`, flow commit 2589006): no overflow and no router markers, but
-  slow setup -0.225 ns and hold -0.15 ns (fast) on the flow's own extraction, a late clock branch, and a few slew
-  and fanout misses (runs/runs.rst, route-1). The complete sign-off run has not been made.
-- The functional change (reinsertion at the tail of slot T) as an ECO.
+- setup at the slow corner: -0.115 ns on 8 endpoints, all from the wheel's service pointer T through the
+  find-first to the slot and link read addresses. Three layouts have missed it (-0.525, -0.523 and -0.115 ns).
+  The path has about 0.23 ns of clock skew against it;
+- slew at six SRAM address and data pins (worst 0.769 ns against 0.595) and capacitance on three nets (worst
+  346 fF against 300), which the finish stage's design repair left;
+- mutants: 25 of 30 over all modules (26 needed), 19 of 20 in control logic. The five survivors change nothing
+  at the ports of the base revision; `signoff/pending` gives the case for each.
+
+The project's own checks pass on route-4: the scan flush of all nine chains (`runs/scan_flush.rst`), the
+four-state Icarus run, the floorplan and scan check, the raw-reset fan-out check, utilization and the clock report.
+No item is pending as a fault of the sign-off command, and no limit misstates the requirements.
 
 Known weaknesses:
 - The workload window is chosen by the trace generator as the first stretch with a grant every two cycles, so the
   figure of 500 shows that such stretches exist, not how often.
 - A bucket refill truncates to whole bytes, so a decision loses less than one byte of credit per grant.
+- Two RTL assertions ("u_slot port A asked twice" in `shp_wheel`, "grant pushed into a full FIFO" in `shp_gnt`)
+  fire from a random start state before any reset has acted; sign-off simulates the RTL from zeros, where they
+  hold. They should wait for reset.
+- The flow's register skew at the slow corner is 1.41 ns after routing, against 0.66 ns on placement
+  parasitics: tree branches that cross macro rows are routed round them.
 
-The design is not signed off.
