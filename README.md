@@ -70,17 +70,18 @@ Other targets:
 | `make xcheck` | four-state Icarus run: no control output unknown after reset |
 | `make check-floorplan` | floorplan and scan targets on the placed database (also in CI) |
 | `make check-reset-fanout` | no SRAM pin and no register but the synchronizers and two handshake flops on a raw reset |
-| `make eco` | the functional change on the routed database (see below) |
-| `make signoff` | everything above from a clean checkout, then `signoff` on both revisions and the project's own checks; hours |
+| `make signoff` | everything above from a clean checkout, then `signoff` and the project's own checks; hours |
 
 `build/` may be a link to a cache folder. Every result is rebuilt from the committed files.
 
 ## The functional change
 
-The one functional change (a flow reinserted into the slot being served joins its tail) is an ECO on the routed
-base database: `eco/` holds the RTL change and the test change as patches, which `make eco` applies to a copy of the
-sources, synthesizes with the same script and implements on the base layout with spare cells.
-`signoff/shp_eco.toml` is its sign-off configuration, with the same limits and a `[frozen]` table. It has not yet been taken through to a routed database in this repository, so its sign-off is open.
+The one functional change (a flow reinserted into the slot being served joins its tail, not its head) is to be
+taken as an ECO on the routed base database: the RTL and test change as patches in `eco/`, applied to a copy of
+the sources, and a script that implements the difference with the spare cells placed over the wheel. The reference
+model, the traces in `tests/cases/eco/` and the wheel's unit test cover that revision already (`REINSERT_TAIL` in
+`shp_wheel`). The ECO itself, its sign-off configuration and its run are not in the repository yet, so
+`make signoff` reports its ECO steps as failed.
 
 ## Status
 
@@ -99,6 +100,8 @@ open. Each miss has its row in `signoff/pending`:
   346 fF against 300), which the finish stage's design repair left;
 - mutants: 25 of 30 over all modules (26 needed), 19 of 20 in control logic. The five survivors change nothing
   at the ports of the base revision; `signoff/pending` gives the case for each.
+
+The functional change is not taken yet (above), so neither its ECO database nor its sign-off exists.
 
 The project's own checks pass on route-4: the scan flush of all nine chains (`runs/scan_flush.rst`), the
 four-state Icarus run, the floorplan and scan check, the raw-reset fan-out check, utilization and the clock report.
