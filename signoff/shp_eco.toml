@@ -1,0 +1,78 @@
+include = "signoff/shp.limits.toml"
+design = "build/eco/src/design.json"
+patience = 4
+
+[files]
+synth = "build/shp_eco/synth.v"
+odb = "build/shp_eco/final.odb"
+gds = "build/shp_eco/final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["flow/shp_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["flow/shp_shift.sdc"]
+
+# The flow platform's copy of this Liberty gives A_DOUT a max_capacitance a thousand
+# times too small; the kit's own files are read instead.
+[[macro]]
+name = "RM_IHPSG13_1P_1024x64_c2_bm_bist"
+lib = { slow = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_1024x64_c2_bm_bist_slow_1p08V_125C.lib", typical = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_1024x64_c2_bm_bist_typ_1p20V_25C.lib", fast = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_1024x64_c2_bm_bist_fast_1p32V_m55C.lib" }
+
+[[macro]]
+name = "RM_IHPSG13_1P_1024x32_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_2P_1024x32_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
+
+[[inserted]]
+hold = { scan_en = 0, scan_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan chains are stitched after global placement; the RTL ties scan_out low"
+
+# The ECO against the routed base database. Gates that the patch leaves without loads
+# are removed, so placement is not kept; the figures below bound what was added or moved.
+[frozen]
+start = "build/shp/final.odb"
+keep = ["ports", "pins", "pin_order", "outline", "clock_tree"]
+
+[[goal]]
+figure = "eco_cells_added_or_moved"
+value = "cells_added + cells_moved"
+max = 200
+
+# Clock-domain crossings. The ring and the core meet only in the configuration
+# handshake; each reset enters through its own synchronizer.
+[[crossing]]
+scheme = "synchroniser"
+from = ["ring_req_reg", "ring_ack_reg"]
+reason = "four-phase request (rclk to clk) and acknowledge (clk to rclk), each through a two-stage shp_sync"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring.frame[*][*]_reg", "ring_req_read_reg"]
+reason = "the ring's held frame and read flag load only when a request starts and stay still until the acknowledge falls; the clk side copies them when the synchronized request rises"
+
+[[crossing]]
+scheme = "qualified"
+from = ["ring_ack_rdata[*]_reg", "ring_ack_error_reg"]
+reason = "read data and error flag load before the acknowledge rises and stay still until the request falls; the ring copies them when the synchronized acknowledge rises"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n"]
+to = ["enq_ready_reg", "gnt_valid_reg"]
+modes = ["func"]
+reason = "the raw core reset clears the two handshake outputs at once, so that no transfer takes place in the cycle in which it asserts; their data inputs are low while the synchronized reset is asserted, so the asynchronous release cannot change them"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "rrst_n"]
+modes = ["func"]
+reason = "each reset pin reaches only the first stage of its shp_rst_sync, which asserts and releases the internal reset just after a clock edge"

@@ -80,8 +80,11 @@ The one functional change (a flow reinserted into the slot being served joins it
 taken as an ECO on the routed base database: the RTL and test change as patches in `eco/`, applied to a copy of
 the sources, and a script that implements the difference with the spare cells placed over the wheel. The reference
 model, the traces in `tests/cases/eco/` and the wheel's unit test cover that revision already (`REINSERT_TAIL` in
-`shp_wheel`). The ECO itself, its sign-off configuration and its run are not in the repository yet, so
-`make signoff` reports its ECO steps as failed.
+`shp_wheel`). A first attempt is in `eco/` (patches, `eco/eco.mk` with the targets `eco-src`, `eco-synth`,
+`eco` and `eco-signoff`, run as `make -f Makefile -f eco/eco.mk TARGET`), `flow/eco.tcl` and
+`signoff/shp_eco.toml`. The patched copy passes lock, design and bench, but no patch was found that fits the spare
+cells and the 200-cell limit, so `make eco` stops and no ECO database exists (`runs/eco.rst`). The main Makefile
+does not include the ECO yet, so `make signoff` reports its ECO steps as failed.
 
 ## Status
 
