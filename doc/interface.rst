@@ -322,6 +322,20 @@ core is held, and at least 4 ``rclk`` cycles. ``rrst_n`` must stay low for at le
 access and both synchronizers, so that an access cut by the ring reset has finished and its handshake has returned
 to idle before the node can start another.
 
+Test mode
+---------
+
+``scan_en`` and ``scan_mode`` are low in functional mode. Shift holds both high. With ``scan_mode`` high and
+``scan_en`` low (the capture cycles of a scan test) every clock gate is open and both reset synchronizers are
+bypassed, so registers that load only on an enable in functional mode load at every edge. The ports then no longer
+follow the functional behaviour: with flows waiting on the wheel, grants name other flows within a few dozen cycles.
+A core reset applied with ``scan_mode`` low restores functional operation, and the per-flow configuration keeps its
+contents. ``scan_out`` stays low while ``scan_en`` is low.
+
+The ``workload`` test checks this state after its measured window. It drives ``scan_mode`` high for 600 cycles
+while flows still wait on the wheel, requires that the outputs depart from the functional trace in that time, and
+judges them again once the following core reset has acted.
+
 Requests that meet
 ------------------
 

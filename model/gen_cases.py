@@ -27,6 +27,7 @@ class Run:
         self.b = Bench(eco, seed=seed + 1, debug=debug)
         self.summary = {}
         self.window = None
+        self.capture = None
         self.config = {}
         self.checks = []
 
@@ -188,6 +189,8 @@ class Run:
             out.write('rcycles %d\n' % m)
             if self.window is not None:
                 out.write('window %d %d\n' % self.window)
+            if self.capture is not None:
+                out.write('capture %d %d\n' % self.capture)
 
 
 def flow_config(rate, depth=65280, peak=None, peak_depth=32768, quantum_c=1536, quantum_l=1536, aqm=None):
@@ -248,6 +251,25 @@ def test_workload(run):
     count = sum(1 for line in lines if start <= line < end)
     run.summary['window_grants'] = count
     run.summary['decisions_per_kcycle'] = count * 1000 // (end - start)
+
+    # Capture: scan_mode high with scan_en low opens every clock gate, so the ports leave this trace
+    # until the next core reset. The testbench requires only that they do, while flows still wait on
+    # the wheel after the window.
+    run.capture = (end + 40, end + 640)
+    if b.k < end + 648:
+        run.run(end + 648 - b.k)
+    run.run_until(lambda: steady_output(b), 400, 'grant register steady')
+    run.core_reset(64)
+    run.run(8)
+    run.run_until(lambda: b.cyc0_line is not None, 200, 'release after capture')
+    run.run_to_cycle(1024)
+    for i, flow in enumerate(ids):
+        run.send(flow, i % 2, lengths[i % len(lengths)])
+    run.run_until(lambda: run.backlog() == 0, what='traffic after capture')
+    run.drain()
+    grants, error = run.reg_read(4)
+    check(grants == len(ids) and not error, 'GRANTS %d after the capture reset' % grants)
+    run.summary['grants_after_capture'] = grants
     run.finish()
 
 

@@ -81,3 +81,9 @@ reason = "reserved bits of the descriptor (47:27) and of the head-length return 
 what = "constant_output"
 names = ["gnt_data[27]", "gnt_data[28]", "gnt_data[29]", "gnt_data[30]", "gnt_data[31]"]
 reason = "reserved bits of the grant word, always 0"
+
+# Power on the workload's measured window, at one grant every two cycles
+[power]
+workload = "test=workload"
+from_ns = "workload_start_ns"
+to_ns = "workload_end_ns"

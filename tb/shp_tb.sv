@@ -111,6 +111,8 @@ module shp_tb;
   longint meta_rcycles = -1;
   longint window_start = -1;
   longint window_end = -1;
+  longint capture_start = -1;
+  longint capture_end = -1;
 
   task automatic read_meta();
     string path;
@@ -136,6 +138,12 @@ module shp_tb;
           window_start = first;
           window_end = second;
         end
+      end else if (key == "capture") begin
+        count = $sscanf(line, "%s %d %d", key, first, second);
+        if (count == 3) begin
+          capture_start = first;
+          capture_end = second;
+        end
       end else if (key == "cycles" || key == "rcycles") begin
         count = $sscanf(line, "%s %d", key, first);
         if (count == 2 && key == "cycles") meta_cycles = first;
@@ -146,6 +154,8 @@ module shp_tb;
     if (meta_cycles < 0 || meta_rcycles < 0) report("FILE", {path, " gives no cycles or rcycles"});
     if (test_name == "workload" && (window_start < 0 || window_end <= window_start))
       report("FILE", {path, " gives no workload window"});
+    if (capture_start >= 0 && capture_end <= capture_start)
+      report("FILE", {path, " gives an empty capture window"});
   endtask
 
   // Current clk line and its expected outputs
@@ -158,6 +168,12 @@ module shp_tb;
   logic [31:0] expect_gnt_data = 0;
   string       clk_text [4];
   string       clk_seen [4];
+
+  // Capture window: the outputs are not judged from its first line until a core reset has acted
+  bit          capture_blind = 0;
+  bit          capture_seen = 0;
+  int          capture_lines = 0;
+  int          capture_departed = 0;
 
   task automatic load_clk_line();
     string       text;
@@ -191,6 +207,21 @@ module shp_tb;
     clk_text[clk_line % 4] = text;
     clk_seen[clk_line % 4] = "";
 
+    // With scan_mode high and scan_en low every clock gate is open, so the ports must leave the functional trace
+    if (clk_line == capture_start) begin
+      capture_blind = 1'b1;
+      capture_seen = 1'b1;
+    end
+    if (capture_blind && !rst_n) begin
+      capture_blind = 1'b0;
+      core_known = 1'b0;
+      $display("capture: outputs departed from the functional trace on %0d of %0d lines", capture_departed, capture_lines);
+      if (capture_departed == 0)
+        report("RULE", $sformatf("capture: the outputs followed the functional trace for %0d lines with scan_mode high",
+                                 capture_lines));
+    end
+    scan_mode = clk_line >= capture_start && clk_line < capture_end;
+
     // At power-up the registers are judged only from the edge after the synchronized core reset asserts, which is
     // the second edge that samples rst_n low
     if (core_low_lines >= RESET_SYNC) core_known = 1'b1;
@@ -202,6 +233,13 @@ module shp_tb;
     string difference = "";
     bit    handshake = core_known || !rst_n;
     clk_seen[clk_line % 4] = $sformatf("%0d %0d %08h %03h", enq_ready, gnt_valid, gnt_data, scan_out);
+    if (capture_blind) begin
+      capture_lines++;
+      if (enq_ready !== expect_enq_ready || gnt_valid !== expect_gnt_valid || gnt_data !== expect_gnt_data)
+        capture_departed++;
+      if (scan_out !== 9'd0) report("MISMATCH", $sformatf("clk line %0d: scan_out %03h with scan_en low", clk_line, scan_out));
+      return;
+    end
     if (handshake && enq_ready !== expect_enq_ready)
       difference = {difference, $sformatf(" enq_ready expected %0d got %0d;", expect_enq_ready, enq_ready)};
     if (handshake && gnt_valid !== expect_gnt_valid)
@@ -853,6 +891,10 @@ module shp_tb;
       else if (core_high_edges >= 2) cycle_after = 0;
     end
     if (!checks) return;
+    if (capture_blind) begin
+      previous_valid = 1'b0;
+      return;
+    end
 
     watch_access();
 
@@ -1004,6 +1046,8 @@ module shp_tb;
         report("FILE", $sformatf("clk trace has %0d lines, meta says %0d", clk_line + 1, meta_cycles));
       if (rclk_line + 1 != meta_rcycles)
         report("FILE", $sformatf("rclk trace has %0d lines, meta says %0d", rclk_line + 1, meta_rcycles));
+      if (capture_start >= 0 && (!capture_seen || capture_blind))
+        report("FILE", "the capture window is not followed by a core reset");
     end
     if (window_end > window_start && window_start >= 0) begin
       $display("workload window clk lines %0d to %0d: %0d grants", window_start, window_end, window_grants);
