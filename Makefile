@@ -1,2 +1,3 @@
 include flow/flow.mk
 include tests/tests.mk
+include eco/eco.mk

@@ -1,29 +1,28 @@
-# Functional ECO on the routed base database: the plan of eco/eco_diff.py on spare gates,
-# dead gates swept, touched nets routed again, then the ECO's final database and DEF
+# Functional ECO on the routed base database: the plan of eco/eco_patch.py on spare gates,
+# repair of what the patch slows, touched nets routed again, then the ECO's final database
 source [file dirname [info script]]/setup.tcl
 source [file dirname [info script]]/clock_report.tcl
-read_db $::env(BASE_ODB)
+source [file dirname [info script]]/extract.tcl
+source [file dirname [info script]]/reroute.tcl
+source [file dirname [info script]]/repair.tcl
+set base_odb $::env(BASE_ODB)
+read_db $base_odb
 read_libraries
 set_parasitics
 set block [ord::get_db_block]
 
+set scan_enable_free 1
 set ::clock_tree_built 1
 read_sdc [file dirname [info script]]/shp_func.sdc
+set_dont_use {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2}
 set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
 foreach {layer adjustment} {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15} {
   set_global_routing_layer_adjustment $layer $adjustment
 }
 
-# Each cell's master and place, to count what the ECO adds, removes and moves
-proc cell_state {} {
-  set state [dict create]
-  foreach inst [[ord::get_db_block] getInsts] {
-    dict set state [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
-  }
-  return $state
-}
+remove_fillers
 set cells_before [cell_state]
-global_route -start_incremental
+set nets_before [net_state]
 
 # Plan
 proc find_inst {name} {
@@ -31,16 +30,13 @@ proc find_inst {name} {
   if {$inst eq "NULL"} { error "ECO plan names a missing instance $name" }
   return $inst
 }
-set touched [dict create]
-proc touch {net} {
-  if {$net ne "NULL"} { dict set ::touched [$net getName] 1 }
-}
 set handle [open $build/eco/plan.txt]
 set plan [split [string trim [read $handle]] \n]
 close $handle
 if {[llength $plan] == 0} { error "the ECO plan is empty" }
 set connections 0
 set removals 0
+set emptied {}
 
 foreach line $plan {
   set fields [split $line " "]
@@ -54,26 +50,25 @@ foreach line $plan {
       $inst setDoNotTouch 0
       set old [$iterm getNet]
       if {$old ne "NULL"} {
-        touch $old
-        set held [$old isDoNotTouch]
+        set kept [$old isDoNotTouch]
         $old setDoNotTouch 0
         $iterm disconnect
-        $old setDoNotTouch $held
+        $old setDoNotTouch $kept
+        lappend emptied $old
       }
       set net [$block findNet $net_name]
       if {$net eq "NULL"} { set net [odb::dbNet_create $block $net_name] }
-      set held [$net isDoNotTouch]
+      set kept [$net isDoNotTouch]
       $net setDoNotTouch 0
       $iterm connect $net
-      $net setDoNotTouch $held
-      touch $net
+      $net setDoNotTouch $kept
       incr connections
     }
     remove {
       set inst [find_inst [lindex $fields 1]]
       foreach iterm [$inst getITerms] {
         set net [$iterm getNet]
-        if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} { touch $net }
+        if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} { lappend emptied $net }
       }
       $inst setDoNotTouch 0
       odb::dbInst_destroy $inst
@@ -83,37 +78,39 @@ foreach line $plan {
   }
 }
 
-# Nets that lost every pin go; the others lose their wires and are routed again
-set rerouted 0
+# Nets that lost every pin go
 set nets_removed 0
-dict for {name -} $touched {
-  set net [$block findNet $name]
-  if {$net eq "NULL"} continue
+foreach net [lsort -unique $emptied] {
   if {[llength [$net getITerms]] == 0 && [llength [$net getBTerms]] == 0} {
     $net setDoNotTouch 0
     odb::dbNet_destroy $net
     incr nets_removed
-    continue
   }
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
-  }
-  incr rerouted
 }
-global_route -end_incremental -congestion_report_file $reports/eco_congestion.rpt
 
-# Routing, diodes, and fill in the gaps of the swept gates
-set route_options [list -output_drc $reports/eco_drc.rpt -drc_report_iter_step 10 -verbose 1]
-detailed_route {*}$route_options
-for {set round 0} {$round < 3 && [check_antennas]} {incr round} {
-  repair_antennas sg13g2_antennanp
-  detailed_route {*}$route_options
+# The base's extracted parasitics for every net that the ECO leaves alone; the nets that
+# it changes are estimated from placement. Both are read after the edits, since the
+# estimator refuses nets destroyed under it (EST-0104).
+estimate_parasitics -placement
+dict for {corner scale} $corner_rc_scale {
+  read_spef -corner $corner [file rootname $base_odb]_$corner.spef
 }
-check_antennas -report_file $reports/eco_antennas.txt
-filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
-check_placement -verbose
-global_connect
+
+# The spares are size-1 gates spread over the wheel, and the select of the patch drives
+# about 25 of them, so the patch is repaired like the finish stage's changes
+set held [hold_diode_fanout]
+repair_design
+release_nets $held
+repair_timing -setup -setup_margin 0.05 -repair_tns 100
+repair_timing -hold -hold_margin 0.05
+set held [hold_diode_fanout]
+repair_design
+release_nets $held
+global_route -start_incremental
+detailed_placement
+lassign [drop_touched_wires $cells_before $nets_before] changed_cells rerouted
+global_route -end_incremental -congestion_report_file $reports/eco_congestion.rpt
+lassign [route_changes eco] markers round
 
 # Figures
 set cells_after [cell_state]
@@ -132,14 +129,6 @@ dict for {name state} $cells_after {
 set removed 0
 dict for {name state} $cells_before {
   if {![dict exists $cells_after $name]} { incr removed }
-}
-set markers 0
-if {[file exists $reports/eco_drc.rpt]} {
-  set handle [open $reports/eco_drc.rpt]
-  foreach line [split [read $handle] \n] {
-    if {[string match "violation type*" $line]} { incr markers }
-  }
-  close $handle
 }
 set figures [open $reports/eco.txt w]
 puts $figures "plan_connections $connections"
@@ -162,12 +151,10 @@ foreach obstruction [$block getObstructions] {
 }
 write_def $build/final.def
 
-# Functional timing on extracted parasitics
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $build/final.spef
-read_spef $build/final.spef
+# Functional timing on the sign-off extraction
+extract_corners final
 set_case_analysis 0 [get_ports scan_en]
+write_clock_report $reports/eco_clock.txt
 report_checks -scenes slow -path_delay max -group_path_count 5 -endpoint_path_count 1 \
   -fields {slew capacitance fanout} -digits 3 > $reports/eco_setup.txt
 foreach corner {slow fast} {
@@ -181,3 +168,4 @@ foreach corner {slow fast} {
   puts $figures [format "%s_hold_wns_ns %.3f" $corner [expr {1e9 * min(0, [sta::worst_slack_scene $scene min])}]]
 }
 close $figures
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/eco_electrical.txt

@@ -36,7 +36,8 @@ $(eval $(call stamp,place,$(BUILD_DIR)/gpl.odb flow/place.tcl flow/shp_func.sdc 
 $(eval $(call stamp,cts,$(BUILD_DIR)/place.odb flow/cts.tcl flow/clock_report.tcl flow/shp_func.sdc $(SETUP)))
 $(eval $(call stamp,grt,$(BUILD_DIR)/cts.odb flow/grt.tcl flow/clock_report.tcl flow/shp_func.sdc $(SETUP)))
 $(eval $(call stamp,route,$(BUILD_DIR)/grt.odb flow/route.tcl flow/extract.tcl flow/shp_func.sdc $(SETUP)))
-$(eval $(call stamp,finish,$(BUILD_DIR)/route.odb flow/finish.tcl flow/extract.tcl flow/clock_report.tcl flow/shp_func.sdc $(SETUP)))
+$(eval $(call stamp,finish,$(BUILD_DIR)/route.odb flow/finish.tcl flow/reroute.tcl flow/extract.tcl flow/shp_func.sdc $(SETUP)))
+$(eval $(call stamp,close,$(BUILD_DIR)/finish.odb flow/close.tcl flow/reroute.tcl flow/repair.tcl flow/extract.tcl flow/clock_report.tcl flow/shp_func.sdc $(SETUP)))
 
 $(BUILD_DIR)/synth.v: $(BUILD_DIR)/.synth.hash
 	@mkdir -p $(LOGS)
@@ -48,11 +49,14 @@ $(BUILD_DIR)/%.odb: $(BUILD_DIR)/.%.hash
 	@mkdir -p $(LOGS)
 	$(OPENROAD) flow/$*.tcl > $(LOGS)/$*.log 2>&1 || { tail -20 $(LOGS)/$*.log; exit 1; }
 
-# The finish stage repairs on the routed parasitics and writes the final database, its
-# DEF for streaming and the SPEF
-$(BUILD_DIR)/final.odb: $(BUILD_DIR)/.finish.hash
+# The finish stage repairs on the routed parasitics, and the close stage once more on the
+# finish stage's own; close writes the final database, its DEF for streaming and the SPEF
+$(BUILD_DIR)/finish.odb: $(BUILD_DIR)/.finish.hash
 	@mkdir -p $(LOGS)
 	$(OPENROAD) flow/finish.tcl > $(LOGS)/finish.log 2>&1 || { tail -20 $(LOGS)/finish.log; exit 1; }
+$(BUILD_DIR)/final.odb: $(BUILD_DIR)/.close.hash
+	@mkdir -p $(LOGS)
+	$(OPENROAD) flow/close.tcl > $(LOGS)/close.log 2>&1 || { tail -20 $(LOGS)/close.log; exit 1; }
 $(BUILD_DIR)/final.def $(BUILD_DIR)/final_slow.spef: $(BUILD_DIR)/final.odb
 
 # GDS from the kit's layer map and cell and SRAM layouts. The technology file lists its
@@ -75,7 +79,7 @@ $(BUILD_DIR)/final.gds: $(BUILD_DIR)/final.def
 	  || { tail -20 $(LOGS)/gds.log; exit 1; }
 	mv $(BUILD_DIR)/final.new.gds $@
 
-.PHONY: synth floorplan scan pdn gpl place cts grt route finish gds image final-image ci-flow check-floorplan utilization views FORCE
+.PHONY: synth floorplan scan pdn gpl place cts grt route finish close gds image final-image ci-flow check-floorplan utilization views FORCE
 synth: $(BUILD_DIR)/synth.v
 floorplan: $(BUILD_DIR)/floorplan.odb
 scan: $(BUILD_DIR)/scan.odb
@@ -85,7 +89,8 @@ place: $(BUILD_DIR)/place.odb
 cts: $(BUILD_DIR)/cts.odb
 grt: $(BUILD_DIR)/grt.odb
 route: $(BUILD_DIR)/route.odb
-finish: $(BUILD_DIR)/final.odb
+finish: $(BUILD_DIR)/finish.odb
+close: $(BUILD_DIR)/final.odb
 gds: $(BUILD_DIR)/final.gds
 FORCE:
 

@@ -2,6 +2,10 @@ include = "signoff/shp.limits.toml"
 design = "build/eco/src/design.json"
 patience = 4
 
+# The routed base database that the ECO starts from; -D base=FOLDER names another build
+[vars]
+base = "build/shp"
+
 [files]
 synth = "build/shp_eco/synth.v"
 odb = "build/shp_eco/final.odb"
@@ -39,7 +43,7 @@ reason = "scan chains are stitched after global placement; the RTL ties scan_out
 # The ECO against the routed base database. Gates that the patch leaves without loads
 # are removed, so placement is not kept; the figures below bound what was added or moved.
 [frozen]
-start = "build/shp/final.odb"
+start = "$base/final.odb"
 keep = ["ports", "pins", "pin_order", "outline", "clock_tree"]
 
 [[goal]]
@@ -76,3 +80,9 @@ scheme = "reset"
 from = ["rst_n", "rrst_n"]
 modes = ["func"]
 reason = "each reset pin reaches only the first stage of its shp_rst_sync, which asserts and releases the internal reset just after a clock edge"
+
+# Power on the workload's measured window, at one grant every two cycles
+[power]
+workload = "test=workload"
+from_ns = "workload_start_ns"
+to_ns = "workload_end_ns"

@@ -1,0 +1,469 @@
+#!/usr/bin/env python3
+"""Tail reinsertion as a patch of the routed base netlist, on spare cells.
+
+With REINSERT_TAIL set, a zero-offset insertion into a valid slot T (X = ins_zero & T.ev)
+appends at T's tail instead of passing the head. Every other case is unchanged. The base
+synthesis folded the wheel's control signals, so they are found in the routed netlist by
+their functions: a second synthesis of the base RTL keeps them as named wires, and both
+netlists are simulated from the same register, macro and port values.
+
+The patch, with X and its complements from three gates:
+  pop_t    X ? search_en : pop_t      (T's head is popped when the search runs)
+  pre_t    0                          (no insertion at the head)
+  app_t_d  X ? 1 : app_t_d            (loads that reach only the link update)
+  lane E   the T entry's datapath sees the insertion as a lane E append: valid | X, and
+           flow X & ~valid ? ins_d_flow : ins_e_flow; a gate shared with the link write
+           port is copied for the entry's side
+  lu1      enable and address of the link update take 1 and T's tail under X
+The patched netlist must equal the new synthesis at every register, macro and output on
+the search patterns and on fresh ones. The gates are then bound to the nearest free spares
+and the gates left without loads are removed, as a plan for flow/eco.tcl.
+"""
+
+import argparse
+import collections
+import os
+import re
+import sys
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+
+from eco_diff import (CellModel, Design, Joined, Netlist, apply_plan, fail, liberty_groups,  # noqa: E402
+                      read_database_dump, read_verilog, stimulus)
+
+# entry_t packs ev in its top bit and the tail l in its low ten bits
+ENTRY_VALID = "u_wheel.ent_t_q[37]_reg"
+ENTRY_TAIL = ["u_wheel.ent_t_q[%d]_reg" % bit for bit in range(10)]
+LINK_UPDATE_ENABLE = "u_wheel.lu1_q[20]_reg"
+LINK_UPDATE_ADDRESS = ["u_wheel.lu1_q[%d]_reg" % (10 + bit) for bit in range(10)]
+LANE_E_VALID = "ins_e_valid_reg"
+LANE_E_FLOW = ["ins_e_flow[%d]_reg" % bit for bit in range(10)]
+LANE_D_FLOW = ["ins_d_flow[%d]_reg" % bit for bit in range(10)]
+# Registers that the T entry's datapath reaches, and those of the link update
+ENTRY_SIDE = {"u_wheel.ent_t_q", "u_wheel.link_a_own_q", "u_wheel.link_b_own_q", "u_wheel.link_rd_addr_q",
+              "u_wheel.link_rd_en_q"}
+LINK_UPDATE_SIDE = {"u_wheel.lu1_q"}
+SPARE_KINDS = {"sg13g2_nand2_1": "nand2", "sg13g2_nor2_1": "nor2", "sg13g2_mux2_1": "mux2", "sg13g2_inv_1": "inv"}
+
+
+class Patch:
+    def __init__(self, base, models, macro_directions):
+        self.base = base
+        self.models = models
+        self.macro_directions = macro_directions
+        self.netlist = Netlist()
+        self.netlist.cells = {cell: (master, dict(pins)) for cell, (master, pins) in base.cells.items()}
+        self.netlist.ports = dict(base.ports)
+        self.netlist.clock_nets = base.clock_nets
+        self.gates = []
+
+    def q(self, register):
+        if register not in self.base.cells:
+            fail(f"register {register} is not in the database")
+        return self.base.cells[register][1]["Q"]
+
+    def gate(self, name, master, pins):
+        self.netlist.cells[name] = (master, pins)
+        self.gates.append(name)
+        return name
+
+    def is_output(self, master, pin):
+        if master in self.models:
+            return pin in self.models[master].outputs
+        return self.macro_directions.get(master, {}).get(pin) == "OUTPUT"
+
+    def loads(self, net):
+        return [(cell, pin) for cell, (master, pins) in self.netlist.cells.items() for pin, n in pins.items()
+                if n == net and not self.is_output(master, pin)]
+
+    def output(self, cell):
+        master, pins = self.netlist.cells[cell]
+        return [pins[p] for p in pins if self.is_output(master, p)]
+
+    def reach(self, cell, design):
+        """Register groups (names without bit and suffix) that a cell's output reaches."""
+        seen = set()
+        groups = set()
+        stack = [cell]
+        while stack:
+            current = stack.pop()
+            if current in seen:
+                continue
+            seen.add(current)
+            master = self.netlist.cells[current][0]
+            if (master in self.models and self.models[master].sequential) or master in self.macro_directions:
+                groups.add(re.sub(r"(\[\d+\])?_reg$", "", current))
+                continue
+            for net in self.output(current):
+                stack.extend(cell for cell, _ in design.loads.get(net, []))
+                for key in design.sink_reads.get(net, ()):
+                    groups.add(re.sub(r"(\[\d+\])?_reg/.*$", "", key))
+        return groups
+
+
+def signature_roots(design, target, mask):
+    """Database nets with the function of an anchor wire, without their buffered copies."""
+    match = {}
+    for net, value in design.values.items():
+        if net.startswith("1'b"):
+            continue
+        if value == target:
+            match[net] = False
+        elif value == target ^ mask:
+            match[net] = True
+    roots = []
+    for net, inverted in match.items():
+        driver = design.drivers.get(net)
+        if driver is not None:
+            cell = driver[0]
+            master = design.netlist.cells[cell][0]
+            inputs = list(design.cell_inputs(cell).values())
+            if len(inputs) == 1 and inputs[0] in match and re.match(r"sg13g2_(buf|inv)_", master):
+                continue
+        roots.append((net, inverted))
+    return sorted(roots)
+
+
+def buffered(design, net):
+    """A net and the nets that buffers copy from it."""
+    nets = [net]
+    for current in nets:
+        for cell, _ in design.loads.get(current, []):
+            master, pins = design.netlist.cells[cell]
+            if master.startswith("sg13g2_buf_"):
+                nets.append(pins["X"])
+    return nets
+
+
+def build_patch(patch, base_design, anchors, report):
+    # Control signals of the wheel, found by function
+    roots = {}
+    for name, values in anchors.items():
+        found = signature_roots(base_design, values, base_design.mask)
+        report.write(f"anchor {name}: {', '.join(n + (' (inverted)' if i else '') for n, i in found) or 'none'}\n")
+        roots[name] = found
+
+    def single(name):
+        plain = [net for net, inverted in roots[name] if not inverted]
+        if len(plain) != 1:
+            fail(f"anchor {name} has {len(plain)} plain roots in the database")
+        return plain[0]
+
+    ins_zero = single("u_wheel.ins_zero")
+    pop_t = single("u_wheel.pop_t")
+    pre_t = single("u_wheel.pre_t")
+    app_t_d = single("u_wheel.app_t_d")
+    entry_valid = patch.q(ENTRY_VALID)
+    lane_e_valid = patch.q(LANE_E_VALID)
+
+    # X, its complement, and X without a lane E append
+    patch.gate("eco_x_n", "sg13g2_nand2_1", {"A": ins_zero, "B": entry_valid, "Y": "eco_x_n"})
+    patch.gate("eco_x", "sg13g2_inv_1", {"A": "eco_x_n", "Y": "eco_x"})
+    patch.gate("eco_x_d", "sg13g2_nor2_1", {"A": "eco_x_n", "B": lane_e_valid, "Y": "eco_x_d"})
+
+    plain_search = [net for net, inverted in roots["u_wheel.search_en"] if not inverted]
+    if plain_search:
+        search_en = plain_search[0]
+    else:
+        inverted_search = [net for net, inverted in roots["u_wheel.search_en"] if inverted]
+        if not inverted_search:
+            fail("search_en is not in the database")
+        search_en = patch.gate("eco_search", "sg13g2_inv_1", {"A": inverted_search[0], "Y": "eco_search"})
+
+    # Pop of T's head, no insertion at the head
+    pop_loads = patch.loads(pop_t)
+    patch.gate("eco_pop", "sg13g2_mux2_1", {"S": "eco_x", "A0": pop_t, "A1": search_en, "X": "eco_pop"})
+    for cell, pin in pop_loads:
+        patch.netlist.cells[cell][1][pin] = "eco_pop"
+    for cell, pin in patch.loads(pre_t):
+        patch.netlist.cells[cell][1][pin] = "1'b0"
+    report.write(f"pop_t {pop_t}: {len(pop_loads)} loads; pre_t {pre_t}: loads tied low\n")
+
+    # The append's link update; app_t_d's loads on the entry's side stay
+    patch.gate("eco_app", "sg13g2_mux2_1", {"S": "eco_x", "A0": app_t_d, "A1": "1'b1", "X": "eco_app"})
+    for cell, pin in patch.loads(app_t_d):
+        if cell == "eco_app":
+            continue
+        groups = patch.reach(cell, base_design)
+        if groups <= LINK_UPDATE_SIDE:
+            patch.netlist.cells[cell][1][pin] = "eco_app"
+        elif groups & LINK_UPDATE_SIDE:
+            fail(f"app_t_d load {cell}/{pin} reaches both the link update and {sorted(groups - LINK_UPDATE_SIDE)}")
+
+    # Lane E as the T entry's datapath sees it
+    substitutes = {}
+    patch.gate("eco_e_valid", "sg13g2_mux2_1", {"S": "eco_x", "A0": lane_e_valid, "A1": "1'b1", "X": "eco_e_valid"})
+    for net in buffered(base_design, lane_e_valid):
+        substitutes[net] = "eco_e_valid"
+    for bit, (e_reg, d_reg) in enumerate(zip(LANE_E_FLOW, LANE_D_FLOW)):
+        name = f"eco_e_flow_{bit}"
+        patch.gate(name, "sg13g2_mux2_1", {"S": "eco_x_d", "A0": patch.q(e_reg), "A1": patch.q(d_reg), "X": name})
+        for net in buffered(base_design, patch.q(e_reg)):
+            substitutes[net] = name
+    copies = collections.defaultdict(dict)
+    moved = 0
+    for net, substitute in substitutes.items():
+        for key in base_design.sink_reads.get(net, ()):
+            register = key.split("/")[0]
+            if re.sub(r"(\[\d+\])?_reg$", "", register) in ENTRY_SIDE:
+                for pin, pin_net in patch.netlist.cells[register][1].items():
+                    if pin_net == net:
+                        patch.netlist.cells[register][1][pin] = substitute
+                        moved += 1
+        for cell, pin in base_design.loads.get(net, []):
+            master = patch.netlist.cells[cell][0]
+            if master.startswith("sg13g2_buf_") or cell.startswith("eco_"):
+                continue
+            groups = patch.reach(cell, base_design)
+            if not groups & ENTRY_SIDE:
+                continue
+            if groups <= ENTRY_SIDE:
+                patch.netlist.cells[cell][1][pin] = substitute
+                moved += 1
+            else:
+                copies[cell][pin] = substitute
+    for cell, pins in sorted(copies.items()):
+        master, old_pins = patch.netlist.cells[cell]
+        if master not in SPARE_KINDS:
+            fail(f"gate {cell} ({master}) is shared with the link write port and has no spare kind")
+        output_pin = next(p for p in old_pins if patch.is_output(master, p))
+        output_net = old_pins[output_pin]
+        name = "eco_copy" + cell
+        new_pins = dict(old_pins)
+        new_pins.update(pins)
+        new_pins[output_pin] = name
+        patch.gate(name, master, new_pins)
+        for load, pin in base_design.loads.get(output_net, []):
+            groups = patch.reach(load, base_design)
+            if groups and groups <= ENTRY_SIDE:
+                patch.netlist.cells[load][1][pin] = name
+            elif groups & ENTRY_SIDE:
+                fail(f"load {load}/{pin} of the shared gate {cell} reaches both sides")
+    report.write(f"lane E: {moved} load pins moved, {len(copies)} shared gates copied\n")
+
+    # Link update of the append at T's tail
+    def at_input(register, value):
+        pins = patch.netlist.cells[register][1]
+        name = "eco_d" + re.sub(r"\W", "_", register)
+        patch.gate(name, "sg13g2_mux2_1", {"S": "eco_x", "A0": pins["D"], "A1": value, "X": name})
+        pins["D"] = name
+
+    at_input(LINK_UPDATE_ENABLE, "1'b1")
+    for address, tail in zip(LINK_UPDATE_ADDRESS, ENTRY_TAIL):
+        at_input(address, patch.q(tail))
+
+    # Gates whose output nothing reads
+    while True:
+        unused = [g for g in patch.gates if not patch.loads(patch.output(g)[0])]
+        if not unused:
+            break
+        for gate in unused:
+            del patch.netlist.cells[gate]
+            patch.gates.remove(gate)
+
+
+def compare(netlist, new_design, models, macro_directions, held, skip_ports, sources):
+    design = Design(netlist, models, macro_directions, held, skip_ports)
+    design.simulate(sources, sources.width)
+    new_design.simulate(sources, sources.width)
+    missing = sorted(set(new_design.sinks) - set(design.sinks))
+    if missing:
+        fail(f"{len(missing)} sinks of the new netlist are missing, first {missing[:5]}")
+    return design, sorted(k for k in new_design.sinks if design.sink_values[k] != new_design.sink_values[k])
+
+
+def dead_cells(netlist, patch, protected):
+    """Logic left without loads, repeatedly."""
+    removed = []
+    cells = {cell: (master, dict(pins)) for cell, (master, pins) in netlist.cells.items()}
+    readers = collections.Counter()
+    for cell, (master, pins) in cells.items():
+        for pin, net in pins.items():
+            if not patch.is_output(master, pin):
+                readers[net] += 1
+    port_nets = {net for _, net in netlist.ports.values() if net is not None}
+    changed = True
+    while changed:
+        changed = False
+        for cell, (master, pins) in list(cells.items()):
+            if cell in protected or master not in patch.models or patch.models[master].sequential:
+                continue
+            if master.startswith("sg13g2_tie") or master.startswith("sg13g2_fill") or master.startswith("sg13g2_antenna"):
+                continue
+            outputs = [net for pin, net in pins.items() if patch.is_output(master, pin)]
+            if not outputs or any(readers[net] or net in port_nets for net in outputs):
+                continue
+            for pin, net in pins.items():
+                if not patch.is_output(master, pin):
+                    readers[net] -= 1
+            del cells[cell]
+            removed.append(cell)
+            changed = True
+    return removed
+
+
+def bind(patch, base, report):
+    """Each gate on the nearest free spare of its kind; constants from that group's ties."""
+    spares = collections.defaultdict(list)
+    for cell, (master, pins) in base.cells.items():
+        match = re.fullmatch(r"spare_(\d+)_(\w+)", cell)
+        if match and match.group(2) == SPARE_KINDS.get(master):
+            if all(net is None or net.startswith("spare_") for net in pins.values()):
+                spares[master].append((cell, int(match.group(1))))
+    place = {cell: (x + w / 2, y + h / 2) for cell, (x, y, w, h) in base.places.items()}
+
+    def centre(nets):
+        points = [place[c] for net in nets for c, _ in patch.loads(net) if c in place]
+        points += [place[c] for c, (m, pins) in base.cells.items() for p, n in pins.items()
+                   if n in nets and patch.is_output(m, p) and c in place]
+        if not points:
+            return None
+        return (sum(x for x, _ in points) / len(points), sum(y for _, y in points) / len(points))
+
+    # Gates next to database cells first, then those that only meet other gates, placed
+    # at the mean of their bound neighbours
+    binding = {}
+    waiting = list(patch.gates)
+    while waiting:
+        placed = []
+        for gate in waiting:
+            master, pins = patch.netlist.cells[gate]
+            where = centre([net for net in pins.values() if not net.startswith("1'b") and not net.startswith("eco_")])
+            if where is None:
+                neighbours = [binding[g] for g in binding if set(patch.netlist.cells[g][1].values()) & set(pins.values())]
+                if not neighbours:
+                    continue
+                where = (sum(place[s][0] for s in neighbours) / len(neighbours),
+                         sum(place[s][1] for s in neighbours) / len(neighbours))
+            free = [s for s in spares[master] if s[0] not in binding.values()]
+            if not free:
+                fail(f"no free spare {master} for {gate}")
+            spare = min(free, key=lambda s: abs(place[s[0]][0] - where[0]) + abs(place[s[0]][1] - where[1]))
+            binding[gate] = spare[0]
+            placed.append(gate)
+        if not placed:
+            fail(f"gates with no placed neighbour: {waiting}")
+        waiting = [g for g in waiting if g not in placed]
+    group = {spare: int(re.fullmatch(r"spare_(\d+)_\w+", spare).group(1)) for spare in binding.values()}
+
+    def constant(value, near_group):
+        level = "high" if value == "1'b1" else "low"
+        return f"spare_{near_group}_{level}"
+
+    # Gate nets are named after their spares' outputs
+    renamed = {}
+    for gate, spare in binding.items():
+        master, pins = patch.netlist.cells[gate]
+        output_pin = next(p for p in pins if patch.is_output(master, p))
+        renamed[pins[output_pin]] = f"eco_{spare}"
+    steps = []
+    for gate, spare in binding.items():
+        master, pins = patch.netlist.cells[gate]
+        for pin, net in sorted(pins.items()):
+            name = renamed.get(net, net)
+            if name in ("1'b0", "1'b1"):
+                name = constant(name, group[spare])
+            steps.append(("connect", spare, pin, name))
+
+    # Loads moved in the database; constants from the nearest group's ties
+    groups = sorted({int(re.fullmatch(r"spare_(\d+)_\w+", c).group(1)) for c in base.cells
+                     if re.fullmatch(r"spare_\d+_tielo", c)})
+    for cell, (master, pins) in base.cells.items():
+        if cell not in patch.netlist.cells:
+            continue
+        for pin, net in pins.items():
+            new = patch.netlist.cells[cell][1].get(pin)
+            if new == net:
+                continue
+            if new in ("1'b0", "1'b1"):
+                x, y = place[cell]
+                near = min(groups, key=lambda g: abs(place[f"spare_{g}_tielo"][0] - x) + abs(place[f"spare_{g}_tielo"][1] - y))
+                new = constant(new, near)
+            steps.append(("connect", cell, pin, renamed.get(new, new)))
+    report.write(f"spares {len(binding)}\n")
+    for gate, spare in binding.items():
+        report.write(f"  {gate} -> {spare} ({patch.netlist.cells[gate][0]})\n")
+    return steps, renamed
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
+    parser.add_argument("--liberty", required=True)
+    parser.add_argument("--base", required=True, help="dump of the routed database (flow/eco_dump.tcl)")
+    parser.add_argument("--anchor", required=True, help="base RTL synthesized with the anchor wires kept")
+    parser.add_argument("--new", required=True, help="netlist of the new synthesis")
+    parser.add_argument("--hold", action="append", default=[], help="PORT=0|1 for test inputs")
+    parser.add_argument("--skip-port", action="append", default=[])
+    parser.add_argument("--patterns", type=int, default=8192)
+    parser.add_argument("--plan", required=True)
+    parser.add_argument("--report", required=True)
+    arguments = parser.parse_args()
+
+    models = {name: CellModel(name, group) for name, group in liberty_groups(arguments.liberty).items()}
+    base = read_database_dump(arguments.base)
+    macro_directions = base.pin_directions
+    anchor = read_verilog(arguments.anchor, macro_directions)
+    new = read_verilog(arguments.new, macro_directions)
+    held = {port: int(value) for port, value in (item.split("=") for item in arguments.hold)}
+    report = open(arguments.report, "w")
+
+    base_design = Design(base, models, macro_directions, held, arguments.skip_port)
+    anchor_design = Design(anchor, models, macro_directions, held, arguments.skip_port)
+    new_design = Design(new, models, macro_directions, held, arguments.skip_port)
+
+    # Patterns around the cases in which the revisions differ, and the anchors' functions
+    search, positions = stimulus("eco", base_design, new_design, arguments.patterns)
+    report.write(f"search patterns {search.width}, of which {len(positions)} show a difference\n")
+    anchor_design.simulate(search, search.width)
+    base_design.simulate(search, search.width)
+    apart = [k for k in anchor_design.sinks if k in base_design.sinks
+             and anchor_design.sink_values[k] != base_design.sink_values[k]]
+    if apart:
+        fail(f"the anchor netlist differs from the database at {len(apart)} sinks, first {apart[:5]}")
+    names = ["u_wheel.ins_zero", "u_wheel.pop_t", "u_wheel.pre_t", "u_wheel.app_t_d", "u_wheel.search_en"]
+    missing = [n for n in names if n not in anchor_design.values]
+    if missing:
+        fail(f"anchor wires missing from {arguments.anchor}: {missing}")
+    anchors = {name: anchor_design.values[name] for name in names}
+    differing = sorted(k for k in new_design.sinks if base_design.sink_values[k] != new_design.sink_values[k])
+    report.write(f"sinks that differ before the patch: {len(differing)}\n")
+
+    patch = Patch(base, models, macro_directions)
+    build_patch(patch, base_design, anchors, report)
+
+    # Equal to the new synthesis on the search patterns and on fresh ones
+    fresh, _ = stimulus("fresh", base_design, new_design, arguments.patterns)
+    both = Joined([search, fresh])
+    _, wrong = compare(patch.netlist, new_design, models, macro_directions, held, arguments.skip_port, both)
+    report.write(f"patched netlist against the new synthesis on {both.width} patterns: {len(wrong)} sinks differ\n")
+    if wrong:
+        fail(f"the patch differs from the new synthesis at {len(wrong)} sinks, first {wrong[:5]}")
+
+    steps, renamed = bind(patch, base, report)
+    bound = apply_plan(base, [s for s in steps])
+    protected = {c for c in bound.cells if c.startswith("spare_")}
+    dead = dead_cells(bound, patch, protected)
+    steps += [("remove", cell) for cell in dead]
+    final = apply_plan(base, steps)
+    _, wrong = compare(final, new_design, models, macro_directions, held, arguments.skip_port, both)
+    report.write(f"plan on the database against the new synthesis: {len(wrong)} sinks differ\n")
+    if wrong:
+        fail(f"the bound plan differs from the new synthesis at {len(wrong)} sinks, first {wrong[:5]}")
+
+    with open(arguments.plan, "w") as handle:
+        for step in steps:
+            if step[0] == "connect":
+                _, cell, pin, net = step
+                handle.write(f"connect {base.db_names.get(cell, cell)} {pin} {base.db_names.get(net, net)}\n")
+            else:
+                handle.write(f"remove {base.db_names[step[1]]}\n")
+    counts = collections.Counter(patch.netlist.cells[g][0] for g in patch.gates)
+    report.write(f"gates {len(patch.gates)}: {', '.join(f'{m} {n}' for m, n in sorted(counts.items()))}\n")
+    report.write(f"connections {sum(1 for s in steps if s[0] == 'connect')}, cells removed {len(dead)}\n")
+    for cell in dead:
+        report.write(f"  removed {cell} {base.cells[cell][0]}\n")
+    report.close()
+
+
+if __name__ == "__main__":
+    main()
