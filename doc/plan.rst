@@ -449,3 +449,15 @@ last flip-flop's output gated by ``scan_en``, so it stays low in functional mode
 For the functional change, 72 groups of spare cells (a scan flip-flop on the ``clk`` tree and chains, NAND2, NOR2,
 MUX2 and an inverter, each group with its own tie cells, 504 cells in all) are placed over the wheel after global
 placement, in the middle 80% of the wheel's cells.
+
+The functional change is taken on the routed database with these spares. With ``REINSERT_TAIL`` set, only an
+insertion with offset 0 into a slot T that holds flows (X = ins_zero and T's valid bit) behaves differently: T's
+head is popped if the search runs, and the flow is appended at T's tail instead of passing the head. Synthesis of
+the base folded the wheel's control, so the patch finds its signals (``ins_zero``, ``pop_t``, ``pre_t``,
+``app_t_d``, ``search_en``) in the routed netlist by their functions, using a second synthesis of the base RTL
+that keeps them as named wires. The patch then takes ``pop_t`` from ``search_en`` under X, ties ``pre_t`` low,
+sets ``app_t_d`` for the link update, lets T's entry logic see the insertion as a lane E append (valid or X, flow
+from lane D unless lane E is valid), and gives the link update register its enable and T's tail as address under X.
+That is 33 gates: 24 MUX2, 5 inverters, 3 NAND2 and a NOR2, five of them copies of gates that the entry logic
+shares with the link write port. ``eco/eco_patch.py`` checks the patched netlist against a synthesis of the new RTL
+at every register, macro and output before it binds the gates to the nearest free spares.

@@ -17,18 +17,26 @@ foreach {layer adjustment} {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15} {
   set_global_routing_layer_adjustment $layer $adjustment
 }
 
+# The global router is loaded first, so that it records the nets that repair creates and
+# routes them with the changed ones; without it they came out of detailed routing open.
 # Nets that this round changes are estimated from placement: the finish stage's guides
 # miss pins of cells that its legalization moved, and the resizer's trees from global
 # routes then fail (RSZ-0074). Every other net reads its extracted parasitics.
 remove_fillers
+global_route -start_incremental
+global_route -end_incremental
+
+# repair_design leaves macro outputs alone, and one SRAM output with a 220 um net was over
+# its 64 fF limit: a buffer goes beside every SRAM output whose net spans over 150 um.
+# The edit comes before the parasitics, which refuse a netlist changed under them (EST-0104).
+set cells_before [cell_state]
+set nets_before [net_state]
+buffer_long_macro_outputs 150
 estimate_parasitics -placement
 dict for {corner scale} $corner_rc_scale {
   read_spef -corner $corner $build/finish_$corner.spef
 }
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/close_electrical_before.txt
-
-set cells_before [cell_state]
-set nets_before [net_state]
 
 # Nets that the finish stage changed were repaired on global-route estimates and came out
 # of detailed routing up to 0.12 ns slower, with a few SRAM pin slews over the macros'

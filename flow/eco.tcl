@@ -20,7 +20,11 @@ foreach {layer adjustment} {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15} {
   set_global_routing_layer_adjustment $layer $adjustment
 }
 
+# The global router is loaded first, so that it records the nets that the plan and repair
+# create and routes them with the changed ones
 remove_fillers
+global_route -start_incremental
+global_route -end_incremental
 set cells_before [cell_state]
 set nets_before [net_state]
 
@@ -112,12 +116,13 @@ lassign [drop_touched_wires $cells_before $nets_before] changed_cells rerouted
 global_route -end_incremental -congestion_report_file $reports/eco_congestion.rpt
 lassign [route_changes eco] markers round
 
-# Figures
+# Figures, without filler cells
 set cells_after [cell_state]
 set added 0
 set moved 0
 set resized 0
 dict for {name state} $cells_after {
+  if {[string match sg13g2_fill_* [lindex $state 0]]} continue
   if {![dict exists $cells_before $name]} {
     incr added
     continue

@@ -27,3 +27,46 @@ proc release_nets {nets} {
     $net setDoNotTouch 0
   }
 }
+
+proc buffer_long_macro_outputs {span_um} {
+  set count 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    foreach iterm [$inst getITerms] {
+      if {![$iterm isOutputSignal]} continue
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [llength [$net getITerms]] < 2} continue
+      lassign [$iterm getAvgXY] - px py
+      set x0 $px
+      set x1 $px
+      set y0 $py
+      set y1 $py
+      foreach other [$net getITerms] {
+        lassign [$other getAvgXY] found x y
+        if {!$found} continue
+        set x0 [expr {min($x0, $x)}]
+        set x1 [expr {max($x1, $x)}]
+        set y0 [expr {min($y0, $y)}]
+        set y1 [expr {max($y1, $y)}]
+      }
+      if {[to_um [expr {$x1 - $x0 + $y1 - $y0}]] <= $span_um} continue
+      # The buffer takes every load; legalization moves it off the macro's edge
+      set block [ord::get_db_block]
+      set name [$net getName]
+      set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_4] macro_out_buf_$count]
+      $buffer setLocation $px $py
+      $buffer setPlacementStatus PLACED
+      set out [odb::dbNet_create $block ${name}_buffered]
+      foreach other [$net getITerms] {
+        if {$other eq $iterm} continue
+        $other disconnect
+        $other connect $out
+      }
+      [$buffer findITerm A] connect $net
+      [$buffer findITerm X] connect $out
+      incr count
+    }
+  }
+  puts "macro outputs buffered: $count"
+  return $count
+}
