@@ -17,14 +17,14 @@ foreach {layer adjustment} {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15} {
   set_global_routing_layer_adjustment $layer $adjustment
 }
 
-# The global router is loaded first, so that it records the nets that repair creates and
-# routes them with the changed ones; without it they came out of detailed routing open.
-# Nets that this round changes are estimated from placement: the finish stage's guides
-# miss pins of cells that its legalization moved, and the resizer's trees from global
-# routes then fail (RSZ-0074). Every other net reads its extracted parasitics.
+# Every edit of this round falls inside one incremental global route, so that the router
+# records the nets that buffering and repair create; nets created outside it came out of
+# detailed routing open (15 in a trial). Nets that this round changes are estimated from
+# placement: the finish stage's guides miss pins of cells that its legalization moved, and
+# the resizer's trees from global routes then fail (RSZ-0074). Every other net reads its
+# extracted parasitics.
 remove_fillers
 global_route -start_incremental
-global_route -end_incremental
 
 # repair_design leaves macro outputs alone, and one SRAM output with a 220 um net was over
 # its 64 fF limit: a buffer goes beside every SRAM output whose net spans over 150 um.
@@ -52,7 +52,6 @@ set hold_buffers [expr {[llength [$block getInsts]] - $count_before}]
 set held [hold_diode_fanout]
 repair_design -slew_margin 15 -cap_margin 15
 release_nets $held
-global_route -start_incremental
 detailed_placement
 
 lassign [drop_touched_wires $cells_before $nets_before] changed_cells rerouted
@@ -96,3 +95,4 @@ foreach corner {slow fast} {
 }
 close $figures
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/final_electrical.txt
+report_parasitic_annotation -report_unannotated > $reports/final_annotation.txt

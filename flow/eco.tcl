@@ -20,11 +20,10 @@ foreach {layer adjustment} {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15} {
   set_global_routing_layer_adjustment $layer $adjustment
 }
 
-# The global router is loaded first, so that it records the nets that the plan and repair
-# create and routes them with the changed ones
+# The plan and the repair fall inside one incremental global route, so that the router
+# records the nets that they create
 remove_fillers
 global_route -start_incremental
-global_route -end_incremental
 set cells_before [cell_state]
 set nets_before [net_state]
 
@@ -110,7 +109,6 @@ repair_timing -hold -hold_margin 0.05
 set held [hold_diode_fanout]
 repair_design
 release_nets $held
-global_route -start_incremental
 detailed_placement
 lassign [drop_touched_wires $cells_before $nets_before] changed_cells rerouted
 global_route -end_incremental -congestion_report_file $reports/eco_congestion.rpt
@@ -174,3 +172,4 @@ foreach corner {slow fast} {
 }
 close $figures
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/eco_electrical.txt
+report_parasitic_annotation -report_unannotated > $reports/eco_annotation.txt
