@@ -74,7 +74,7 @@ $(ECO_DIR)/final.odb: $(ECO_DIR)/.eco.hash
 $(ECO_DIR)/final.def: $(ECO_DIR)/final.odb
 
 # GDS as for the base, from the ECO's own DEF and technology file
-$(ECO_DIR)/final.gds: $(ECO_DIR)/final.def
+$(ECO_DIR)/final.gds: $(ECO_DIR)/final.def $(ECO_DIR)/final.odb
 	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PLATFORM_DIR)/sg13g2.lyt \
 	  --output $(ECO_DIR)/klayout.lyt --lef-files $(STREAM_LEFS) --reference-dir $(ECO_DIR) --map-files $(LAYER_MAP)
 	GDS_ALLOW_EMPTY='$(SRAM_EMPTY_CELLS)' klayout -zz -rd design_name=shp_top -rd in_def=$(ECO_DIR)/final.def \

@@ -70,7 +70,7 @@ LAYER_MAP = $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/sg13g2.map
 # The SRAM layouts hold empty placeholder cells
 SRAM_EMPTY_CELLS = RM_IHPSG13_\dP_BITKIT_16x2_(CORNER|EDGE_TB|LE_con_corner|LE_con_edge_lr|LE_con_tap_lr|POWER_ramtap|TAP|TAP_LR)
 
-$(BUILD_DIR)/final.gds: $(BUILD_DIR)/final.def
+$(BUILD_DIR)/final.gds: $(BUILD_DIR)/final.def $(BUILD_DIR)/final.odb
 	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PLATFORM_DIR)/sg13g2.lyt \
 	  --output $(BUILD_DIR)/klayout.lyt --lef-files $(STREAM_LEFS) --reference-dir $(BUILD_DIR) --map-files $(LAYER_MAP)
 	GDS_ALLOW_EMPTY='$(SRAM_EMPTY_CELLS)' klayout -zz -rd design_name=shp_top -rd in_def=$(BUILD_DIR)/final.def \

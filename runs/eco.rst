@@ -1,120 +1,64 @@
-Tail reinsertion ECO, first attempt
-===================================
+Tail reinsertion ECO
+====================
 
-The ECO turns on tail reinsertion in the wheel (``REINSERT_TAIL`` set to 1 on ``u_wheel`` in
-``shp_top``). It is meant to be taken on the routed base database with spare cells, and this
-record covers the first attempt. The sources, the new synthesis and the physical steps work.
-The patch computation found no patch that fits the spares, so no ECO database exists yet and
-the layout checks of ``signoff/shp_eco.toml`` have not run.
+The ECO turns on tail reinsertion in the wheel (``REINSERT_TAIL`` set to 1 on ``u_wheel`` in ``shp_top``) on the
+routed base database, with the spare cells placed over the wheel. ``make eco`` builds it: a patched copy of the
+sources (``eco/reinsert_tail.patch``, ``eco/eco_cases.patch``), a synthesis of the new RTL, a synthesis of the base
+RTL with five control wires kept, the patch (``eco/eco_patch.py``), and ``flow/eco.tcl`` on the base database.
 
-Sources and new netlist
------------------------
+First attempt
+-------------
 
-``make eco-src`` copies ``rtl/``, ``tb/``, ``design.json`` and ``tests/cases`` to
-``build/eco/src`` and applies ``eco/reinsert_tail.patch`` (the parameter on the wheel instance)
-and ``eco/eco_cases.patch`` (``+cases=tests/cases/eco`` on each of the 12 bench runs). The
-copy's design file then names the copy's files. A patch that does not apply stops the build.
-We applied ``eco/reinsert_tail.patch`` a second time to a patched copy, and ``patch`` stopped
-with exit status 1 ("Reversed (or previously applied) patch detected", one hunk rejected).
+The first attempt (``eco/eco_diff.py``) compared the routed netlist with the new synthesis register by register
+and searched for a patch by simulation and with ABC's ``runeco``. The next-state functions of 80 registers differ
+(``pop_flow``, ``ent_t_q``, ``link_rd_addr_q``, ``link_rd_en_q``, ``link_a_own_q``, ``link_b_own_q`` and
+``lu1_q``). Greedy one-gate changes stopped with 20 to 73 registers still wrong, copying the new cones took 661
+gates against 288 spare gates, and ``runeco`` failed at its 1,000-cube limit. No patch was found that way.
 
-``make eco-synth`` runs ``flow/synth.tcl`` on the patched RTL into ``build/shp_eco/synth.v``.
-With the synthesis script of commit b2584bd, the new netlist differs from the base by more
-than the change itself, because ABC restructures the wheel:
+Patch from named control wires
+------------------------------
 
-==============  ======  ======
-Figure          Base    ECO
-==============  ======  ======
-cells           38,115  37,400
-logic cells     32,078  31,474
-flops            5,136   5,136
-clock gates        153     153
-macros              11      11
-==============  ======  ======
+Only a zero-offset insertion into a slot T that holds flows (X = ``ins_zero`` and T's valid bit) behaves
+differently in the new revision. Base synthesis had folded the wheel's control, and the q1 datapath of T's entry
+had lost its lane D input, because in the base a lane D append only ever reaches an empty entry. The patch
+therefore works on signals that the base netlist still has:
 
-Function
---------
+- ``ins_zero``, ``pop_t``, ``pre_t``, ``app_t_d`` and ``search_en`` are found in the routed netlist by their
+  functions. A second synthesis of the base RTL keeps them as wires (``setattr -set keep`` on the flattened
+  design, otherwise the layout's own script), and both netlists are simulated from the same register, macro and
+  port values. Each has exactly one root net (``search_en`` only inverted).
+- ``pop_t`` takes ``search_en`` under X, ``pre_t``'s loads are tied low, and the loads of ``app_t_d`` that reach
+  only the link update take ``app_t_d | X``.
+- T's entry logic sees the insertion as a lane E append: the lane E valid becomes ``valid | X`` and the flow
+  ``X & ~valid ? ins_d_flow : ins_e_flow``, on the load pins whose registers are T's entry and the link read
+  ownership. Five gates that the entry logic shares with the link write port are copied for the entry's side.
+  The ``~valid`` term keeps the function exact in states that the design never reaches, which equivalence
+  checks too.
+- The link update register takes enable 1 and T's tail as address under X, by a MUX2 at each D input (11).
 
-``signoff run signoff/shp_eco.toml --only lock,design,bench -j 3`` passed lock, design and bench
-(16 of 16 items) with ``bench_decisions_per_kcycle`` 500. To see that the traces tell the two
-revisions apart, the same bench ran on the unpatched RTL with the ECO traces (a copy with only
-``eco/eco_cases.patch``): 9 of the 12 runs failed with output mismatches (workload, reset_core,
-reset_ring, reset_both, backpressure, ring, heavy, overload and races), and drr, idle_wrap and
-review passed.
-
-Difference
-----------
-
-``flow/eco_dump.tcl`` writes the routed database's netlist, places and spares, and
-``eco/eco_diff.py`` simulates it against the new netlist register by register, with scan_en
-and scan_mode held at 0. Random patterns alone hit the change 6 times in 16,384, since it needs
-``ins_d_valid`` with a zero offset. Patterns are therefore grown around those hits: the 9
-sources that each hit needs keep their values and all others are drawn again. Of 24,576 such
-patterns, 16,388 showed a difference. On the database of 02:15 and on the one of 00:05, the
-next-state functions of 80 of 18,990 sinks differ: ``pop_flow`` (8 bits), ``ent_t_q``,
-``link_rd_addr_q``, ``link_rd_en_q``, ``link_a_own_q``, ``link_b_own_q`` and ``lu1_q``.
-
-Patch
------
-
-No attempt produced a patch within the spares (72 each of NAND2, NOR2, MUX2 and inverters)
-and the limit of 200 added or moved cells:
-
-==================================================================  ==========================================
-Method                                                              Outcome
-==================================================================  ==========================================
-Greedy one-gate changes on random patterns, then copied cones       00:05: 28 changes and 100 gates, wrong at
-                                                                    58 registers on fresh patterns
-Greedy changes checked on a second pattern set                      00:05: stops after 4 changes, 73 registers
-                                                                    left; 02:15: 14 changes, 20 registers
-                                                                    corrected
-The same, then the new cones copied, cut at nets equal to            00:05: 661 gates after mapping to spare
-database nets                                                       kinds
-ABC ``runeco`` at the 80 next-state pins, database nets only        00:05: fails at the 1,000-cube limit
-                                                                    (46 inputs)
-``runeco`` with copies of the new netlist's nets as divisors        00:05 and 02:15: fails at the cube limit
-                                                                    after 25 targets
-Targets moved upstream one net at a time, ``runeco -c`` as judge    00:05: none kept; 02:15: one net, for
-                                                                    2 registers
-==================================================================  ==========================================
-
-The times name the base databases (00:05 with the synthesis script before commit b2584bd, and
-02:15 with it).
-
-The change reaches the registers by many paths. Synthesis of the base merged ``bypass_zero``
-with ``ins_zero``, and the wheel's entry, link and pop logic uses it bit by bit, so no few nets
-of the database carry it. The next step is a target search that moves several points upstream
-together (on the 00:05 database, the candidates with the largest gains are ``net10992``, ``_02644_``, ``_02540_``,
-``_02545_`` and ``_05377_``), or a patch at the RTL's own uses of ``bypass_zero``.
+That is 33 gates (24 MUX2, 5 inverters, 3 NAND2, 1 NOR2). ``eco/eco_patch.py`` simulates the patched routed
+netlist against the new synthesis on 24,576 patterns grown around the differing cases and 24,576 fresh ones: 0 of
+18,990 registers, macro pins and outputs differ, before and after binding to spares. Two gates left without
+loads are removed. A first version of the lane E substitution, with the flow selected by X alone, left 51 sinks
+wrong; the states with both lanes valid needed the ``~valid`` term.
 
 Physical steps
 --------------
 
-``flow/eco.tcl`` was run with a one-line plan (``spare_0_nand2/A`` reconnected to its tie) on the
-database of 02:15, at 4 threads: incremental global route, the wire of the touched net removed,
-detailed route, antenna check, fill and the final database, then the GDS by the ``eco.mk`` rule.
-It took 12 minutes:
+``flow/eco.tcl`` applies the plan, repairs with the base's extracted parasitics for every net the ECO leaves
+alone, routes the touched nets incrementally and fills. Trials on the route-4 database (4 threads):
 
-::
+=====================================================  ==========================================================
+trial                                                  outcome
+=====================================================  ==========================================================
+plan only, no repair                                   setup -1.385 ns at the slow corner (flow extraction): the
+                                                       X inverter drives 14 spares, the lane E valid mux 24, all
+                                                       size 1 and spread over the wheel
+plan then repair (design, setup, hold)                 repair stopped with ``EST-0104 inconsistent parasitics
+                                                       state``: parasitics were read before the plan's edits
+parasitics read after the edits                        setup -0.050 ns (flow extraction), 0 router markers;
+                                                       31 cells added, 167 moved by legalization, 19 resized
+=====================================================  ==========================================================
 
-    cells_added 0
-    cells_removed 0
-    cells_moved 0
-    nets_rerouted 1
-    router_markers 0
-    antenna_rounds 0
-
-``check_antennas`` found 0 net and 0 pin violations. That run changes no function and is not an ECO.
-
-Sign-off configuration
-----------------------
-
-``signoff/shp_eco.toml`` has the base limits, modes, macros, scan entry and crossings, and a
-``[frozen]`` table against ``build/shp/final.odb``. Its keep list is ports, pins, pin_order,
-outline and clock_tree. ``macros`` is not a kind that signoff knows (a trial failed with "needs
-layers, or keep with some of ports, logic, netlist, clock_tree, placement, base_layers, pins,
-pin_order, outline"). Placement is left out because the swept gates are removed. The
-goal ``eco_cells_added_or_moved`` (``cells_added + cells_moved``, at most 200) was computed in a
-trial on a copy of the routed database (0 of 200).
-
-Not run: the ECO database, and with it frozen, equiv, structure, routing, antenna, DRC, LVS and
-timing of ``signoff/shp_eco.toml``.
+The figures also showed that the flow counted the 190,430 filler cells placed again as added; fillers are left out
+of the counts now.

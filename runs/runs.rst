@@ -19,10 +19,12 @@ route-1    820f087 (flow 2589006)   routed       -0.225     -0.94        -0.150 
 route-2    820f087 (flow cc3d1ab)   sign-off     -0.525     n/a          -0.0105       0         0      51.5% util
 route-3    820f087 (flow ac93457)   sign-off     -0.523     n/a          +0.038        0         n/a    n/a
 route-4    820f087 (flow 24a4929)   sign-off     -0.115     -0.324       +0.011        0         0      55.2% util
+route-5    820f087 (flow 9781b88)   sign-off     -0.065     -0.082       +0.039        0         0      55.1% util
 =========  =======================  ===========  =========  ===========  ============  ========  =====  ==============
 
 Records: ``synth_size.rst`` (synth-256, synth-128), ``place_first.rst`` (place-1, and place-2 with its fix),
-``signoff_first.rst`` (route-2 and route-3), ``signoff_route4.rst`` (route-4), ``scan_flush.rst``.
+``signoff_first.rst`` (route-2 and route-3), ``signoff_route4.rst`` (route-4), ``signoff_route5.rst``
+(route-5), ``eco.rst`` (the ECO revision), ``scan_flush.rst``.
 place-2 added ``repair_timing`` at both corners after detailed placement (commit a270d2a), which took the slow
 corner from -1.00 to -0.03 ns. cts-1 (commit 7ad6785) built both trees with the SRAM clock pins 0.63 ns ahead of
 the registers at the slow corner (0.21 ns at fast), and met setup and hold at both corners with 874 hold buffers;
@@ -41,3 +43,5 @@ read capture beside the pins and rebuilt the clock tree (0.484 ns of register sk
 parasitics instead of 0.97), which passed port skew and hold. route-4 also repairs on the sign-off extraction after
 routing, synthesizes register arrays word by word and buffers far clock-tree registers: -0.115 ns on 8 endpoints,
 all in the wheel's search loop.
+route-5 adds a close stage, a second repair round on the finish stage's own extraction, which cleared the
+slew and capacitance misses but one pin and took setup to -0.065 ns on 3 endpoints.

@@ -81,8 +81,19 @@ from = ["rst_n", "rrst_n"]
 modes = ["func"]
 reason = "each reset pin reaches only the first stage of its shp_rst_sync, which asserts and releases the internal reset just after a clock edge"
 
+# Reserved fields of the port formats
+[[allow]]
+what = "unread_input"
+names = ["enq_data[27]", "enq_data[28]", "enq_data[29]", "enq_data[30]", "enq_data[31]", "enq_data[32]", "enq_data[33]", "enq_data[34]", "enq_data[35]", "enq_data[36]", "enq_data[37]", "enq_data[38]", "enq_data[39]", "enq_data[40]", "enq_data[41]", "enq_data[42]", "enq_data[43]", "enq_data[44]", "enq_data[45]", "enq_data[46]", "enq_data[47]", "hl_data[28]", "hl_data[29]", "hl_data[30]", "hl_data[31]"]
+reason = "reserved bits of the descriptor (47:27) and of the head-length return (31:28), which the block ignores"
+
+[[allow]]
+what = "constant_output"
+names = ["gnt_data[27]", "gnt_data[28]", "gnt_data[29]", "gnt_data[30]", "gnt_data[31]"]
+reason = "reserved bits of the grant word, always 0"
+
 # Power on the workload's measured window, at one grant every two cycles
 [power]
-workload = "test=workload"
+workload = "test=workload,cases=eco"
 from_ns = "workload_start_ns"
 to_ns = "workload_end_ns"

@@ -17,29 +17,31 @@ the tests that cover them).
 
 ## Targets and results
 
-Measured on the layout route-4 (`runs/runs.rst`): flow and scripts at commit 24a4929, RTL at 820f087, judged by
-`signoff run signoff/shp.toml` on a copy of that build (`-D build=FOLDER`, recorded in `runs/signoff.csv`). The
-slow corner is 1.08 V and 125 C with maximum RC, the fast one 1.32 V and -40 C with minimum RC, with 5% derates.
+Measured on the layout route-5 (`runs/runs.rst`, `runs/signoff_route5.rst`): flow and scripts at commit 9781b88,
+RTL at 820f087, judged by `signoff run signoff/shp.toml` on that build (`-D build=FOLDER`, recorded in
+`runs/signoff.csv`). The slow corner is 1.08 V and 125 C with maximum RC, the fast one 1.32 V and -40 C with
+minimum RC, with 5% derates.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock, setup, func | 9.43 ns, 280 ps uncertainty, slow corner | -0.115 ns on 8 endpoints (TNS -0.324 ns), all in the wheel's search loop; +1.865 ns typical, +2.677 ns fast | sign-off, slack |
-| hold, func | 50 ps uncertainty, every corner | +0.060 ns slow, +0.059 ns typical, +0.011 ns fast | sign-off, slack |
-| scan shift, 25 MHz | setup and hold, every corner | setup +2.238 ns slow, hold +0.011 ns fast | sign-off, slack |
+| core clock, setup, func | 9.43 ns, 280 ps uncertainty, slow corner | -0.065 ns on 3 endpoints (TNS -0.082 ns), in the wheel's search loop; +1.928 ns typical, +2.716 ns fast | sign-off, slack |
+| hold, func | 50 ps uncertainty, every corner | +0.053 ns slow, +0.055 ns typical, +0.039 ns fast | sign-off, slack |
+| scan shift, 25 MHz | setup and hold, every corner | setup +1.994 ns slow, hold +0.039 ns fast | sign-off, slack |
 | port budgets | enqueue 3.8 ns, grants 5.0 ns, head lengths 4.7 ns, ring 8 ns | met (sdc, slack and port skew checks pass) | sign-off |
-| clock tree | fanout 8, clock-pin slew 150 ps typical, port registers near the mean | passes; register skew 1.41 ns slow, mean insertion 2.94 ns slow | sign-off, clocks; `runs/final_clock.txt` |
-| SRAM clock lead (R11) | about 0.6 ns | 0.62 ns slow, 0.29 ns fast | `make finish` (flow/clock_report.tcl) |
-| slew, capacitance, fanout | Liberty's and the SDC's | 6 SRAM address and data pins over 0.595 ns (worst 0.769 ns), 3 nets over 300 fF (worst 346 fF) | sign-off, electrical |
+| clock tree | fanout 8, clock-pin slew 150 ps typical, port registers near the mean | passes; register skew 1.56 ns slow, mean insertion 2.94 ns slow | sign-off, clocks; `runs/final_clock.txt` |
+| SRAM clock lead (R11) | about 0.6 ns | 0.52 ns slow, 0.22 ns fast | `make close` (flow/clock_report.tcl) |
+| slew, capacitance, fanout | Liberty's and the SDC's | one SRAM address pin at 0.604 ns against 0.595; capacitance and fanout met | sign-off, electrical |
 | decisions | 500 grants per 1,000 cycles | 500 | sign-off, bench and goals |
-| static IR drop | 3% per rail | 0.09% on VDD (1.11 mV) and on VSS (1.08 mV), fed at the 83 TopMetal2 supply pins of each rail | sign-off, ir |
-| power | (none; on the sustained workload) | 54.4 mW at the typical corner (clock 15.8 mW, macros 19.4 mW) | sign-off, power |
+| static IR drop | 3% per rail | 0.11% on VDD (1.36 mV), 0.10% on VSS (1.24 mV), fed at the 83 TopMetal2 supply pins of each rail | sign-off, ir |
+| power | (none; on the workload's measured window) | 81.5 mW at the typical corner over the workload window (91.1 to 185.4 us) | sign-off, power |
 | DRC, LVS | kit decks, no waiver | DRC: 0 violations; LVS: clean | sign-off, drc and lvs |
 | cells | about 30,000 (NS 128 to 512) | 38,115 cells at synthesis, 32,078 logic cells, 5,136 flops, NS = 128 | `make synth` |
 | SRAM macros | 11 | 11 | `make synth` |
 | outline | 1.2:1, keep-out NE 1/5 x 1/3 | die 2,846.88 x 2,385.18 um, core 2,806.56 x 2,339.82 um | `make floorplan` |
-| utilization | 52% at the start, (cells + macros) / (core - keep-out) | 52.1% at global placement, 55.2% routed (with 1,812 clock-tree and 1,835 hold cells) | `make check-floorplan`, `make utilization` (`runs/utilization.txt`) |
+| utilization | 52% at the start, (cells + macros) / (core - keep-out) | 52.1% at global placement, 55.1% routed (with 1,812 clock-tree and 1,730 hold cells) | `make check-floorplan`, `make utilization` (`runs/utilization.txt`) |
 | signal layers | Metal1 to Metal5 | Metal2 to Metal5 | sign-off, routing |
 | scan | 9 chains, balanced within 10% | 631 to 632 flops on clk, 154 on rclk; every chain flushes | `make scan-flush` |
+| coverage, mutants | 90% lines and branches; 26 of 30, 14 of 20 in control | 98.8% lines, 97.9% branches; 26 of 30, 19 of 20 | sign-off, coverage and mutants |
 
 ## Using it
 
@@ -63,52 +65,52 @@ Other targets:
 | target | what it does |
 |---|---|
 | `make cases` | regenerate the traces in `tests/cases/` from `model/gen_cases.py` |
-| `make synth floorplan scan pdn gpl place cts grt route finish gds` | the flow stages, each saving a database in `build/shp/`; a stage reruns when the content of its inputs changes |
+| `make synth floorplan scan pdn gpl place cts grt route finish close gds` | the flow stages, each saving a database in `build/shp/`; a stage reruns when the content of its inputs changes |
 | `make views` | hand-off views in `build/shp/views/`: GDS, abstract LEF, Liberty at the slow and fast corners, netlist, SPEF per corner, SDC |
 | `make utilization` | utilization as the plan defines it, on the final layout |
 | `make scan-flush` | shift through every scan chain of the routed netlist |
 | `make xcheck` | four-state Icarus run: no control output unknown after reset |
 | `make check-floorplan` | floorplan and scan targets on the placed database (also in CI) |
 | `make check-reset-fanout` | no SRAM pin and no register but the synchronizers and two handshake flops on a raw reset |
+| `make eco`, `make eco-signoff` | the ECO revision on the routed base in `build/shp_eco/`, and its sign-off |
 | `make signoff` | everything above from a clean checkout, then `signoff` and the project's own checks; hours |
 
 `build/` may be a link to a cache folder. Every result is rebuilt from the committed files.
 
 ## The functional change
 
-The one functional change (a flow reinserted into the slot being served joins its tail, not its head) is to be
-taken as an ECO on the routed base database: the RTL and test change as patches in `eco/`, applied to a copy of
-the sources, and a script that implements the difference with the spare cells placed over the wheel. The reference
-model, the traces in `tests/cases/eco/` and the wheel's unit test cover that revision already (`REINSERT_TAIL` in
-`shp_wheel`). A first attempt is in `eco/` (patches, `eco/eco.mk` with the targets `eco-src`, `eco-synth`,
-`eco` and `eco-signoff`, run as `make -f Makefile -f eco/eco.mk TARGET`), `flow/eco.tcl` and
-`signoff/shp_eco.toml`. The patched copy passes lock, design and bench, but no patch was found that fits the spare
-cells and the 200-cell limit, so `make eco` stops and no ECO database exists (`runs/eco.rst`). The main Makefile
-does not include the ECO yet, so `make signoff` reports its ECO steps as failed.
+The one functional change (a flow reinserted into the slot being served joins its tail, not its head) is taken as
+an ECO on the routed base database. The RTL and test change are patches in `eco/`, applied to a copy of the
+sources by `make eco-src`. `make eco` synthesizes the new RTL and the base RTL with five of the wheel's control
+wires kept, finds those wires in the routed netlist by their functions, and builds a 33-gate patch on the spare
+cells that `eco/eco_patch.py` checks against the new synthesis at every register, macro and output (0 of 18,990
+differ on 49,152 patterns). `flow/eco.tcl` applies it, repairs timing and routes the touched nets again
+(`runs/eco.rst`, `doc/plan.rst`). `make eco-signoff` judges it with `signoff/shp_eco.toml`.
+
+On route-5 the ECO added 10 cells, moved 47 and resized 8 (57 of the 200 allowed), with no router marker.
+Its sign-off (`signoff run signoff/shp_eco.toml -D base=FOLDER`) passed 24 checks, equivalence, gatesim, routing,
+DRC, LVS and goals among them, and, after two configuration fixes (reserved-bit allowances and the ECO bench's run
+name for power) run again alone, structure, power and IR. It misses setup by 0.409 ns on 13 endpoints through the
+patch's size-1 spares, the base's one slew, and frozen clock tree (one leaf buffer moved 0.48 um by legalization);
+each has a row in `signoff/pending`.
 
 ## Status
 
 The RTL is frozen at commit 820f087 (`rtl/` and `design.json`). A later change to the RTL needs a reason from a
 report, a review or a failing test, named in its commit. Coverage runs in CI.
 
-The design is not signed off. The last complete sign-off run (route-4, above) passed lock, design, size,
-structure, bench, coverage, gatesim, crossings, equiv, rtl, placement, macros, grid, routing, antenna, power, ir,
-lvs, corners, parasitics, clocks, sdc, constrained and exceptions. It failed slack and electrical, and mutants is
-open. Each miss has its row in `signoff/pending`:
+The design is not signed off. The last complete sign-off run (route-5, above) passed every check but slack and
+electrical (27 passed), which stay open with their rows in `signoff/pending`; the ECO's misses are listed there
+too:
 
-- setup at the slow corner: -0.115 ns on 8 endpoints, all from the wheel's service pointer T through the
-  find-first to the slot and link read addresses. Three layouts have missed it (-0.525, -0.523 and -0.115 ns).
-  The path has about 0.23 ns of clock skew against it;
-- slew at six SRAM address and data pins (worst 0.769 ns against 0.595) and capacitance on three nets (worst
-  346 fF against 300), which the finish stage's design repair left;
-- mutants: 25 of 30 over all modules (26 needed), 19 of 20 in control logic. The five survivors change nothing
-  at the ports of the base revision; `signoff/pending` gives the case for each.
+- setup at the slow corner: -0.065 ns on 3 endpoints, from the wheel's service pointer T through the find-first to
+  the slot read address. Four layouts have missed it (-0.525, -0.523, -0.115 and -0.065 ns). The path has 0.25 ns
+  of clock skew against it;
+- slew at one SRAM address pin (u_hlen A_ADDR[4], 0.604 ns against 0.595), which the close stage's rerouting left.
 
-The functional change is not taken yet (above), so neither its ECO database nor its sign-off exists.
-
-The project's own checks pass on route-4: the scan flush of all nine chains (`runs/scan_flush.rst`), the
-four-state Icarus run, the floorplan and scan check, the raw-reset fan-out check, utilization and the clock report.
-No item is pending as a fault of the sign-off command, and no limit misstates the requirements.
+The project's own checks pass on route-5: the scan flush of all nine chains, the four-state Icarus run, the
+floorplan and scan check, the raw-reset fan-out check, utilization and the clock report. No item is pending as a
+fault of the sign-off command, and no limit misstates the requirements.
 
 Known weaknesses:
 - The workload window is chosen by the trace generator as the first stretch with a grant every two cycles, so the
@@ -117,6 +119,11 @@ Known weaknesses:
 - Two RTL assertions ("u_slot port A asked twice" in `shp_wheel`, "grant pushed into a full FIFO" in `shp_gnt`)
   fire from a random start state before any reset has acted; sign-off simulates the RTL from zeros, where they
   hold. They should wait for reset.
-- The flow's register skew at the slow corner is 1.41 ns after routing, against 0.66 ns on placement
-  parasitics: tree branches that cross macro rows are routed round them.
-
+- The flow's register skew at the slow corner is 1.56 ns after routing: tree branches that cross macro rows are
+  routed round them.
+- Runs at 8 threads do not repeat exactly: a rebuild of route-4's scripts gave a clock-tree database that differs
+  by one mirrored cell, and global route differed from there on (`runs/signoff_route5.rst`).
+- The capture test checks only that the outputs leave the functional trace with `scan_mode` high, not what they
+  become; four mutants survive (`post_queue` in `shp_fsp`, two clock pins inverted, and lane E's append flag,
+  which shows only in the ECO revision).
+- The ECO patch is checked by simulation in `eco/eco_patch.py` and proved only by sign-off's equivalence check.
