@@ -3,7 +3,8 @@
 
 kind = "block"
 kit = "ihp-sg13g2"
-# Planned size about 30,000 cells; this is a ceiling of twice that, since synthesis settings alone move the count by half.
+# The requirements estimate about 30,000 cells. At the smallest slot count they accept (128) the design
+# synthesizes to about 38,000, which is the corrected planned size; the ceiling stays at 60,000.
 cells = 60000
 
 [limits]
@@ -82,3 +83,10 @@ load_ff = 15.0
 [[goal]]
 figure = "bench_decisions_per_kcycle"
 min = 500
+
+# Outline, fixed at RTL freeze: 1.2:1 at 52% starting utilization, counted as (standard cells + macros) over
+# (core - keep-out), which gives a core of 2,806.56 x 2,339.82 um and a die of 2,846.88 x 2,385.18 um
+# (6.790 mm2). The bar allows rounding only.
+[[goal]]
+figure = "die_area_um2"
+max = 6800000
