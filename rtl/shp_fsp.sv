@@ -1248,8 +1248,17 @@ module shp_fsp #(
   // Access table checks
 
 `ifndef SYNTHESIS
+  // They start at the first reset, because a random start state can break them before it.
+  logic reset_seen = 1'b0;
+
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   always @(posedge clk) begin
-    if (rst_n) begin
+    if (rst_n && reset_seen) begin
       assert (!(pop_valid && (e_read_shp || e_read_aqm || e_read_bkt || e_read_occ_c || e_read_occ_l || e_read_state)))
         else $error("fsp: decision and lane E read one port in one cycle");
       assert (!pop_valid || pin_odd)

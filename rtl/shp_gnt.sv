@@ -153,8 +153,17 @@ module shp_gnt (
   end
 
 `ifndef SYNTHESIS
+  // Checks start at the first reset, because a random start state can break them before it
+  logic reset_seen = 1'b0;
+
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   always_ff @(posedge clk) begin
-    if (gnt_push) begin
+    if (gnt_push && reset_seen) begin
       assert (fifo_free != 3'd0)
         else $error("shp_gnt: grant pushed into a full FIFO");
       assert (table_free != 5'd0)

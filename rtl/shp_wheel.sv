@@ -650,9 +650,19 @@ module shp_wheel #(
     .wr_mask ('1)
   );
 
+`ifndef SYNTHESIS
   // port and pipeline checks
+  // They start at the first reset, because a random start state can break them before it.
+  logic reset_seen = 1'b0;
+
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   always @(posedge clk) begin
-    if (rst_n) begin
+    if (rst_n && reset_seen) begin
       assert (32'(write_e) + 32'(write_lu) + 32'(write_ins) <= 1)
         else $error("u_link port B asked twice");
       assert (!(slot_find && slot_ins))
@@ -679,5 +689,6 @@ module shp_wheel #(
         else $error("wheel used before it runs");
     end
   end
+`endif
 
 endmodule
