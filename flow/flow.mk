@@ -1,6 +1,6 @@
 # Physical flow of shp_top: synthesis to the routed layout, one OpenROAD or Yosys script a stage
 
-THREADS ?= 8
+THREADS ?= 7
 # Slot count; empty keeps the RTL's default, which sign-off elaborates too
 NS ?=
 DESIGN_JSON ?= design.json
@@ -98,12 +98,6 @@ FORCE:
 check-floorplan: $(BUILD_DIR)/gpl.odb
 	$(OPENROAD) flow/check_floorplan.tcl > $(LOGS)/check_floorplan.log 2>&1; \
 	  status=$$?; cat $(BUILD_DIR)/reports/check_floorplan.txt; exit $$status
-
-# Hand-off views: GDS, abstract LEF, Liberty at each corner, netlist, SPEF and SDC
-$(BUILD_DIR)/views/shp_top_%.lib: $(BUILD_DIR)/final.odb $(BUILD_DIR)/final.gds flow/views.tcl
-	VIEW_CORNER=$* $(OPENROAD) flow/views.tcl > $(LOGS)/views_$*.log 2>&1 || { tail -20 $(LOGS)/views_$*.log; exit 1; }
-views: $(BUILD_DIR)/views/shp_top_slow.lib $(BUILD_DIR)/views/shp_top_fast.lib
-	@ls $(BUILD_DIR)/views
 
 # Utilization as the plan defines it, on the final layout
 utilization: $(BUILD_DIR)/final.odb
