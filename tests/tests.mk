@@ -38,3 +38,9 @@ signoff:
 # Shift through every scan chain of the routed netlist
 scan-flush: $(BUILD_DIR)/final.odb
 	bash tests/scan/run_scan_flush.sh $(BUILD_DIR)/final.odb $(BUILD_DIR)/scan_flush
+
+.PHONY: antenna
+
+# Antennas of the final GDS by the stricter deck; over half an hour
+antenna: $(BUILD_DIR)/final.gds
+	bash tests/antenna/run_antenna.sh $(abspath $(BUILD_DIR))/final.gds $(BUILD_DIR)/antenna
