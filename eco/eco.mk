@@ -89,3 +89,8 @@ eco-synth: $(ECO_DIR)/synth.v
 eco: $(ECO_DIR)/final.gds
 eco-signoff: $(ECO_DIR)/final.gds $(ECO_DIR)/synth.v $(ECO_SRC)/design.json
 	signoff run $(ECO_CONFIG) -D base=$(BUILD_DIR)
+
+# Macros in the base's places and the ECO's changed cells within 200
+.PHONY: check-eco
+check-eco: $(ECO_DIR)/final.def
+	python3 tests/eco/check_eco.py --base $(BUILD_DIR)/final.def --eco $(ECO_DIR)/final.def --figures $(ECO_DIR)/reports/eco.txt

@@ -44,6 +44,12 @@ ENTRY_SIDE = {"u_wheel.ent_t_q", "u_wheel.link_a_own_q", "u_wheel.link_b_own_q",
               "u_wheel.link_rd_en_q"}
 LINK_UPDATE_SIDE = {"u_wheel.lu1_q"}
 SPARE_KINDS = {"sg13g2_nand2_1": "nand2", "sg13g2_nor2_1": "nor2", "sg13g2_mux2_1": "mux2", "sg13g2_inv_1": "inv"}
+# Spares of each kind at any drive; the strong groups name two multiplexers mux2a and mux2b
+SPARE_FUNCTIONS = {"sg13g2_nand2_1": "nand2", "sg13g2_nand2_2": "nand2", "sg13g2_nor2_1": "nor2",
+                   "sg13g2_nor2_2": "nor2", "sg13g2_mux2_1": "mux2", "sg13g2_mux2_2": "mux2",
+                   "sg13g2_inv_1": "inv", "sg13g2_inv_2": "inv"}
+STRONG_FANOUT = 3
+SPARE_KINDS_BY_FUNCTION = {function: master for master, function in SPARE_KINDS.items()}
 
 
 class Patch:
@@ -307,9 +313,11 @@ def bind(patch, base, report):
     spares = collections.defaultdict(list)
     for cell, (master, pins) in base.cells.items():
         match = re.fullmatch(r"spare_(\d+)_(\w+)", cell)
-        if match and match.group(2) == SPARE_KINDS.get(master):
+        function = SPARE_FUNCTIONS.get(master)
+        if match and function and match.group(2).rstrip("ab") == function:
             if all(net is None or net.startswith("spare_") for net in pins.values()):
-                spares[master].append((cell, int(match.group(1))))
+                strong = not master.endswith("_1")
+                spares[SPARE_KINDS_BY_FUNCTION[function]].append((cell, int(match.group(1)), strong))
     place = {cell: (x + w / 2, y + h / 2) for cell, (x, y, w, h) in base.places.items()}
 
     def centre(nets):
@@ -338,6 +346,11 @@ def bind(patch, base, report):
             free = [s for s in spares[master] if s[0] not in binding.values()]
             if not free:
                 fail(f"no free spare {master} for {gate}")
+            # A gate that drives several loads takes a strong spare while one is free
+            output_pin = next(p for p in pins if patch.is_output(master, p))
+            wanted = len(patch.loads(pins[output_pin])) >= STRONG_FANOUT
+            if any(s[2] == wanted for s in free):
+                free = [s for s in free if s[2] == wanted]
             spare = min(free, key=lambda s: abs(place[s[0]][0] - where[0]) + abs(place[s[0]][1] - where[1]))
             binding[gate] = spare[0]
             placed.append(gate)
@@ -382,7 +395,7 @@ def bind(patch, base, report):
             steps.append(("connect", cell, pin, renamed.get(new, new)))
     report.write(f"spares {len(binding)}\n")
     for gate, spare in binding.items():
-        report.write(f"  {gate} -> {spare} ({patch.netlist.cells[gate][0]})\n")
+        report.write(f"  {gate} -> {spare} ({base.cells[spare][0]})\n")
     return steps, renamed
 
 

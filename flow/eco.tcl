@@ -15,7 +15,7 @@ set scan_enable_free 1
 set ::clock_tree_built 1
 read_sdc [file dirname [info script]]/shp_func.sdc
 set_dont_use {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2}
-set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
+set_routing_layers -signal Metal2-Metal5 -clock Metal4-Metal5
 foreach {layer adjustment} {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15} {
   set_global_routing_layer_adjustment $layer $adjustment
 }
@@ -109,7 +109,24 @@ repair_timing -hold -hold_margin 0.05
 set held [hold_diode_fanout]
 repair_design
 release_nets $held
+# Clock-tree cells and macros stay where the base put them: legalization would
+# otherwise push a clock buffer aside for a repaired neighbour
+set held_in_place {}
+foreach inst [$block getInsts] {
+  set clock_cell 0
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "CLOCK"} { set clock_cell 1 }
+  }
+  if {($clock_cell || [[$inst getMaster] isBlock]) && [$inst getPlacementStatus] ne "FIXED"} {
+    lappend held_in_place [list $inst [$inst getPlacementStatus]]
+    $inst setPlacementStatus FIXED
+  }
+}
 detailed_placement
+foreach held $held_in_place {
+  lassign $held inst status
+  $inst setPlacementStatus $status
+}
 lassign [drop_touched_wires $cells_before $nets_before] changed_cells rerouted
 global_route -end_incremental -congestion_report_file $reports/eco_congestion.rpt
 lassign [route_changes eco] markers round
@@ -140,6 +157,7 @@ puts $figures "cells_added $added"
 puts $figures "cells_removed $removed"
 puts $figures "cells_moved $moved"
 puts $figures "cells_resized $resized"
+puts $figures "cells_changed [expr {$added + $moved + $resized}]"
 puts $figures "nets_removed $nets_removed"
 puts $figures "nets_rerouted $rerouted"
 puts $figures "router_markers $markers"

@@ -5,7 +5,7 @@
 # as open, not failed.
 cd "$(dirname "$0")/.."
 
-THREADS=${THREADS:-8}
+THREADS=7
 passed=0
 open=0
 failed=0
@@ -49,7 +49,7 @@ signoff_step() {
 
 # Layout, views and the ECO revision
 step layout make gds views THREADS="$THREADS"
-step eco make eco THREADS="$THREADS"
+step eco make eco eco-views THREADS="$THREADS"
 
 # The sign-off command
 signoff_step signoff-base signoff/shp.toml --record
@@ -62,6 +62,8 @@ step floorplan make check-floorplan THREADS="$THREADS"
 step reset-fanout make check-reset-fanout
 step utilization make utilization THREADS="$THREADS"
 step clock-report test -s build/shp/reports/final_clock.txt
+step antenna make antenna
+step eco-check make check-eco
 cat build/shp/reports/final_clock.txt 2>/dev/null
 
 echo "failed steps:${failures:- none}"
