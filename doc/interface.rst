@@ -215,6 +215,22 @@ processed, about 10 cycles plus the buffer manager's latency, and 16 entries cov
 cycles. Slower answers stay correct up to the limit of 32 cycles but lower the rate. One queue is granted at most
 once per return round trip, about 30 cycles plus the buffer manager's latency.
 
+Sustained workload
+~~~~~~~~~~~~~~~~~~
+
+The ``workload`` test measures this rate on a workload that is fixed before it runs. Every one of the 1,024 flows
+is configured with a sustained rate of 200 to 500 bytes per time unit, the deepest buckets (65,280 and 32,768
+bytes) and quanta of 1,536 to 2,304 bytes. Packets are 40 to 1,500 bytes long, so no bucket runs dry and a queue
+whose turn it is always has a quantum to spend. ``CONTROL`` keeps its reset value, which gives slots of 64 cycles.
+
+From cycle 1,024 the classifier offers 10 packets to each queue of every flow while ``gnt_ready`` is low, so every
+flow joins the wheel and the grant FIFO fills after four grants. ``gnt_ready`` rises in cycle 48,000 and stays
+high, and the buffer manager answers every grant in 4 to 20 cycles. The window is the 10,000 cycles from
+cycle 53,000. By then every flow has been granted at least twice and waits where its own reinsertion put it. No
+descriptor is offered after the fill, so each queue that still holds a packet at the end of the window was
+backlogged throughout. The figure ``decisions_per_kcycle`` counts the grants taken in the window per 1,000
+cycles.
+
 Shaping
 -------
 
@@ -327,14 +343,35 @@ Test mode
 
 ``scan_en`` and ``scan_mode`` are low in functional mode. Shift holds both high. With ``scan_mode`` high and
 ``scan_en`` low (the capture cycles of a scan test) every clock gate is open and both reset synchronizers are
-bypassed, so registers that load only on an enable in functional mode load at every edge. The ports then no longer
-follow the functional behaviour: with flows waiting on the wheel, grants name other flows within a few dozen cycles.
+bypassed, so registers that load only on an enable in functional mode load at every edge. The decisions then work
+on values that no functional sequence produces, and the flows and lengths that the grants carry are not stated.
+With flows waiting on the wheel, grants name other flows within a few dozen cycles.
+
+The port registers, the grant FIFO, the cycle count and the ring node have no clock gate, so their rules still hold
+in capture cycles while ``rst_n`` and ``rrst_n`` stay high:
+
+.. list-table::
+   :header-rows: 1
+
+   * - outputs
+     - in capture cycles
+   * - ``enq_ready``
+     - low in odd cycles and in service periods of the cycle count, which runs on
+   * - ``gnt_valid``, ``gnt_data``
+     - a grant stays on ``gnt_data`` with ``gnt_valid`` high until it is taken, ``gnt_data`` keeps its value while
+       ``gnt_valid`` is low, and bits 31:27 are 0
+   * - ``ring_out_valid``, ``ring_out_data``
+     - as in functional mode for frames that pass the node, and 0 while the ring is idle
+   * - ``scan_out``
+     - 0 while ``scan_en`` is low
+
 A core reset applied with ``scan_mode`` low restores functional operation, and the per-flow configuration keeps its
-contents. ``scan_out`` stays low while ``scan_en`` is low.
+contents.
 
 The ``workload`` test checks this state after its measured window. It drives ``scan_mode`` high for 600 cycles
-while flows still wait on the wheel, requires that the outputs depart from the functional trace in that time, and
-judges them again once the following core reset has acted.
+while flows still wait on the wheel and the ring is idle. It requires that the grants depart from the functional
+trace in that time and that the rules above hold, and judges the outputs against the trace again once the
+following core reset has acted.
 
 Requests that meet
 ------------------

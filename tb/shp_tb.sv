@@ -11,6 +11,7 @@ module shp_tb;
   localparam int          MAX_LENGTH     = 16383;
   localparam int          MAX_AWAITED    = 16;
   localparam int          RETURN_LIMIT   = 32;
+  localparam int          FULL_RATE_WAIT = 20;
   localparam int          FIRST_CYCLE    = 1024;
   localparam int          CORE_RESET_MIN = 64;
   localparam int          RING_RESET_MIN = 64;
@@ -169,11 +170,12 @@ module shp_tb;
   string       clk_text [4];
   string       clk_seen [4];
 
-  // Capture window: the outputs are not judged from its first line until a core reset has acted
+  // Capture window: from its first line until a core reset has acted, only the rules of the port logic are judged
   bit          capture_blind = 0;
   bit          capture_seen = 0;
   int          capture_lines = 0;
   int          capture_departed = 0;
+  int          capture_grants = 0;
 
   task automatic load_clk_line();
     string       text;
@@ -207,7 +209,7 @@ module shp_tb;
     clk_text[clk_line % 4] = text;
     clk_seen[clk_line % 4] = "";
 
-    // With scan_mode high and scan_en low every clock gate is open, so the ports must leave the functional trace
+    // With scan_mode high and scan_en low every clock gate is open, so the grants must leave the functional trace
     if (clk_line == capture_start) begin
       capture_blind = 1'b1;
       capture_seen = 1'b1;
@@ -215,7 +217,8 @@ module shp_tb;
     if (capture_blind && !rst_n) begin
       capture_blind = 1'b0;
       core_known = 1'b0;
-      $display("capture: outputs departed from the functional trace on %0d of %0d lines", capture_departed, capture_lines);
+      $display("capture: outputs departed from the functional trace on %0d of %0d lines, %0d grants taken",
+               capture_departed, capture_lines, capture_grants);
       if (capture_departed == 0)
         report("RULE", $sformatf("capture: the outputs followed the functional trace for %0d lines with scan_mode high",
                                  capture_lines));
@@ -473,6 +476,9 @@ module shp_tb;
     return_edge[queue] = at;
     foreach (takes[i]) begin
       if (takes[i].queue == queue) begin
+        if (at >= window_start && at < window_end && at - takes[i].line > FULL_RATE_WAIT)
+          report("STIMULUS", $sformatf("return for %s %0d cycles after its grant in the workload window (at most %0d)",
+                                       queue_name(queue), at - takes[i].line, FULL_RATE_WAIT));
         takes.delete(i);
         break;
       end
@@ -865,6 +871,33 @@ module shp_tb;
     end
   endtask
 
+  // A grant stays until it is taken, and gnt_data holds while gnt_valid is low
+  task automatic grant_port_rules();
+    if (!previous_valid) return;
+    if (previous_gnt_valid && !previous_taken) begin
+      if (!gnt_valid) report("RULE", $sformatf("grant %08h withdrawn without a transfer", previous_gnt_data));
+      else if (gnt_data != previous_gnt_data)
+        report("RULE", $sformatf("gnt_data changed from %08h to %08h before the transfer", previous_gnt_data, gnt_data));
+    end else if (!previous_gnt_valid && !gnt_valid && gnt_data != previous_gnt_data) begin
+      report("RULE", $sformatf("gnt_data changed from %08h to %08h while gnt_valid is low", previous_gnt_data, gnt_data));
+    end
+  endtask
+
+  // Capture cycles: the port logic and the cycle count have no clock gate, so their rules still hold
+  task automatic capture_rules();
+    bit transfer = gnt_valid && gnt_ready;
+    if (enq_ready && (cycle_now % 2 == 1 || (cycle_now / 2) % 8 == 7))
+      report("RULE", $sformatf("capture: enq_ready high in core cycle %0d", cycle_now));
+    if (gnt_valid && gnt_data[31:27] != 0)
+      report("RULE", $sformatf("capture: gnt_data %08h has reserved bits set", gnt_data));
+    grant_port_rules();
+    if (transfer) capture_grants++;
+    previous_valid = 1'b1;
+    previous_gnt_valid = gnt_valid;
+    previous_gnt_data = gnt_data;
+    previous_taken = transfer;
+  endtask
+
   // Port rules at a clk rising edge, on the inputs of this line and the outputs before the edge
   task automatic clk_rules();
     int  at = clk_line;
@@ -892,7 +925,7 @@ module shp_tb;
     end
     if (!checks) return;
     if (capture_blind) begin
-      previous_valid = 1'b0;
+      capture_rules();
       return;
     end
 
@@ -913,15 +946,9 @@ module shp_tb;
       report("RULE", $sformatf("gnt_valid high in core cycle %0d, before scheduling starts", cycle_now));
 
     // Grant port
-    if (previous_valid) begin
-      if (previous_gnt_valid && !previous_taken) begin
-        if (!gnt_valid) report("RULE", $sformatf("grant %08h withdrawn without a transfer", previous_gnt_data));
-        else if (gnt_data != previous_gnt_data)
-          report("RULE", $sformatf("gnt_data changed from %08h to %08h before the transfer", previous_gnt_data, gnt_data));
-      end else if (!previous_gnt_valid && !gnt_valid && gnt_data != previous_gnt_data) begin
-        report("RULE", $sformatf("gnt_data changed from %08h to %08h while gnt_valid is low", previous_gnt_data, gnt_data));
-      end
-    end
+    if (at >= window_start && at < window_end && !gnt_ready)
+      report("STIMULUS", $sformatf("gnt_ready low on clk line %0d of the workload window", at));
+    grant_port_rules();
     if (gnt_valid && (!previous_valid || !previous_gnt_valid || previous_taken)) check_new_grant(at);
     transfer = gnt_valid && gnt_ready;
     if (hl_valid) take_return(at);
