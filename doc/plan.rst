@@ -32,6 +32,16 @@ wrappers           ``shp_sram_sp1024x64``, ``shp_sram_sp1024x32``, ``shp_sram_tp
                    ``shp_sram_tp256x32``, ``shp_icg``, ``shp_sync``, ``shp_rst_sync``
 =================  ==========================================================================================
 
+Size
+----
+
+The requirements estimate about 30,000 cells and accept 128 to 512 wheel slots. The wheel's head registers (10
+bits a slot), single-flow flags, per-slot clock gates and find-first scale with NS: at 256 slots the design
+synthesized to 44,806 cells, of which the wheel took about 14,800. At 128 slots it is 38,115 cells (32,078 logic
+cells without buffers and ties, 5,136 flip-flops, 153 clock gates), the nearest to the estimate that the accepted
+range allows, so NS is 128 and the planned size is 38,000 cells. No function was cut to reach the estimate.
+The clock trees, scan, repair and the SRAM input buffers add about 4,500 cells in the layout.
+
 Cycles and periods
 ------------------
 
@@ -317,8 +327,9 @@ exception lies on the loop.
 The popped slot can only be T, the next occupied slot after T, a slot that was empty and receives this cycle's
 insertion, or none. The wheel therefore keeps the next occupied slot in a register, and the search in c0 compares
 offsets: the insertion's offset, the next slot's offset and the gap. The rotated find-first over the occupancy
-vector runs in the odd cycle after T moves onto the next slot, as a two-level 16 x 16 search on a thermometer mask
-from T with no barrel shifter, followed by the head multiplexer, and reloads the next-slot registers. Every slot has
+vector runs in the odd cycle after T moves onto the next slot, as a two-level search on a thermometer mask from T
+with no barrel shifter (NS / 16 groups of 16 slots, so 8 groups at NS = 128), followed by the head multiplexer, and
+reloads the next-slot registers. Every slot has
 an occupancy bit, a single-flow flag and a head register behind its own clock gate. For slot T and the next slot the
 wheel also keeps the second flow and the tail in registers, and issues a link read for a flow as soon as it becomes
 the last one known, so that consecutive pops from one slot come every two cycles.
@@ -384,10 +395,13 @@ answered with an error during the clear. While the core is held in reset no answ
 Floorplan
 ---------
 
-The core is sized from the synthesized netlist, with every flip-flop counted as its scan twin: 570,979 um2 of
-standard cells and 2,613,734 um2 of macros at 52% of the core less the keep-out. With the keep-out at a fifth of
-the width and a third of the height, that is (570,979 + 2,613,734) / 0.52 / (1 - 1/15) = 6,563,000 um2, which at
-1.2:1 gives a core of 2,806.56 x 2,339.82 um (whole sites and rows) inside a margin of 20.16 um by 22.68 um. The
+The core was sized at RTL freeze from the synthesized netlist, with every flip-flop counted as its scan twin:
+570,979 um2 of standard cells and 2,613,734 um2 of macros at 52% of the core less the keep-out. With the keep-out at
+a fifth of the width and a third of the height, that is (570,979 + 2,613,734) / 0.52 / (1 - 1/15) = 6,563,000 um2,
+which at 1.2:1 gives a core of 2,806.56 x 2,339.82 um (whole sites and rows) inside a margin of 20.16 um by
+22.68 um, and a die of 2,846.88 x 2,385.18 um (6,790,321 um2). The floorplan now holds these as fixed figures, so a
+later change to the netlist cannot move the outline, and it reports the netlist's starting utilization against
+them. The
 keep-out covers x from 2,265.60 um and y from 1,583.82 um up to the die's corner on every layer, so no pin or wire
 passes between it and the outline.
 
@@ -428,14 +442,44 @@ The straps are therefore sized for current density and for the router, not for d
 Clock trees
 -----------
 
-The register tree of ``clk`` is built with sinks in clusters of at most 8, because Liberty's fanout limit of 8
-holds on clock nets too, and buffers of 2, 4 and 8 under a root of 16. The 153 clock gates each drive a small tree
-of their own. The 20 SRAM clock pins are taken off the register tree and driven by a tree built by hand: a buffer
-beside each macro's clock pins, one buffer for each macro row and a root beside the clock pin. Delay cells then go
-in front of whichever tree is early until the macros are clocked 0.6 ns (within 0.1 ns) before the mean register
-at the slow corner, because their inputs need about 0.85 ns of hold at that corner. ``rclk`` has its own small
-tree. After the trees the constraints are read again, so that port budgets count from the tree's mean arrival, and
-setup and hold are repaired.
+The ``clk`` tree is built from the floorplan. A root buffer beside the clock pin, in the channel of row S, drives
+a trunk to seven sub-roots, each at the centre of the sinks that it serves, so that no branch below a sub-root
+crosses a macro row:
+
+==============  ===========================================================  ======================
+sub-root        sinks                                                        place
+==============  ===========================================================  ======================
+south_west      registers of band S west of the median                       band S
+south_east      registers of band S east of the median                       band S
+wheel           every register of ``shp_wheel``                              band S, beside ``u_slot``
+wheel_gates     the 128 slot clock gates of the head registers               band S, beside ``u_slot``
+south_gates     the other clock gates of band S                              band S
+north           registers of band N                                          band N
+north_gates     the clock gates of band N                                    band N
+==============  ===========================================================  ======================
+
+Band N's two sub-roots are fed over row M from a repeater just south of it, on Metal5. Before the trunk is built,
+every clock gate moves to the centre of its registers, and a gate whose registers lie on both sides of row M is
+cloned, one copy for each band (four gates). The tree builder then makes a tree under every sub-root and every
+clock gate, with sinks in clusters of at most 8, because Liberty's fanout limit of 8 holds on clock nets too, and
+buffers of 2, 4 and 8. Clock nets are routed on Metal4 and Metal5, which have about a quarter of the resistance of
+Metal2 and Metal3, and the tree is built for their RC.
+
+The wheel's search loop (T, the occupancy and single-flow flags, the next-slot and slot-T entries, the slot and link
+read addresses) therefore hangs off one sub-root, and its launch and capture registers share a balanced tree. The
+head registers sit behind their slot clock gates on a sub-root of their own.
+
+The trees are then balanced in three steps, each at the slow corner on placement parasitics, with delay cells
+(a buffer for steps under 0.3 ns, a delay gate above): first every clock gate whose registers arrive early
+against the latest gate of its sub-root, then every sub-root against the latest sub-root, then every SRAM leaf
+against the latest macro.
+
+The 20 SRAM clock pins are taken off the register tree and driven by a tree built by hand: a buffer beside each
+macro's clock pins, one buffer for each macro row and a root beside the clock pin. Delay cells then go in front of
+whichever tree is early until the macros are clocked 0.65 ns (within 0.05 ns) before the mean register at the slow
+corner, because their inputs need about 0.85 ns of hold at that corner and routing takes about 0.05 ns of the lead
+back. ``rclk`` has its own small tree. After the trees the constraints are read again, so that port budgets count
+from the tree's mean arrival, and setup and hold are repaired.
 
 Scan and spare cells
 --------------------

@@ -12,7 +12,7 @@ set scan_enable_free 1
 set ::clock_tree_built 1
 read_sdc [file dirname [info script]]/shp_func.sdc
 set_dont_use {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2}
-set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
+set_routing_layers -signal Metal2-Metal5 -clock Metal4-Metal5
 foreach {layer adjustment} {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15} {
   set_global_routing_layer_adjustment $layer $adjustment
 }
@@ -93,6 +93,18 @@ foreach corner {slow fast} {
   puts $figures [format "%s_hold_wns_ns %.3f" $corner [expr {1e9 * min(0, [sta::worst_slack_scene $scene min])}]]
   puts $figures [format "%s_hold_tns_ns %.3f" $corner [expr {1e9 * [sta::total_negative_slack_scene_cmd $scene min]}]]
 }
+
+# Worst SRAM input slew, over every corner loaded (the slow one binds)
+set worst_slew 0
+set worst_pin ""
+foreach pin [get_pins -of_objects [get_cells *u_macro] -filter "direction==input"] {
+  set slew [get_property $pin slew_max]
+  if {$slew > $worst_slew} {
+    set worst_slew $slew
+    set worst_pin [get_full_name $pin]
+  }
+}
+puts $figures [format "sram_input_slew_worst_ns %.3f %s" $worst_slew $worst_pin]
 close $figures
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/final_electrical.txt
 report_parasitic_annotation -report_unannotated > $reports/final_annotation.txt

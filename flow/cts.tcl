@@ -22,11 +22,154 @@ foreach iterm [$clock_net getITerms] {
   }
 }
 
-# Register trees. Liberty's fanout limit of 8 holds on clock nets too.
+# Clock buffers placed by hand. Nets and buffers get different names, since a SPEF
+# reader drops a net that is named like an instance.
+proc clock_buffer {name master x y input output} {
+  set inst [odb::dbInst_create $::block [$::db findMaster $master] $name]
+  $inst setLocation [expr {round($x)}] [expr {round($y)}]
+  $inst setPlacementStatus PLACED
+  [$inst findITerm A] connect $input
+  [$inst findITerm X] connect $output
+  return $inst
+}
+proc new_clock_net {name} {
+  set net [odb::dbNet_create $::block $name]
+  $net setSigType CLOCK
+  return $net
+}
+
+# Clock wires are routed on Metal4 and Metal5, which have a quarter of the lower layers'
+# resistance, so the tree is built for their RC
+set_wire_rc -clock -layers {Metal4 Metal5}
+
+# Clock gates beside their registers, so that each gated tree is short; the enables
+# have the period to reach them. A gate whose registers lie on both sides of row M is
+# cloned, one copy for each band, because one tree across the row goes round its macros.
+set row_m_box [[find_macro u_link] getBBox]
+set row_m_middle [expr {([$row_m_box yMin] + [$row_m_box yMax]) / 2}]
+proc move_to_loads {inst net} {
+  set xs {}
+  set ys {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    lassign [[$iterm getInst] getLocation] x y
+    lappend xs $x
+    lappend ys $y
+  }
+  if {[llength $xs]} {
+    $inst setLocation [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}] [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
+  }
+}
+set gate_clones 0
+foreach inst [$block getInsts] {
+  if {![string match sg13g2_slgcp_* [[$inst getMaster] getName]]} continue
+  set gated [[$inst findITerm GCLK] getNet]
+  set north {}
+  set south 0
+  foreach iterm [$gated getITerms] {
+    if {![$iterm isInputSignal]} continue
+    lassign [[$iterm getInst] getLocation] x y
+    if {$y > $row_m_middle} { lappend north $iterm } else { incr south }
+  }
+  if {[llength $north] && $south} {
+    set clone [odb::dbInst_create $block [$inst getMaster] [$inst getName]_north]
+    foreach pin {CLK GATE SCE} {
+      [$clone findITerm $pin] connect [[$inst findITerm $pin] getNet]
+    }
+    set clone_net [new_clock_net [$gated getName]_north]
+    [$clone findITerm GCLK] connect $clone_net
+    foreach iterm $north {
+      $iterm disconnect
+      $iterm connect $clone_net
+    }
+    $clone setPlacementStatus PLACED
+    move_to_loads $clone $clone_net
+    incr gate_clones
+  }
+  move_to_loads $inst $gated
+}
+global_connect
+detailed_placement
+
+# Register trunk. A root beside the clock pin feeds one sub-root for each region of the
+# floorplan, so that no branch of the builder's trees crosses a macro row: band S west and
+# east, band N (reached over row M), the wheel's registers and the wheel's slot clock gates.
+# The clock gates of other units get sub-roots of their own in each band, because a gated
+# branch arrives late by the gate's delay when it hangs off a register branch. The
+# sub-roots are balanced below, once the builder has made their trees.
+set band_s_sinks {}
+foreach iterm [$clock_net getITerms] {
+  if {[$iterm isInputSignal] && [[$iterm getInst] getName] ne "clk_sram_root"} {
+    lassign [[$iterm getInst] getLocation] x y
+    if {$y < $row_m_middle && ![string match u_wheel.* [[$iterm getInst] getName]]} { lappend band_s_sinks $x }
+  }
+}
+set split_x [lindex [lsort -integer $band_s_sinks] [expr {[llength $band_s_sinks] / 2}]]
+
+proc tap_of {inst} {
+  set gate [string match sg13g2_slgcp_* [[$inst getMaster] getName]]
+  lassign [$inst getLocation] x y
+  if {[string match u_wheel.* [$inst getName]]} {
+    return [expr {$gate ? "wheel_gates" : "wheel"}]
+  }
+  if {$y > $::row_m_middle} {
+    return [expr {$gate ? "north_gates" : "north"}]
+  }
+  if {$gate} { return south_gates }
+  return [expr {$x < $::split_x ? "south_west" : "south_east"}]
+}
+
+set tap_sinks {}
+foreach iterm [$clock_net getITerms] {
+  if {![$iterm isInputSignal] || [[$iterm getInst] getName] eq "clk_sram_root"} continue
+  dict lappend tap_sinks [tap_of [$iterm getInst]] $iterm
+}
+
+lassign [[[$block findBTerm clk] getBBox] ll] pin_x pin_y
+set trunk_net [new_clock_net clk_trunk]
+set register_root [clock_buffer clk_root sg13g2_buf_16 $pin_x [expr {$pin_y + [um 60]}] $clock_net $trunk_net]
+set taps {}
+dict for {tap iterms} $tap_sinks {
+  set xs {}
+  set ys {}
+  foreach iterm $iterms {
+    lassign [[$iterm getInst] getLocation] x y
+    lappend xs $x
+    lappend ys $y
+  }
+  set x [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}]
+  set y [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
+  set tap_net [new_clock_net clk_tap_$tap]
+  foreach iterm $iterms {
+    $iterm disconnect
+    $iterm connect $tap_net
+  }
+  # Band N is fed over row M from a repeater just south of it
+  set input $trunk_net
+  if {$y > $row_m_middle} {
+    set repeater_net [new_clock_net clk_trunk_$tap]
+    clock_buffer clk_trunk_$tap sg13g2_buf_16 $x [expr {[$row_m_box yMin] - [um 40]}] $trunk_net $repeater_net
+    set input $repeater_net
+  }
+  set master [expr {[llength $iterms] > 200 ? "sg13g2_buf_16" : "sg13g2_buf_8"}]
+  dict set taps $tap [clock_buffer clk_tap_$tap $master $x $y $input $tap_net]
+  puts [format "clock sub-root %-12s %5d sinks at %.0f %.0f um" $tap [llength $iterms] [to_um $x] [to_um $y]]
+}
+
+# Trees under every sub-root and under every clock gate. Liberty's fanout limit of 8
+# holds on clock nets too.
+set tree_nets [list [[[$block findBTerm rclk] getNet] getName]]
+foreach tap [dict keys $taps] { lappend tree_nets clk_tap_$tap }
+foreach inst [$block getInsts] {
+  if {[string match sg13g2_slgcp_* [[$inst getMaster] getName]]} {
+    lappend tree_nets [[[$inst findITerm GCLK] getNet] getName]
+  }
+}
 set tree_buffers {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8}
 estimate_parasitics -placement
-clock_tree_synthesis -sink_clustering_enable -sink_clustering_size 8 -distance_between_buffers 250 \
-  -buf_list $tree_buffers -root_buf sg13g2_buf_16 -repair_clock_nets -dont_use_dummy_load
+clock_tree_synthesis -clk_nets [join $tree_nets " "] -sink_clustering_enable -sink_clustering_size 8 \
+  -distance_between_buffers 250 -buf_list $tree_buffers -root_buf sg13g2_buf_16 -repair_clock_nets \
+  -dont_use_dummy_load
 
 # The builder moves buffers that fall on a macro to the macro's far edge, up to 400 um
 # from their loads, which costs about 1 ns at global route. Each tree buffer goes back to
@@ -66,20 +209,6 @@ detailed_placement
 # beside each macro's clock pins, one for each macro row and a root beside the clock pin.
 # Nets and buffers get different names, since a SPEF reader drops a net that is named
 # like an instance.
-proc clock_buffer {name master x y input output} {
-  set inst [odb::dbInst_create $::block [$::db findMaster $master] $name]
-  $inst setLocation [expr {round($x)}] [expr {round($y)}]
-  $inst setPlacementStatus PLACED
-  [$inst findITerm A] connect $input
-  [$inst findITerm X] connect $output
-  return $inst
-}
-proc new_clock_net {name} {
-  set net [odb::dbNet_create $::block $name]
-  $net setSigType CLOCK
-  return $net
-}
-lassign [[[$block findBTerm clk] getBBox] ll] pin_x pin_y
 set sram_root [clock_buffer clk_sram_root sg13g2_buf_16 $pin_x [expr {$pin_y + [um 30]}] $clock_net $sram_net]
 set sram_rows {
   south {u_bkt_s u_cfg_shp u_bkt_p u_cfg_aqm}
@@ -194,64 +323,141 @@ foreach inst [$block getInsts] {
 }
 detailed_placement
 
-# Gated branches. The builder balances a clock gate's own small tree against the
-# register tree only coarsely, and left the gated registers 0.2 ns early on the median
-# and up to 0.5 ns early. A gate whose registers arrive early by more than 0.15 ns at
-# the slow corner gets a delay cell in front of its clock pin, one per round.
+# Gated branches. Under one sub-root the gates' own trees differ by up to 0.3 ns, since
+# they drive 1 to 100 registers, so each gate whose registers arrive early against the
+# latest gate of its sub-root gets delay cells in front of its clock pin.
 set_propagated_clock [all_clocks]
-proc tree_sinks {net} {
+proc branch_registers {net} {
   set found {}
   foreach iterm [$net getITerms] {
     if {![$iterm isInputSignal]} continue
     set inst [$iterm getInst]
-    if {[string match sg13g2_sdf* [[$inst getMaster] getName]]} {
+    set master [[$inst getMaster] getName]
+    if {[string match sg13g2_sdf* $master]} {
       lappend found [sta::find_pin "[$inst getName]/CLK"]
-    } elseif {[string match sg13g2_buf_* [[$inst getMaster] getName]]} {
-      lappend found {*}[tree_sinks [[$inst findITerm X] getNet]]
+    } elseif {[string match sg13g2_slgcp_* $master]} {
+      lappend found {*}[branch_registers [[$inst findITerm GCLK] getNet]]
+    } elseif {[regexp {^sg13g2_(buf|dlygate)} $master]} {
+      lappend found {*}[branch_registers [[$inst findITerm X] getNet]]
     }
   }
   return $found
 }
-set gates {}
-foreach inst [$block getInsts] {
-  if {[string match sg13g2_slgcp_* [[$inst getMaster] getName]]} { lappend gates $inst }
+proc branch_gates {net} {
+  set found {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    if {[string match sg13g2_slgcp_* $master]} {
+      lappend found $inst
+    } elseif {[regexp {^sg13g2_(buf|dlygate)} $master]} {
+      lappend found {*}[branch_gates [[$inst findITerm X] getNet]]
+    }
+  }
+  return $found
+}
+proc delay_pin {inst pin cell name} {
+  insert_buffer -buffer_cell $cell -net [sta::find_net [[[$inst findITerm $pin] getNet] getName]] \
+    -load_pins [list [sta::find_pin "[$inst getName]/$pin"]] -buffer_name $name -net_name ${name}_net
 }
 set gate_delays 0
-for {set round 0} {$round < 4} {incr round} {
+dict for {tap buffer} $taps {
+  if {![string match *_gates $tap]} continue
+  set gates [branch_gates [[$buffer findITerm X] getNet]]
+  set target ""
+  for {set round 0} {$round < 8} {incr round} {
+    estimate_parasitics -placement
+    set means {}
+    foreach gate $gates {
+      dict set means $gate [mean_arrival [branch_registers [[$gate findITerm GCLK] getNet]] clk slow]
+    }
+    if {$target eq ""} { set target [tcl::mathfunc::max {*}[dict values $means]] }
+    set added 0
+    dict for {gate mean} $means {
+      set gap [expr {$target - $mean}]
+      if {$gap < 0.07} continue
+      delay_pin $gate CLK [expr {$gap > 0.3 ? "sg13g2_dlygate4sd1_1" : "sg13g2_buf_2"}] clk_gate_delay_$gate_delays
+      incr gate_delays
+      incr added
+    }
+    if {!$added} break
+  }
+}
+detailed_placement
+
+# Sub-root balance. The registers behind each sub-root, counted through its buffers and
+# clock gates, should arrive with those of the latest one, so early sub-roots get delay
+# cells in front of them, a coarse or a fine step a round.
+set balance_cells 0
+set target ""
+for {set round 0} {$round < 16} {incr round} {
   estimate_parasitics -placement
-  set target [mean_arrival [dict get [clock_sinks] registers] clk slow]
-  set early_gates {}
-  foreach gate $gates {
-    set sinks [tree_sinks [[$gate findITerm GCLK] getNet]]
-    if {[llength $sinks] && $target - [mean_arrival $sinks clk slow] > 0.15} { lappend early_gates $gate }
+  set means {}
+  dict for {tap buffer} $taps {
+    dict set means $tap [mean_arrival [branch_registers [[$buffer findITerm X] getNet]] clk slow]
   }
-  if {![llength $early_gates]} break
-  foreach gate $early_gates {
-    set clock_pin [$gate findITerm CLK]
-    insert_buffer -buffer_cell sg13g2_dlygate4sd1_1 -net [sta::find_net [[$clock_pin getNet] getName]] \
-      -load_pins [list [sta::find_pin "[$gate getName]/CLK"]] \
-      -buffer_name clk_gate_delay_$gate_delays -net_name clk_gate_delayed_$gate_delays
-    incr gate_delays
+  puts "sub-root means, round $round: $means"
+  if {$target eq ""} { set target [tcl::mathfunc::max {*}[dict values $means]] }
+  set added 0
+  dict for {tap mean} $means {
+    set gap [expr {$target - $mean}]
+    if {$gap < 0.07} continue
+    set buffer [dict get $taps $tap]
+    delay_pin $buffer A [expr {$gap > 0.3 ? "sg13g2_dlygate4sd1_1" : "sg13g2_buf_2"}] clk_balance_$balance_cells
+    incr balance_cells
+    incr added
   }
+  if {!$added} break
+}
+detailed_placement
+
+# SRAM leaves. Row N's macros are 1.6 mm from the clock pin and row S's beside it, so
+# every leaf that is early against the latest macro gets delay cells in front of it.
+set sram_delays 0
+for {set round 0} {$round < 8} {incr round} {
+  estimate_parasitics -placement
+  set sram_means {}
+  dict for {row names} $sram_rows {
+    foreach name $names {
+      set leaf [$block findInst clk_sram_$name]
+      set pins {}
+      foreach iterm [[[$leaf findITerm X] getNet] getITerms] {
+        if {[$iterm isInputSignal]} { lappend pins [sta::find_pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"] }
+      }
+      dict set sram_means $leaf [mean_arrival $pins clk slow]
+    }
+  }
+  if {$round == 0} { set sram_target [tcl::mathfunc::max {*}[dict values $sram_means]] }
+  set added 0
+  dict for {leaf mean} $sram_means {
+    set gap [expr {$sram_target - $mean}]
+    if {$gap < 0.07} continue
+    delay_pin $leaf A [expr {$gap > 0.3 ? "sg13g2_dlygate4sd1_1" : "sg13g2_buf_2"}] clk_sram_delay_$sram_delays
+    incr sram_delays
+    incr added
+  }
+  if {!$added} break
 }
 detailed_placement
 
 # SRAM lead. The macros need about 0.85 ns of input hold at the slow corner, so their
 # clock pins are reached about 0.6 ns before the registers. Delay cells go in front of
-# whichever tree is early, one at a time, until the lead is within 0.1 ns.
+# whichever tree is early, one at a time, until the lead is within 0.05 ns of 0.65 ns,
+# because routing takes about 0.05 ns of it back.
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 set sinks [clock_sinks]
 proc sram_lead {} {
   return [expr {[mean_arrival [dict get $::sinks registers] clk slow] - [mean_arrival [dict get $::sinks srams] clk slow]}]
 }
-set target_lead 0.6
+set target_lead 0.65
 set lead_steps {}
 set sram_entry $sram_root
 for {set step 0} {$step < 12} {incr step} {
   set lead [sram_lead]
   lappend lead_steps [format %.3f $lead]
-  if {abs($lead - $target_lead) <= 0.1} break
+  if {abs($lead - $target_lead) <= 0.05} break
   set delay_sram [expr {$lead > $target_lead}]
   set loads {}
   foreach iterm [$clock_net getITerms] {
@@ -260,7 +466,8 @@ for {set step 0} {$step < 12} {incr step} {
       lappend loads [sta::find_pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
     }
   }
-  insert_buffer -buffer_cell sg13g2_dlygate4sd1_1 -net [sta::find_net [$clock_net getName]] -load_pins $loads \
+  set cell [expr {abs($lead - $target_lead) > 0.15 ? "sg13g2_dlygate4sd1_1" : "sg13g2_buf_2"}]
+  insert_buffer -buffer_cell $cell -net [sta::find_net [$clock_net getName]] -load_pins $loads \
     -buffer_name clk_delay_$step -net_name clk_delayed_$step
   if {$delay_sram} {
     foreach iterm [[[$sram_entry findITerm A] getNet] getITerms] {
@@ -274,6 +481,10 @@ estimate_parasitics -placement
 write_clock_report $reports/cts_tree.txt
 set lead_report [open $reports/cts_lead.txt w]
 puts $lead_report "sram_lead_steps_ns $lead_steps"
+puts $lead_report "clock_gate_clones $gate_clones"
+puts $lead_report "sram_leaf_delay_cells $sram_delays"
+puts $lead_report "sub_root_balance_cells $balance_cells"
+puts $lead_report "sub_root_means_ns $means"
 puts $lead_report "fanout_split_buffers $splits"
 puts $lead_report "tree_buffers_moved $moved_buffers"
 puts $lead_report "gate_delay_cells $gate_delays"
@@ -290,7 +501,7 @@ set cells_before [llength [$block getInsts]]
 repair_timing -hold -hold_margin 0.05
 set hold_buffers [expr {[llength [$block getInsts]] - $cells_before}]
 detailed_placement
-optimize_mirroring
+puts "cells mirrored: [mirror_cells]"
 check_placement -verbose
 global_connect
 

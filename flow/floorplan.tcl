@@ -30,17 +30,17 @@ foreach inst [$block getInsts] {
   set cell_area [expr {$cell_area + [to_um [$master getWidth]] * [to_um [$master getHeight]]}]
 }
 
-# Core at the starting utilization, counted against the core less the keep-out
-set utilization 0.52
-set aspect 1.2
+# Outline, fixed at RTL freeze. It was sized for 52% starting utilization, counted as
+# (cells + macros) over (core - keep-out) at 1.2:1, and is now held as a figure, so that a
+# later netlist change cannot move it. The plan's utilization is reported against it.
 set keepout_width_share [expr {1.0 / 5}]
 set keepout_height_share [expr {1.0 / 3}]
-set keepout_share [expr {$keepout_width_share * $keepout_height_share}]
-set core_area [expr {($cell_area + $macro_area) / $utilization / (1 - $keepout_share)}]
 set site_width 0.48
 set row_height 3.78
-set core_width [expr {ceil(sqrt($core_area * $aspect) / $site_width) * $site_width}]
-set core_height [expr {ceil($core_width / $aspect / $row_height) * $row_height}]
+set core_width 2806.56
+set core_height 2339.82
+set plan_utilization [expr {($cell_area + $macro_area) / ($core_width * $core_height * (1 - $keepout_width_share * $keepout_height_share))}]
+puts [format "starting utilization %.1f%% in the fixed outline" [expr {100 * $plan_utilization}]]
 
 # Margins are whole numbers of tracks (0.48 across, 0.42 up) and of rows
 set core_x0 20.16
@@ -179,6 +179,8 @@ set report [open $reports/floorplan.txt w]
 puts $report [format "cell_area_um2 %.0f" $cell_area]
 puts $report [format "macro_area_um2 %.0f" $macro_area]
 puts $report [format "core_um %.2f x %.2f" $core_width $core_height]
+puts $report [format "die_um %.2f x %.2f" $die_x1 $die_y1]
+puts $report [format "starting_utilization %.3f" $plan_utilization]
 puts $report [format "keepout_um %.2f %.2f %.2f %.2f" $keepout_x0 $keepout_y0 $core_x1 $core_y1]
 puts $report [format "channel_um %.2f %.2f" $channel_x0 $channel_x1]
 foreach inst [$block getInsts] {

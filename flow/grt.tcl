@@ -9,8 +9,9 @@ read_sdc [file dirname [info script]]/shp_func.sdc
 set_dont_use {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2}
 set block [ord::get_db_block]
 
-# Routing resources. Crowding Metal2 slows the detailed router most.
-set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
+# Routing resources. Crowding Metal2 slows the detailed router most. Clock nets stay on
+# Metal4 and Metal5, for which the tree was built.
+set_routing_layers -signal Metal2-Metal5 -clock Metal4-Metal5
 foreach {layer adjustment} {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15} {
   set_global_routing_layer_adjustment $layer $adjustment
 }

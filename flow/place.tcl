@@ -56,6 +56,45 @@ foreach macro [$block getInsts] {
 }
 puts "read capture cells moved to their pins: $captured"
 
+# SRAM inputs. Every macro input with a logic driver gets a buffer beside its pin, and
+# the short net from buffer to pin is dont_touch, so that no later repair or reroute can
+# bring a long wire to the pin: the macros allow only 0.595 ns of slew at the slow
+# corner. Repair works on the buffers' input nets, hold buffers among them, and may size
+# the buffer but cannot remove it while its output net is held.
+set sram_input_buffers 0
+set held {}
+foreach macro [$block getInsts] {
+  if {![[$macro getMaster] isBlock]} continue
+  set box [$macro getBBox]
+  foreach iterm [$macro getITerms] {
+    if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} continue
+    if {[[$iterm getMTerm] getName] in {A_CLK B_CLK}} continue
+    set net [$iterm getNet]
+    set driver ""
+    foreach other [$net getITerms] {
+      if {[$other isOutputSignal]} { set driver [[[$other getInst] getMaster] getName] }
+    }
+    if {$driver eq "" || [string match sg13g2_tie* $driver]} continue
+    set pin_box [$iterm getBBox]
+    set x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+    set y [expr {[$macro getOrient] eq "MX" ? [$box yMax] + [um 30] : [$box yMin] - [um 34]}]
+    set pin_net [odb::dbNet_create $block sram_in_$sram_input_buffers]
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_2] sram_in_buffer_$sram_input_buffers]
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    $iterm disconnect
+    $iterm connect $pin_net
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm X] connect $pin_net
+    lappend held $pin_net
+    incr sram_input_buffers
+  }
+}
+puts "SRAM input buffers: $sram_input_buffers"
+
+global_connect
+foreach net $held { $net setDoNotTouch 1 }
+
 # Slew, capacitance and fanout, then legal places
 estimate_parasitics -placement
 repair_design
@@ -65,7 +104,7 @@ detailed_placement
 estimate_parasitics -placement
 repair_timing -setup -setup_margin 0.1 -repair_tns 100
 detailed_placement
-optimize_mirroring
+puts "cells mirrored: [mirror_cells]"
 check_placement -verbose
 
 # Supplies of the cells added here

@@ -3,7 +3,7 @@ source [file dirname [info script]]/setup.tcl
 load_stage grt
 set block [ord::get_db_block]
 
-set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
+set_routing_layers -signal Metal2-Metal5 -clock Metal4-Metal5
 set route_options [list -output_drc $reports/route_drc.rpt -drc_report_iter_step 10 -verbose 1]
 detailed_route {*}$route_options
 

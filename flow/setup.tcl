@@ -80,3 +80,68 @@ proc um {value} {
 proc to_um {value} {
   return [expr {double($value) / [[ord::get_db_tech] getDbUnitsPerMicron]}]
 }
+
+# Mirroring for wire length, in place of optimize_mirroring. The tool takes nets of equal
+# length in the order of their heap addresses, which differ between runs, so two builds
+# mirrored 21,316 and 21,317 cells at the clock tree stage. This is the same greedy pass
+# with nets of equal length taken in net id order. Returns the number of cells mirrored.
+proc mirror_cells {} {
+  set block [ord::get_db_block]
+
+  # Net lengths, longest first. Nets of over 100 pins are skipped, as the tool does.
+  set lengths [dict create]
+  set ranked {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND} || [$net isSpecial] || [llength [$net getITerms]] > 100} continue
+    set box [$net getTermBBox]
+    dict set lengths $net [expr {[$box dx] + [$box dy]}]
+    lappend ranked [list $net [dict get $lengths $net] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+  set ranked [lsort -integer -decreasing -index 1 $ranked]
+
+  # Candidates: movable cells with a pin on the edge of a net's box
+  set candidates {}
+  set seen [dict create]
+  foreach item $ranked {
+    lassign $item net - x0 y0 x1 y1
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {[dict exists $seen $inst] || ![[$inst getMaster] isCore] || [$inst isFixed]} continue
+      lassign [$iterm getAvgXY] found x y
+      if {$found && ($x == $x0 || $x == $x1 || $y == $y0 || $y == $y1)} {
+        lappend candidates $inst
+        dict set seen $inst 1
+      }
+    }
+  }
+
+  # Flip each about its vertical axis and keep the flip unless its nets grow
+  set flipped_orient {R0 MY MY R0 MX R180 R180 MX R90 MXR90 MXR90 R90 R270 MYR90 MYR90 R270}
+  set mirrored 0
+  foreach inst $candidates {
+    set nets {}
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [dict exists $lengths $net]} { lappend nets $net }
+    }
+    set before 0
+    foreach net $nets { incr before [dict get $lengths $net] }
+    set orient [$inst getOrient]
+    $inst setLocationOrient [dict get $flipped_orient $orient]
+    set after 0
+    set new_lengths {}
+    foreach net $nets {
+      set box [$net getTermBBox]
+      set length [expr {[$box dx] + [$box dy]}]
+      incr after $length
+      lappend new_lengths $net $length
+    }
+    if {$after > $before} {
+      $inst setLocationOrient $orient
+    } else {
+      dict for {net length} $new_lengths { dict set lengths $net $length }
+      incr mirrored
+    }
+  }
+  return $mirrored
+}

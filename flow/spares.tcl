@@ -53,34 +53,68 @@ proc new_inst {master name x y} {
   return $inst
 }
 
+# One group of spares, with its own ties, at x y
 set held {}
-for {set group 0} {$group < $group_count} {incr group} {
-  set column [expr {$group % $columns}]
-  set row [expr {$group / $columns}]
-  set x [expr {$wheel_x0 + round(($column + 0.5) * ($wheel_x1 - $wheel_x0) / $columns)}]
-  set y [expr {$wheel_y0 + round(($row + 0.5) * ($wheel_y1 - $wheel_y0) / $rows)}]
-
-  set low [odb::dbNet_create $block spare_${group}_low]
-  set high [odb::dbNet_create $block spare_${group}_high]
+proc spare_group {group masters x y} {
+  set low [odb::dbNet_create $::block spare_${group}_low]
+  set high [odb::dbNet_create $::block spare_${group}_high]
   set tie_low [new_inst sg13g2_tielo spare_${group}_tielo $x $y]
   set tie_high [new_inst sg13g2_tiehi spare_${group}_tiehi $x $y]
   [$tie_low findITerm L_LO] connect $low
   [$tie_high findITerm L_HI] connect $high
-  lappend held $tie_low $tie_high $low $high
-
-  dict for {kind master} $spare_masters {
+  lappend ::held $tie_low $tie_high $low $high
+  dict for {kind master} $masters {
     set inst [new_inst $master spare_${group}_$kind $x $y]
     foreach iterm [$inst getITerms] {
       if {![$iterm isInputSignal]} continue
       switch [[$iterm getMTerm] getName] {
-        CLK { $iterm connect $clock_net }
+        CLK { $iterm connect $::clock_net }
         RESET_B { $iterm connect $high }
         SCD - SCE {}
         default { $iterm connect $low }
       }
     }
-    if {$kind ne "flop"} { lappend held $inst }
+    if {$kind ne "flop"} { lappend ::held $inst }
   }
+}
+
+for {set group 0} {$group < $group_count} {incr group} {
+  set column [expr {$group % $columns}]
+  set row [expr {$group / $columns}]
+  set x [expr {$wheel_x0 + round(($column + 0.5) * ($wheel_x1 - $wheel_x0) / $columns)}]
+  set y [expr {$wheel_y0 + round(($row + 0.5) * ($wheel_y1 - $wheel_y0) / $rows)}]
+  spare_group $group $spare_masters $x $y
+}
+
+# Strong groups beside the registers that a change to the wheel's insertion reaches: the
+# decision's slot offset, lane E's valid and flow, the link read address, the link update
+# and slot T's entry. Selects there fan out to a dozen multiplexers and lie on the search
+# loop, which size-1 gates cannot drive in time.
+set strong_masters {
+  flop sg13g2_sdfrbpq_1
+  mux2a sg13g2_mux2_2
+  mux2b sg13g2_mux2_2
+  nand2 sg13g2_nand2_2
+  nor2 sg13g2_nor2_2
+  inv sg13g2_inv_2
+  buf sg13g2_buf_4
+}
+set strong_registers {ins_d_offset* ins_e_valid* ins_e_flow* u_wheel.link_rd_addr_q* u_wheel.lu1_q* u_wheel.ent_t_q*}
+set strong_groups 0
+foreach pattern $strong_registers {
+  set xs {}
+  set ys {}
+  foreach inst [$block getInsts] {
+    if {[string match $pattern [$inst getName]] && [string match sg13g2_*df* [[$inst getMaster] getName]]} {
+      lassign [$inst getLocation] x y
+      lappend xs $x
+      lappend ys $y
+    }
+  }
+  if {![llength $xs]} { error "no registers match $pattern for the strong spares" }
+  spare_group [expr {$group_count + $strong_groups}] $strong_masters \
+    [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}] [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
+  incr strong_groups
 }
 global_connect
 foreach item $held { $item setDoNotTouch 1 }
@@ -88,5 +122,7 @@ foreach item $held { $item setDoNotTouch 1 }
 set report [open $reports/spares.txt w]
 puts $report "spare_groups $group_count"
 puts $report "spare_cells [expr {$group_count * [dict size $spare_masters]}]"
+puts $report "strong_spare_groups $strong_groups"
+puts $report "strong_spare_cells [expr {$strong_groups * [dict size $strong_masters]}]"
 puts $report [format "spare_area_um %.1f %.1f %.1f %.1f" [to_um $wheel_x0] [to_um $wheel_y0] [to_um $wheel_x1] [to_um $wheel_y1]]
 close $report

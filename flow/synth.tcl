@@ -20,7 +20,7 @@ foreach cell $dont_use { lappend dont_use_args -dont_use $cell }
 
 # Black boxes: standard cells named in the wrappers and every SRAM
 read_liberty -lib $cell_lib
-foreach lib [glob $sram_dir/lib/RM_IHPSG13_*_slow_1p08V_125C.lib] {
+foreach lib [lsort [glob $sram_dir/lib/RM_IHPSG13_*_slow_1p08V_125C.lib]] {
   read_liberty -lib $lib
 }
 
