@@ -1,0 +1,48 @@
+Repeatable builds
+=================
+
+A rebuild of route-4's scripts at 8 threads gave a clock-tree database that differed from the first build by one
+mirrored cell (21,316 against 21,317), and global route and timing differed from there on. A release is judged by
+one build from a clean checkout, so the flow must give the same databases every time at its pinned thread count,
+which is now 7 (``THREADS`` in ``flow/flow.mk`` and ``tests/signoff_steps.sh``).
+
+First difference
+----------------
+
+Two builds from empty of commit 3d36589 at 7 threads, one after the other on the same seven cores, gave
+byte-identical ``synth.v`` and databases for floorplan, scan, pdn, gpl and place. The cts databases differed in
+the orientation of five cells. The two logs agree up to ``optimize_mirroring``::
+
+    a: [INFO DPL-0020] Mirrored 21317 instances    HPWL after 2553511.0 u
+    b: [INFO DPL-0020] Mirrored 21316 instances    HPWL after 2553511.2 u
+
+and the DEF of each shows the same cell in two orientations::
+
+    a:  - _42880_ sg13g2_a22oi_1 + PLACED ( 1145280 718200 ) N ;
+    b:  - _42880_ sg13g2_a22oi_1 + PLACED ( 1145280 718200 ) FN ;
+
+Every command of the cts stage before the mirroring gave identical databases when run twice from the same
+placement. ``optimize_mirroring`` alone on the saved database gave the same result 24 times, at 1 and at 7
+threads, but a different one once the heap had been disturbed before ``read_db`` (500 Tcl strings allocated and
+freed): the installed version keeps its nets in a map keyed by address and sorts them by length with an unstable
+sort, so nets of equal length are taken in heap order, and the greedy pass then flips different cells. The heap
+layout depends on what the stage allocated before, the multi-threaded repairs among it. Running the command at
+one thread would not have fixed it.
+
+Fix
+---
+
+``mirror_cells`` in ``flow/setup.tcl`` makes the same greedy pass (supply, special and nets of over 100 pins
+skipped, candidates are movable core cells with a pin on the edge of a net's box, a flip is kept unless wire length
+grows) with nets of equal length in net id order, and replaces ``optimize_mirroring`` in the place and cts stages.
+On the saved database it mirrored 21,316 cells at both thread counts and under three heap disturbances, and two
+builds from empty at 7 threads with it gave byte-identical ``synth.v`` and databases through cts. ``flow/synth.tcl``
+also reads the SRAM libraries in sorted order now, which did not change its netlist.
+
+Not checked here
+----------------
+
+The later stages were read for the same kinds of hazard (arrays, time-outs, seeds, unsorted lists) and none was
+found; ``pin_access``, ``global_route``, ``repair_design``, ``repair_timing``, ``repair_antennas`` and
+``detailed_route`` run multi-threaded. Whether grt, route, finish and close repeat is shown by the two builds of
+route-6 below.
