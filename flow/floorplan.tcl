@@ -83,17 +83,19 @@ proc macro_size {name} {
   set master [[find_macro $name] getMaster]
   return [list [to_um [$master getWidth]] [to_um [$master getHeight]]]
 }
-proc place_row {names x y orientation} {
+proc place_row {names x y orientation {gap ""}} {
+  if {$gap eq ""} { set gap $::gap }
   foreach name $names {
     lassign [macro_size $name] width height
     set x [expr {ceil($x / 0.48) * 0.48}]
     place_macro -macro_name [[find_macro $name] getName] -location [list $x $y] -orientation $orientation
-    set x [expr {$x + $width + $::gap}]
+    set x [expr {$x + $width + $gap}]
   }
   return $x
 }
-proc row_width {names} {
-  set width [expr {$::gap * ([llength $names] - 1)}]
+proc row_width {names {gap ""}} {
+  if {$gap eq ""} { set gap $::gap }
+  set width [expr {$gap * ([llength $names] - 1)}]
   foreach name $names { set width [expr {$width + [lindex [macro_size $name] 0]}] }
   return $width
 }
@@ -132,10 +134,22 @@ set row_s_top [expr {$core_y0 + [row_height [concat $row_s_west $row_s_east]]}]
 set free_height [expr {$row_n_y - $row_s_top - [row_height $row_m]}]
 set band_s_height [expr {0.6 * $free_height}]
 set row_m_y [snap [expr {$row_s_top + $band_s_height}] 0.42]
-set row_m_x [snap [expr {($core_x0 + $core_x1 - [row_width $row_m]) / 2}] 0.48]
-place_row $row_m $row_m_x $row_m_y R0
-if {$row_m_y + [row_height $row_m] + $halo > $keepout_y0 && $row_m_x + [row_width $row_m] > $keepout_x0} {
+# Row M stands between bands S and N, and Metal5, the only layer over a macro, runs
+# east-west, so every net between the bands crosses the row between its macros or round
+# its ends. 20 um gaps gave the router no capacity: 156 of the 159 crossing nets went
+# round the ends, up to 3.4 mm out of their way. The gaps are 100 um, and a soft
+# blockage keeps global placement out of them so that they stay open for wires.
+set row_m_gap 100.0
+set row_m_x [snap [expr {($core_x0 + $core_x1 - [row_width $row_m $row_m_gap]) / 2}] 0.48]
+place_row $row_m $row_m_x $row_m_y R0 $row_m_gap
+if {$row_m_y + [row_height $row_m] + $halo > $keepout_y0 && $row_m_x + [row_width $row_m $row_m_gap] > $keepout_x0} {
   error "row M runs into the keep-out"
+}
+for {set index 0} {$index < [llength $row_m] - 1} {incr index} {
+  set west [[find_macro [lindex $row_m $index]] getBBox]
+  set east [[find_macro [lindex $row_m [expr {$index + 1}]]] getBBox]
+  set channel [odb::dbBlockage_create $block [$west xMax] [$west yMin] [$east xMin] [$west yMax]]
+  $channel setSoft
 }
 
 # Slot memory in band S under u_link, pins north toward the wheel logic
