@@ -406,7 +406,7 @@ keep-out covers x from 2,265.60 um and y from 1,583.82 um up to the die's corner
 passes between it and the outline.
 
 Every signal pin of a macro lies on its bottom edge, so the macros stand upright, in R0 with their pins facing
-south or in MX with them facing north, 20 um apart and with a 20 um halo that holds no rows.
+south or in MX with them facing north, 20 um apart (100 um in row M) and with a 20 um halo that holds no rows.
 
 ========  ======================================  ======  ============================================
 row       macros, west to east                    faces   place
@@ -419,6 +419,12 @@ slot      ``u_slot``                              north   in band S under ``u_li
 ========  ======================================  ======  ============================================
 
 The channel between the two halves of row S is 154 um wide (x = 1,530 to 1,685 um) and takes the south pins.
+
+Row M stands between bands S and N. Metal5, the only signal layer over a macro, runs east-west, so every net between
+the bands must pass between row M's macros or round the row's ends. With 20 um gaps the router found no capacity in
+them, and 156 of the 159 crossing nets went round the ends, up to 3.4 mm out of their way. The two gaps are
+therefore 100 um wide, and soft placement blockages keep global placement out of them, so that they stay open for
+wires and for the repeaters that repair puts there.
 
 Band S, between rows S and M, takes 60% of the height that the rows leave, because it holds the wheel, the buckets,
 DRR and AQM. The enqueue pins sit on the west edge and the grant and head-length pins on the east edge, both

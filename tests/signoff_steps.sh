@@ -6,10 +6,9 @@
 cd "$(dirname "$0")/.."
 
 THREADS=7
-passed=0
-open=0
-failed=0
-failures=""
+mkdir -p build
+results=build/signoff_steps.txt
+: > "$results"
 
 pending() {
   grep -q "^$1[[:space:]]" signoff/pending 2>/dev/null
@@ -20,14 +19,13 @@ step() {
   shift
   echo "=== $name: $*"
   if "$@"; then
-    passed=$((passed + 1))
+    echo "$name pass" >> "$results"
     echo "=== $name: pass"
   elif pending "$name"; then
-    open=$((open + 1))
+    echo "$name open" >> "$results"
     echo "=== $name: open (signoff/pending)"
   else
-    failed=$((failed + 1))
-    failures="$failures $name"
+    echo "$name FAIL" >> "$results"
     echo "=== $name: FAIL"
   fi
 }
@@ -37,13 +35,14 @@ signoff_step() {
   local name=$1
   shift
   echo "=== $name: signoff run $*"
-  signoff run "$@" -j "$THREADS" | tee "build/$name.log"
+  signoff run "$@" -j "$THREADS" > "build/$name.log" 2>&1
   local verdict
   verdict=$(tail -1 "build/$name.log")
+  echo "$verdict"
   case "$verdict" in
-    "SIGNOFF PASS"*) passed=$((passed + 1)); echo "=== $name: pass" ;;
-    "SIGNOFF OPEN"*) open=$((open + 1)); echo "=== $name: open" ;;
-    *) failed=$((failed + 1)); failures="$failures $name"; echo "=== $name: FAIL" ;;
+    "SIGNOFF PASS"*) echo "$name pass" >> "$results"; echo "=== $name: pass" ;;
+    "SIGNOFF OPEN"*) echo "$name open" >> "$results"; echo "=== $name: open" ;;
+    *) echo "$name FAIL" >> "$results"; echo "=== $name: FAIL" ;;
   esac
 }
 
@@ -51,21 +50,27 @@ signoff_step() {
 step layout make gds views THREADS="$THREADS"
 step eco make eco eco-views THREADS="$THREADS"
 
-# The sign-off command
-signoff_step signoff-base signoff/shp.toml --record
-signoff_step signoff-eco signoff/shp_eco.toml
+# The sign-off command on both revisions side by side, each with the pinned thread
+# count, and the own checks beside them; each group logs to its own file
+signoff_step signoff-base signoff/shp.toml --record &
+signoff_step signoff-eco signoff/shp_eco.toml &
+(
+  step scan-flush make scan-flush
+  step xcheck make xcheck
+  step floorplan make check-floorplan THREADS="$THREADS"
+  step reset-fanout make check-reset-fanout
+  step utilization make utilization THREADS="$THREADS"
+  step clock-report test -s build/shp/reports/final_clock.txt
+  cat build/shp/reports/final_clock.txt 2>/dev/null
+  step antenna make antenna
+  step eco-check make check-eco
+) > build/own_checks.log 2>&1 &
+wait
+cat build/own_checks.log
 
-# Own checks
-step scan-flush make scan-flush
-step xcheck make xcheck
-step floorplan make check-floorplan THREADS="$THREADS"
-step reset-fanout make check-reset-fanout
-step utilization make utilization THREADS="$THREADS"
-step clock-report test -s build/shp/reports/final_clock.txt
-step antenna make antenna
-step eco-check make check-eco
-cat build/shp/reports/final_clock.txt 2>/dev/null
-
-echo "failed steps:${failures:- none}"
+passed=$(grep -c " pass$" "$results")
+open=$(grep -c " open$" "$results")
+failed=$(grep -c " FAIL$" "$results")
+echo "failed steps: $(grep " FAIL$" "$results" | cut -d' ' -f1 | tr '\n' ' ')"
 echo "$passed passed, $open open, $failed failed"
 [ "$failed" -eq 0 ]
