@@ -155,7 +155,14 @@ def build_patch(patch, base_design, anchors, report):
             fail(f"anchor {name} has {len(plain)} plain roots in the database")
         return plain[0]
 
-    ins_zero = single("u_wheel.ins_zero")
+    # ins_zero is only read here, so an inverted copy serves behind an inverter
+    if any(not inverted for _, inverted in roots["u_wheel.ins_zero"]):
+        ins_zero = single("u_wheel.ins_zero")
+    else:
+        inverted_zero = [net for net, inverted in roots["u_wheel.ins_zero"] if inverted]
+        if len(inverted_zero) != 1:
+            fail(f"anchor u_wheel.ins_zero has {len(inverted_zero)} inverted roots and no plain one in the database")
+        ins_zero = patch.gate("eco_zero", "sg13g2_inv_1", {"A": inverted_zero[0], "Y": "eco_zero"})
     pop_t = single("u_wheel.pop_t")
     pre_t = single("u_wheel.pre_t")
     app_t_d = single("u_wheel.app_t_d")
@@ -228,13 +235,21 @@ def build_patch(patch, base_design, anchors, report):
                 moved += 1
             else:
                 copies[cell][pin] = substitute
-    for cell, pins in sorted(copies.items()):
+    # Shared gates are copied for the entry's side; a load of a copied gate that again
+    # feeds both sides is copied in its turn
+    pending = dict(copies)
+    while pending:
+        cell = min(pending)
+        pins = pending.pop(cell)
         master, old_pins = patch.netlist.cells[cell]
         if master not in SPARE_KINDS:
             fail(f"gate {cell} ({master}) is shared with the link write port and has no spare kind")
+        name = "eco_copy" + cell
+        if name in patch.netlist.cells:
+            patch.netlist.cells[name][1].update(pins)
+            continue
         output_pin = next(p for p in old_pins if patch.is_output(master, p))
         output_net = old_pins[output_pin]
-        name = "eco_copy" + cell
         new_pins = dict(old_pins)
         new_pins.update(pins)
         new_pins[output_pin] = name
@@ -244,8 +259,8 @@ def build_patch(patch, base_design, anchors, report):
             if groups and groups <= ENTRY_SIDE:
                 patch.netlist.cells[load][1][pin] = name
             elif groups & ENTRY_SIDE:
-                fail(f"load {load}/{pin} of the shared gate {cell} reaches both sides")
-    report.write(f"lane E: {moved} load pins moved, {len(copies)} shared gates copied\n")
+                pending.setdefault(load, {})[pin] = name
+    report.write(f"lane E: {moved} load pins moved, {sum(1 for g in patch.gates if g.startswith('eco_copy'))} shared gates copied\n")
 
     # Link update of the append at T's tail
     def at_input(register, value):
