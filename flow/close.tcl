@@ -6,6 +6,14 @@ source [file dirname [info script]]/extract.tcl
 source [file dirname [info script]]/reroute.tcl
 source [file dirname [info script]]/repair.tcl
 load_stage finish
+
+# The clock tree stage names its sub-root nets like their buffers, and a SPEF reader
+# then drops them (nine nets, among them clk_trunk_north), so they are renamed here
+foreach net [[ord::get_db_block] getNets] {
+  if {[[ord::get_db_block] findInst [$net getName]] ne "NULL"} {
+    $net rename "[$net getName]_net"
+  }
+}
 set block [ord::get_db_block]
 
 set scan_enable_free 1
