@@ -27,5 +27,5 @@ gates over 220                              0
 Three gates exceed the rule's 200 by at most 3.1, all below the 220 that may stand, so the flow's diode repair
 before global routing needs no change and no pending row is kept. The check now runs in ``make signoff`` on the
 final GDS and fails above 220, or when the report is missing, has no items section or holds an item that it cannot
-read (seen to fail on an empty report and, with the bar set to 201, on this one). The ECO revision's GDS has not
-been run through it.
+read (seen to fail on an empty report and, with the bar set to 201, on this one). On route-6 (commit 1c0483b) the same run marked no gate
+(``antenna_gate_shapes_marked 0``). The ECO revision's GDS has not been run through it.

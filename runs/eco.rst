@@ -62,3 +62,33 @@ parasitics read after the edits                        setup -0.050 ns (flow ext
 
 The figures also showed that the flow counted the 190,430 filler cells placed again as added; fillers are left out
 of the counts now.
+
+On route-6
+----------
+
+The base now carries six strong spare groups (two MUX2 and a NAND2, NOR2 and inverter at drive 2, a drive-4 buffer
+and a scan flop) beside the registers that the patch reaches, found by name in ``flow/spares.tcl``, and the patch
+puts a gate that drives three or more loads on a strong spare. ``flow/eco.tcl`` holds clock-tree cells and macros
+FIXED around legalization, counts changed cells as added + moved + resized, and ``make check-eco`` holds the 11
+macros to the base's places (seen to fail on a DEF with one macro moved).
+
+The base netlist of route-6 differs from route-5's (37,926 cells against 38,115), and the patch builder met three
+things it had not seen, two of which it now handles:
+
+=============================================================  ==================================================
+builder's stop                                                 change
+=============================================================  ==================================================
+anchor netlist apart from the database at 197 sinks, all       a gate cloned across row M as NAME_north counts as
+register clocks behind the four clock gates cloned across      the same state as its gate
+row M
+``ins_zero`` found only inverted                               an inverter spare supplies it
+a load of a shared gate reaches both sides of slot T's entry   copies go as many levels deep as needed
+the patched netlist differs from the new synthesis at 23       open
+sinks (``u_wheel.ent_t_q`` q0, q1 and their tags)
+=============================================================  ==================================================
+
+The last one is the builder's own check on 49,152 patterns, and it stops the ECO before any database edit. Those
+fields are what the base's prepend (``pre_t``) writes. The patch ties every load of the one net that has
+``pre_t``'s function low, so the new netlist evidently folds part of the prepend into gates that no single
+anchor net feeds; this was found at the end of the session and not traced further. The ECO revision has no
+layout on route-6, so its sign-off, views and checks did not run.

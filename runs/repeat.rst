@@ -39,10 +39,27 @@ On the saved database it mirrored 21,316 cells at both thread counts and under t
 builds from empty at 7 threads with it gave byte-identical ``synth.v`` and databases through cts. ``flow/synth.tcl``
 also reads the SRAM libraries in sorted order now, which did not change its netlist.
 
+Builds of route-6a
+------------------
+
+Three builds from empty of the scripts of route-6a (commits 7985412 and ea40242, whose flow files are the same) at
+7 threads, two in the working tree and one in a clean checkout, each on its own seven cores:
+
+=============================  ===============================================================
+stage                          result
+=============================  ===============================================================
+synth.v, floorplan, scan,      byte-identical in all three
+pdn, gpl, place, cts
+grt                            same reports and log in all three (setup -1.252 ns, TNS -20.416);
+                               the DEF and the routing guides written from two of the databases
+                               are byte-identical, though the database files differ in bytes
+route, finish, close           not built twice
+=============================  ===============================================================
+
 Not checked here
 ----------------
 
 The later stages were read for the same kinds of hazard (arrays, time-outs, seeds, unsorted lists) and none was
 found; ``pin_access``, ``global_route``, ``repair_design``, ``repair_timing``, ``repair_antennas`` and
-``detailed_route`` run multi-threaded. Whether grt, route, finish and close repeat is shown by the two builds of
-route-6 below.
+``detailed_route`` run multi-threaded. Detailed routing, finish and close of one scripts' version were each run
+once only, so their repeatability rests on the router's own claim and is not shown.
