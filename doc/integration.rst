@@ -153,15 +153,14 @@ on the block's straps. The block must therefore be placed so that its straps fal
 The block's IR figure was taken with every pin shape fed, so a chip that feeds the straps only at their ends must
 run its own IR analysis of the block.
 
-=========================  ==========================  ================================================  ============
-figure                     specification               route-5                                           release run
-=========================  ==========================  ================================================  ============
-static IR drop             3% of 1.2 V (36 mV) a rail  0.11% VDD (1.36 mV), 0.10% VSS (1.24 mV)          to be filled
-power, sustained workload  none                        81.5 mW, typical corner, window 91.1 to 185.4 us  to be filled
-=========================  ==========================  ================================================  ============
+=========================  ==========================  ===========================================================
+figure                     specification               route-6 (sign-off)
+=========================  ==========================  ===========================================================
+static IR drop             3% of 1.2 V (36 mV) a rail  0.06% (0.69 mV), worst rail
+power, sustained workload  none                        68.1 mW, typical corner, window 1,816.2 to 1,910.5 us
+=========================  ==========================  ===========================================================
 
-The release column is to be filled from the release run. The route-5 values are sign-off's (route-5: closing
-round after routing, section Results).
+The figures are sign-off's on route-6 (Route-6, section Sign-off). A release run has not been made.
 
 Test
 ----
@@ -212,14 +211,14 @@ shaper, section Requests that meet), as a 33-gate patch on the spare cells of th
 ========  ==================================  ========================  =========================
 revision  rebuild                             views                     setup at the slow corner
 ========  ==================================  ========================  =========================
-base      ``make close gds``, ``make views``  ``build/shp/views/``      -0.065 ns on 3 endpoints
-ECO       ``make eco``, ``make eco-views``    ``build/shp_eco/views/``  -0.409 ns on 13 endpoints
+base      ``make close gds``, ``make views``  ``build/shp/views/``      -0.150 ns on 1 endpoint
+ECO       ``make eco``, ``make eco-views``    ``build/shp_eco/views/``  not built on route-6
 ========  ==================================  ========================  =========================
 
 ``make eco`` takes the base's final database of the same build folder, and ``make eco-signoff`` judges the ECO.
-Neither revision is signed off. Both setup misses are in the wheel and at the slow corner only, and both stand in
-sign-off's pending list. Hold is met at both corners in both modes (Hand-off timing, base revision (route-5), and
-Hand-off timing, ECO revision (tail reinsertion on route-5)).
+Neither revision is signed off. The base misses setup on one endpoint of the wheel at the slow corner only, and
+hold is met at both corners in both modes (Hand-off timing, base revision (route-6)). The ECO patch did not build on
+route-6; its views exist only for route-5 (Hand-off timing, ECO revision). Both stand in sign-off's pending list.
 
 Estimates
 ---------
@@ -230,7 +229,7 @@ Estimates
   netlist, SPEF and shift SDC. The models also list ``VDD`` and ``VSS`` as input pins without arcs.
 - The clock-to-output tables leave the block's own wire to the pin (about 2.4 fF) as the pin's capacitance, so
   they read 4 to 14 ps low unless the chip's timer adds it.
-- The IR drop and power are route-5's sign-off figures. Power is at the typical corner over the workload's
-  measured window, which shows that sustained stretches exist, not how often they occur.
+- The IR drop and power are route-6's sign-off figures. Power is at the typical corner over the sustained
+  workload's fixed window, with every flow backlogged.
 - The timing figures are on the flow's own extraction. Sign-off, which extracts afresh, read hold 13 ps lower at
   the fast corner (+0.039 ns).

@@ -77,7 +77,34 @@ The 20 um build was not judged by sign-off.
 Sign-off
 --------
 
-@@SIGNOFF@@
+``signoff run signoff/shp.toml --record`` on the clean checkout's build (12 jobs, 70 minutes, DRC the longest at
+50 minutes) passed 27 checks. Slack is open on one endpoint, and electrical failed only because the pending row
+for route-5's SRAM slew no longer had anything under it; that row is removed.
+
+::
+
+    OPEN  slack  fail setup/func/slow_1p08V_125C: -0.15042 ns (at least 0),
+                 u_wheel.t_q[2]_reg/Q to u_wheel.link_rd_addr_q[3]_reg/D; 1 of 11117 endpoints miss
+    FAIL  electrical  fail pending/slew/*: nothing fails under the pending row shp:electrical:slew/*
+
+========================================  ========================  ========================
+sign-off figure                           route-5                   route-6
+========================================  ========================  ========================
+setup, func, slow (ns)                    -0.065 (3 endpoints)      -0.150 (1 endpoint)
+setup, func, typical, fast (ns)           +1.928, +2.716            +2.012, +2.792
+hold, func, slow, typical, fast (ns)      +0.053, +0.055, +0.039    +0.122, +0.101, +0.049
+setup shift slow, hold shift fast (ns)    +1.994, +0.039            +2.394, +0.049
+clock skew, insertion, slow (ns)          1.486, 2.804              0.694, 2.050
+clock slew (ps)                           147.9                     120
+port skew (ns)                            0.332                     0.158
+IR drop, worst rail                       0.11%                     0.06%
+power, workload window (mW)               81.5 (old window)         68.1 (sustained)
+DRC, LVS                                  0, clean                  0, clean
+========================================  ========================  ========================
+
+The project's own checks on the same build all pass: scan flush of the nine chains, the four-state run, the
+floorplan and scan check (52.1% at the start), the raw-reset fan-out, utilization (54.8%), the clock report and the
+stricter antenna run (no gate marked).
 
 Not checked
 -----------

@@ -20,11 +20,14 @@ route-2    820f087 (flow cc3d1ab)   sign-off     -0.525     n/a          -0.0105
 route-3    820f087 (flow ac93457)   sign-off     -0.523     n/a          +0.038        0         n/a    n/a
 route-4    820f087 (flow 24a4929)   sign-off     -0.115     -0.324       +0.011        0         0      55.2% util
 route-5    820f087 (flow 9781b88)   sign-off     -0.065     -0.082       +0.039        0         0      55.1% util
+route-6a   867d4cc (flow ea40242)   close        0.000 (1)  0.000        -0.006 fast   0         n/a    20 um gaps
+route-6    867d4cc (flow 1c0483b)   sign-off     -0.150     -0.150       +0.049        0         0      54.8% util
 =========  =======================  ===========  =========  ===========  ============  ========  =====  ==============
 
 Records: ``synth_size.rst`` (synth-256, synth-128), ``place_first.rst`` (place-1, and place-2 with its fix),
 ``signoff_first.rst`` (route-2 and route-3), ``signoff_route4.rst`` (route-4), ``signoff_route5.rst``
-(route-5), ``eco.rst`` (the ECO revision), ``scan_flush.rst``.
+(route-5), ``route6.rst`` (route-6a and route-6), ``repeat.rst`` (repeatable builds), ``workload.rst``,
+``mutants.rst``, ``antenna_route5.rst``, ``views.rst``, ``eco.rst`` (the ECO revision), ``scan_flush.rst``.
 place-2 added ``repair_timing`` at both corners after detailed placement (commit a270d2a), which took the slow
 corner from -1.00 to -0.03 ns. cts-1 (commit 7ad6785) built both trees with the SRAM clock pins 0.63 ns ahead of
 the registers at the slow corner (0.21 ns at fast), and met setup and hold at both corners with 874 hold buffers;
@@ -45,3 +48,9 @@ routing, synthesizes register arrays word by word and buffers far clock-tree reg
 all in the wheel's search loop.
 route-5 adds a close stage, a second repair round on the finish stage's own extraction, which cleared the
 slew and capacitance misses but one pin and took setup to -0.065 ns on 3 endpoints.
+
+route-6a and route-6 are the first layouts of the RTL whose checks wait for reset, with the clock tree built from the
+floorplan, buffers beside every SRAM input, strong spares and mirroring in a fixed order. route-6a kept row M's
+20 um gaps and is judged by the flow's own extraction only; (1) that extraction had dropped the nine clock sub-root
+nets (``route6.rst``). route-6 has 100 um gaps and was built in a clean checkout; its sign-off run left one setup
+endpoint at -0.150 ns.

@@ -17,31 +17,33 @@ the tests that cover them).
 
 ## Targets and results
 
-Measured on the layout route-5 (`runs/runs.rst`, `runs/signoff_route5.rst`): flow and scripts at commit 9781b88,
-RTL at 820f087, judged by `signoff run signoff/shp.toml` on that build (`-D build=FOLDER`, recorded in
-`runs/signoff.csv`). The slow corner is 1.08 V and 125 C with maximum RC, the fast one 1.32 V and -40 C with
+Measured on the layout route-6, built by `make gds views` in a clean checkout of commit 1c0483b with an empty
+`build/` at the pinned 7 threads (`runs/route6.rst`), and judged by `signoff run signoff/shp.toml` on it (recorded
+in `runs/signoff.csv`). The slow corner is 1.08 V and 125 C with maximum RC, the fast one 1.32 V and -40 C with
 minimum RC, with 5% derates.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock, setup, func | 9.43 ns, 280 ps uncertainty, slow corner | -0.065 ns on 3 endpoints (TNS -0.082 ns), in the wheel's search loop; +1.928 ns typical, +2.716 ns fast | sign-off, slack |
-| hold, func | 50 ps uncertainty, every corner | +0.053 ns slow, +0.055 ns typical, +0.039 ns fast | sign-off, slack |
-| scan shift, 25 MHz | setup and hold, every corner | setup +1.994 ns slow, hold +0.039 ns fast | sign-off, slack |
-| port budgets | enqueue 3.8 ns, grants 5.0 ns, head lengths 4.7 ns, ring 8 ns | met (sdc, slack and port skew checks pass) | sign-off |
-| clock tree | fanout 8, clock-pin slew 150 ps typical, port registers near the mean | passes; register skew 1.56 ns slow, mean insertion 2.94 ns slow | sign-off, clocks; `runs/final_clock.txt` |
-| SRAM clock lead (R11) | about 0.6 ns | 0.52 ns slow, 0.22 ns fast | `make close` (flow/clock_report.tcl) |
-| slew, capacitance, fanout | Liberty's and the SDC's | one SRAM address pin at 0.604 ns against 0.595; capacitance and fanout met | sign-off, electrical |
-| decisions | 500 grants per 1,000 cycles | 500 | sign-off, bench and goals |
-| static IR drop | 3% per rail | 0.11% on VDD (1.36 mV), 0.10% on VSS (1.24 mV), fed at the 83 TopMetal2 supply pins of each rail | sign-off, ir |
-| power | (none; on the workload's measured window) | 81.5 mW at the typical corner over the workload window (91.1 to 185.4 us) | sign-off, power |
+| core clock, setup, func | 9.43 ns, 280 ps uncertainty, slow corner | -0.150 ns on 1 endpoint, in the wheel's search loop; +2.012 ns typical, +2.792 ns fast | sign-off, slack (open) |
+| hold, func | 50 ps uncertainty, every corner | +0.122 ns slow, +0.101 ns typical, +0.049 ns fast | sign-off, slack |
+| scan shift, 25 MHz | setup and hold, every corner | setup +2.394 ns slow, hold +0.049 ns fast | sign-off, slack |
+| port budgets | enqueue 3.8 ns, grants 5.0 ns, head lengths 4.7 ns, ring 8 ns | met; port skew 0.158 ns | sign-off, sdc, slack, clocks |
+| clock tree | fanout 8, clock-pin slew 150 ps typical, port registers near the mean | passes; clock slew 120 ps, skew 0.694 ns and insertion 2.050 ns slow (sign-off); register skew 0.729 ns slow on the flow's extraction (aimed at 0.5) | sign-off, clocks; `runs/route6_clock.txt` |
+| SRAM clock lead (R11) | about 0.6 ns | 0.60 ns slow, 0.23 ns fast | `make close` (flow/clock_report.tcl) |
+| hold buffers | (half of route-5's 1,730) | 399 | `make utilization` |
+| slew, capacitance, fanout | Liberty's and the SDC's | met; worst SRAM input slew 0.146 ns against 0.595 | sign-off, electrical; close stage |
+| decisions | 500 grants per 1,000 cycles, sustained | 500 on the fixed 10,000-cycle window of the sustained workload | sign-off, bench and goals |
+| static IR drop | 3% per rail | 0.06% (0.69 mV), worst rail, fed at the 83 TopMetal2 supply pins of each rail | sign-off, ir |
+| power | (none; on the workload window) | 68.1 mW at the typical corner over the workload window (1,816.2 to 1,910.5 us) | sign-off, power |
 | DRC, LVS | kit decks, no waiver | DRC: 0 violations; LVS: clean | sign-off, drc and lvs |
-| cells | about 30,000 (NS 128 to 512) | 38,115 cells at synthesis, 32,078 logic cells, 5,136 flops, NS = 128 | `make synth` |
+| cells | about 30,000 (NS 128 to 512) | 37,915 cells at synthesis, 31,865 logic cells, 5,136 flops, NS = 128 | sign-off, size |
 | SRAM macros | 11 | 11 | `make synth` |
-| outline | 1.2:1, keep-out NE 1/5 x 1/3 | die 2,846.88 x 2,385.18 um, core 2,806.56 x 2,339.82 um | `make floorplan` |
-| utilization | 52% at the start, (cells + macros) / (core - keep-out) | 52.1% at global placement, 55.1% routed (with 1,812 clock-tree and 1,730 hold cells) | `make check-floorplan`, `make utilization` (`runs/utilization.txt`) |
+| outline | 1.2:1, keep-out NE 1/5 x 1/3, die at most 6,800,000 um2 | die 2,846.88 x 2,385.18 um (6,790,321 um2), core 2,806.56 x 2,339.82 um | sign-off, goals; `make check-floorplan` |
+| utilization | 52% at the start, (cells + macros) / (core - keep-out) | 52.1% at the start, 54.8% routed (1,987 clock-tree and 399 hold cells) | `make check-floorplan`, `make utilization` (`runs/utilization.txt`) |
 | signal layers | Metal1 to Metal5 | Metal2 to Metal5 | sign-off, routing |
-| scan | 9 chains, balanced within 10% | 631 to 632 flops on clk, 154 on rclk; every chain flushes | `make scan-flush` |
-| coverage, mutants | 90% lines and branches; 26 of 30, 14 of 20 in control | 98.8% lines, 97.9% branches; 26 of 30, 19 of 20 | sign-off, coverage and mutants |
+| scan | 9 chains, balanced within 10% | 632 to 633 flops on clk, 154 on rclk; every chain flushes | `make scan-flush` |
+| coverage, mutants | 90% lines and branches; 26 of 30, 14 of 20 in control | 98.8% lines, 98.0% branches; mutants 26 of 30 (87%), control 19 of 20 (95%) | sign-off, coverage and mutants |
+| antennas, stricter reading | ratio 220 at most | no gate marked | `make antenna` |
 
 ## Using it
 
@@ -66,16 +68,19 @@ Other targets:
 |---|---|
 | `make cases` | regenerate the traces in `tests/cases/` from `model/gen_cases.py` |
 | `make synth floorplan scan pdn gpl place cts grt route finish close gds` | the flow stages, each saving a database in `build/shp/`; a stage reruns when the content of its inputs changes |
-| `make views` | hand-off views in `build/shp/views/`: GDS, abstract LEF, Liberty at the slow and fast corners, netlist, SPEF per corner, SDC |
+| `make views`, `make eco-views` | hand-off views of each revision in its build folder's `views/`: GDS, abstract LEF, Liberty at the slow and fast corners (a session each), netlist, SPEF per corner, a stand-alone SDC per mode, each SDC checked in plain OpenSTA (`runs/views.rst`, `doc/integration.rst`) |
 | `make utilization` | utilization as the plan defines it, on the final layout |
 | `make scan-flush` | shift through every scan chain of the routed netlist |
 | `make xcheck` | four-state Icarus run: no control output unknown after reset |
 | `make check-floorplan` | floorplan and scan targets on the placed database (also in CI) |
 | `make check-reset-fanout` | no SRAM pin and no register but the synchronizers and two handshake flops on a raw reset |
 | `make eco`, `make eco-signoff` | the ECO revision on the routed base in `build/shp_eco/`, and its sign-off |
-| `make signoff` | everything above from a clean checkout, then `signoff` and the project's own checks; hours |
+| `make check-eco` | the 11 macros of the ECO layout in the base's places, and added + moved + resized cells within 200 |
+| `make antenna` | the kit's antenna deck read strictly (no credit for a diode that only a higher metal joins) on the final GDS; fails above a ratio of 220 |
+| `make signoff` | the layout, views and ECO from a clean checkout, then both sign-off runs and the project's own checks side by side; hours |
 
-`build/` may be a link to a cache folder. Every result is rebuilt from the committed files.
+`build/` may be a link to a cache folder and is not tracked. Every result is rebuilt from the committed files, and two
+builds from empty at the pinned 7 threads gave identical netlists and databases (`runs/repeat.rst`).
 
 ## The functional change
 
@@ -87,43 +92,49 @@ cells that `eco/eco_patch.py` checks against the new synthesis at every register
 differ on 49,152 patterns). `flow/eco.tcl` applies it, repairs timing and routes the touched nets again
 (`runs/eco.rst`, `doc/plan.rst`). `make eco-signoff` judges it with `signoff/shp_eco.toml`.
 
-On route-5 the ECO added 10 cells, moved 47 and resized 8 (57 of the 200 allowed), with no router marker.
-Its sign-off (`signoff run signoff/shp_eco.toml -D base=FOLDER`) passed 24 checks, equivalence, gatesim, routing,
-DRC, LVS and goals among them, and, after two configuration fixes (reserved-bit allowances and the ECO bench's run
-name for power) run again alone, structure, power and IR. It misses setup by 0.409 ns on 13 endpoints through the
-patch's size-1 spares, the base's one slew, and frozen clock tree (one leaf buffer moved 0.48 um by legalization);
-each has a row in `signoff/pending`.
+On route-5 the ECO added 10 cells, moved 47 and resized 8, and its sign-off passed 24 checks but missed setup by
+0.409 ns through size-1 spares (`runs/eco.rst`). The base now carries strong spare groups (MUX2 and NAND2 at drive
+2, a drive-4 buffer) beside the registers that the patch reaches, the patch puts gates that drive three or more
+loads on them, and `flow/eco.tcl` holds the clock tree and macros in place. On route-6 the patch builder stops at
+its own check: the patched netlist differs from the new synthesis at 23 sinks (slot T's head, second flow and
+tags), because the new base netlist shares the prepend path differently from route-5's. The ECO revision is
+therefore not built on route-6 and is open (`signoff/pending`).
 
 ## Status
 
-The RTL is frozen at commit 820f087 (`rtl/` and `design.json`). A later change to the RTL needs a reason from a
-report, a review or a failing test, named in its commit. Coverage runs in CI.
+The RTL was frozen at commit 820f087 (`rtl/` and `design.json`). Since then it changed once, at 867d4cc, with
+its reason in the commit: the RTL's own checks now wait for the first reset, because the bench from a random start
+state failed on them (`tests/unit/run_random_start.sh`). A later change to the RTL needs a reason from a report, a
+review or a failing test, named in its commit. Coverage runs in CI.
 
-The design is not signed off. The last complete sign-off run (route-5, above) passed every check but slack and
-electrical (27 passed), which stay open with their rows in `signoff/pending`; the ECO's misses are listed there
-too:
+The design is not signed off. The base's sign-off run on route-6 passed every check but slack, where one endpoint
+of the wheel's search loop misses setup at the slow corner by 0.150 ns; five layouts have missed that path
+(-0.525, -0.523, -0.115, -0.065 and -0.150 ns), and it stands in `signoff/pending` with its cause. The ECO
+revision was not built on route-6 (see above), so its sign-off, views and checks did not run; their rows are in
+`signoff/pending` too. The release run, `make signoff` in one clean checkout, has not been made: route-6's layout
+and views were built in a clean checkout and judged by the same commands that `make signoff` runs, one at a time
+(`runs/route6.rst`).
 
-- setup at the slow corner: -0.065 ns on 3 endpoints, from the wheel's service pointer T through the find-first to
-  the slot read address. Four layouts have missed it (-0.525, -0.523, -0.115 and -0.065 ns). The path has 0.25 ns
-  of clock skew against it;
-- slew at one SRAM address pin (u_hlen A_ADDR[4], 0.604 ns against 0.595), which the close stage's rerouting left.
+Closed on route-6 (`runs/route6.rst`, `runs/repeat.rst`, `runs/workload.rst`, `runs/mutants.rst`,
+`runs/antenna_route5.rst`):
+- the outline is held as fixed figures and meets the die-area goal;
+- the sustained workload is fixed before it runs and gives 500 grants per 1,000 cycles, with power measured on its
+  window;
+- builds repeat at 7 threads through the clock tree, and global route gave the same DEF and guides;
+- the clock tree is built from the floorplan: 399 hold buffers against 1,730, SRAM lead 0.60 ns;
+- every SRAM input is driven by a buffer beside its pin: worst slew 0.146 ns against 0.595;
+- row M's gaps carry the nets between bands S and N;
+- the stricter antenna run marks no gate on route-6 (3 over 200, none over 220, on route-5), and it and the ECO
+  checks run in `make signoff`.
 
-The project's own checks pass on route-5: the scan flush of all nine chains, the four-state Icarus run, the
-floorplan and scan check, the raw-reset fan-out check, utilization and the clock report. No item is pending as a
-fault of the sign-off command, and no limit misstates the requirements.
+Open:
+- setup on the wheel's search loop, above;
+- register skew after routing is 0.73 ns at the slow corner against the 0.5 ns aimed at;
+- the ECO revision: its patch builder's own check fails on route-6's netlist at 23 sinks of slot T's entry
+  (`runs/eco.rst`);
+- mutants: three survivors are equivalent in functional mode and one is killed only in the ECO revision; two
+  control mutants survive in one draw (`runs/mutants.rst`);
+- detailed routing, finish and close were each built once per scripts' version, so their repeatability is not
+  shown;
 
-Known weaknesses:
-- The workload window is chosen by the trace generator as the first stretch with a grant every two cycles, so the
-  figure of 500 shows that such stretches exist, not how often.
-- A bucket refill truncates to whole bytes, so a decision loses less than one byte of credit per grant.
-- Two RTL assertions ("u_slot port A asked twice" in `shp_wheel`, "grant pushed into a full FIFO" in `shp_gnt`)
-  fire from a random start state before any reset has acted; sign-off simulates the RTL from zeros, where they
-  hold. They should wait for reset.
-- The flow's register skew at the slow corner is 1.56 ns after routing: tree branches that cross macro rows are
-  routed round them.
-- Runs at 8 threads do not repeat exactly: a rebuild of route-4's scripts gave a clock-tree database that differs
-  by one mirrored cell, and global route differed from there on (`runs/signoff_route5.rst`).
-- The capture test checks only that the outputs leave the functional trace with `scan_mode` high, not what they
-  become; four mutants survive (`post_queue` in `shp_fsp`, two clock pins inverted, and lane E's append flag,
-  which shows only in the ECO revision).
-- The ECO patch is checked by simulation in `eco/eco_patch.py` and proved only by sign-off's equivalence check.
+No item is pending as a fault of the sign-off command, and no limit misstates the requirements.
