@@ -35,12 +35,14 @@ wrappers           ``shp_sram_sp1024x64``, ``shp_sram_sp1024x32``, ``shp_sram_tp
 Size
 ----
 
-The requirements estimate about 30,000 cells and accept 128 to 512 wheel slots. The wheel's head registers (10
-bits a slot), single-flow flags, per-slot clock gates and find-first scale with NS: at 256 slots the design
-synthesized to 44,806 cells, of which the wheel took about 14,800. At 128 slots it is 38,115 cells (32,078 logic
-cells without buffers and ties, 5,136 flip-flops, 153 clock gates), the nearest to the estimate that the accepted
-range allows, so NS is 128 and the planned size is 38,000 cells. No function was cut to reach the estimate.
-The clock trees, scan, repair and the SRAM input buffers add about 4,500 cells in the layout.
+The requirements estimate about 30,000 cells and accept 128 to 512 wheel slots. The wheel's head registers (10 bits
+a slot), single-flow flags, per-slot clock gates and find-first scale with NS: at 256 slots the design synthesized
+to 44,806 cells, of which the wheel took about 14,800. At 128 slots it is 38,115 cells (32,078 logic cells without
+buffers and ties, 5,136 flip-flops, 153 clock gates), or 37,915 by sign-off's count since the RTL's checks wait for
+reset, the nearest to the estimate that the accepted range allows, so NS is 128 and the planned size is 38,000
+cells. No function was cut to reach the estimate. The routed layout of route-6 holds 48,095 cells besides fill:
+31,721 logic cells, 13,149 buffers and ties from repair and the SRAM input buffers, 1,987 clock-tree cells, 399
+hold buffers, 565 spares and 274 antenna diodes.
 
 Cycles and periods
 ------------------

@@ -79,8 +79,9 @@ Other targets:
 | `make antenna` | the kit's antenna deck read strictly (no credit for a diode that only a higher metal joins) on the final GDS; fails above a ratio of 220 |
 | `make signoff` | the layout, views and ECO from a clean checkout, then both sign-off runs and the project's own checks side by side; hours |
 
-`build/` may be a link to a cache folder and is not tracked. Every result is rebuilt from the committed files, and two
-builds from empty at the pinned 7 threads gave identical netlists and databases (`runs/repeat.rst`).
+`build/` may be a link to a cache folder and is not tracked. Every result is rebuilt from the committed files. Builds from empty at the pinned 7 threads gave identical
+netlists and databases through the clock tree and identical global routes; later stages were not built twice
+(`runs/repeat.rst`).
 
 ## The functional change
 
@@ -97,8 +98,8 @@ On route-5 the ECO added 10 cells, moved 47 and resized 8, and its sign-off pass
 2, a drive-4 buffer) beside the registers that the patch reaches, the patch puts gates that drive three or more
 loads on them, and `flow/eco.tcl` holds the clock tree and macros in place. On route-6 the patch builder stops at
 its own check: the patched netlist differs from the new synthesis at 23 sinks (slot T's head, second flow and
-tags), because the new base netlist shares the prepend path differently from route-5's. The ECO revision is
-therefore not built on route-6 and is open (`signoff/pending`).
+tags), the fields that the base's prepend writes; the cause in the new base netlist was not traced. The ECO
+revision is therefore not built on route-6 and is open (`signoff/pending`).
 
 ## Status
 
