@@ -110,4 +110,8 @@ Not checked
 -----------
 
 The ECO revision could not be built on route-6 (``runs/eco.rst``). The skew goal of 0.5 ns and the wheel loop's
-setup were missed on this one layout, and no region for the wheel's cells was tried.
+setup were missed on this one layout, and no region for the wheel's cells was tried. The failing endpoint
+(``u_wheel.link_rd_addr_q[3]``) has 0.45 ns of hold slack and its output 7.58 ns of setup slack on the sign-off
+extraction, so a delay cell on its clock pin would cover it. A useful-skew step inside the close stage was tried on
+a copy of this build: on the close stage's own estimates the endpoint was not under its margin, so it changed
+nothing, and it was not kept. A step on the final extraction after the close stage is the next attempt.
