@@ -141,6 +141,97 @@ def buffered(design, net):
     return nets
 
 
+# Two-input functions as a MUX2 on input B: the output for B = 0 and for B = 1, each a
+# constant or input A (the spare kinds have no other two-input cells)
+MUX_FORMS = {"sg13g2_nand2b_1": ("A_N", "B", "1'b1", "A_N"), "sg13g2_nor2b_1": ("B_N", "A", "B_N", "1'b0"),
+             "sg13g2_and2_1": ("A", "B", "1'b0", "A"), "sg13g2_or2_1": ("A", "B", "A", "1'b1")}
+
+
+def entry_zero(patch, base_design, roots, entry_valid, report):
+    """ins_zero as slot T's entry side sees it: an insertion at offset zero into a valid
+    slot T is no insertion at the head there (ins_zero & ~ev).
+
+    The base synthesis folds the prepend into the selects of the entry's fields, which no
+    load of pre_t's own net feeds, so the entry side reads ins_zero & ~ev instead. Only
+    the gates whose output that changes are touched: a gate that reaches the entry side
+    alone reads the entry's values in place, and a gate shared with other registers is
+    copied for the entry side."""
+    substitute = {}
+    for number, (root, inverted) in enumerate(roots["u_wheel.ins_zero"]):
+        name = f"eco_zero_entry_{number}"
+        patch.gate(name, "sg13g2_mux2_1", {"S": entry_valid, "A0": root, "A1": "1'b1" if inverted else "1'b0", "X": name})
+        for net in buffered(base_design, root):
+            substitute[net] = name
+    # Values with and without the substitution everywhere, on the same patterns
+    current = Design(patch.netlist, patch.models, patch.macro_directions, base_design.held, base_design.skip_ports)
+    trial_netlist = Netlist()
+    trial_netlist.cells = {cell: (master, {p: (substitute.get(n, n) if not patch.is_output(master, p) and
+                                              not cell.startswith("eco_zero_entry") else n)
+                                           for p, n in pins.items()})
+                           for cell, (master, pins) in patch.netlist.cells.items()}
+    trial_netlist.ports = patch.netlist.ports
+    trial_netlist.clock_nets = patch.netlist.clock_nets
+    trial = Design(trial_netlist, patch.models, patch.macro_directions, base_design.held, base_design.skip_ports)
+    sources = base_design.last_sources
+    current.simulate(sources, sources.width)
+    trial.simulate(sources, sources.width)
+    changed = {net for net, value in trial.values.items() if current.values.get(net) != value}
+    # Gates in order, each reading the entry's view of its inputs
+    view = dict(substitute)
+    rewired = 0
+    copied = collections.Counter()
+    for cell in current.order:
+        if cell.startswith("eco_zero_entry"):
+            continue
+        master, pins = patch.netlist.cells[cell]
+        outputs = patch.output(cell)
+        if len(outputs) != 1 or outputs[0] not in changed:
+            continue
+        inputs = {p: n for p, n in pins.items() if not patch.is_output(master, p)}
+        if not any(n in view for n in inputs.values()):
+            continue
+        groups = patch.reach(cell, base_design)
+        if not groups & ENTRY_SIDE:
+            continue
+        if groups <= ENTRY_SIDE:
+            for p, n in inputs.items():
+                if n in view:
+                    pins[p] = view[n]
+                    rewired += 1
+            continue
+        name = "eco_entry" + cell
+        new_pins = {p: view.get(n, n) for p, n in inputs.items()}
+        if master.startswith("sg13g2_buf_"):
+            # The entry side reads the buffer's input view directly
+            view[outputs[0]] = new_pins["A"]
+            continue
+        if master in MUX_FORMS:
+            a, b, low, high = MUX_FORMS[master]
+            mux_low = new_pins[a] if low == a else low
+            mux_high = new_pins[a] if high == a else high
+            patch.gate(name, "sg13g2_mux2_1", {"S": new_pins[b], "A0": mux_low, "A1": mux_high, "X": name})
+        elif master in SPARE_FUNCTIONS:
+            output_pin = next(p for p in pins if patch.is_output(master, p))
+            new_pins[output_pin] = name
+            patch.gate(name, SPARE_KINDS_BY_FUNCTION[SPARE_FUNCTIONS[master]], new_pins)
+        else:
+            fail(f"gate {cell} ({master}) feeds slot T's entry and other registers and has no spare form")
+        copied[master] += 1
+        view[outputs[0]] = name
+        for net in buffered(base_design, outputs[0])[1:]:
+            view[net] = name
+    # Registers of the entry side read the entry's view
+    for cell, (master, pins) in patch.netlist.cells.items():
+        if re.sub(r"(\[\d+\])?_reg$", "", cell) not in ENTRY_SIDE:
+            continue
+        for p, n in pins.items():
+            if n in view and n in changed | set(substitute):
+                pins[p] = view[n]
+                rewired += 1
+    report.write(f"entry's ins_zero: {len(changed)} nets change, {rewired} pins rewired, "
+                 f"gates copied: {', '.join(f'{m} {n}' for m, n in sorted(copied.items())) or 'none'}\n")
+
+
 def build_patch(patch, base_design, anchors, report):
     # Control signals of the wheel, found by function
     roots = {}
@@ -242,8 +333,10 @@ def build_patch(patch, base_design, anchors, report):
         cell = min(pending)
         pins = pending.pop(cell)
         master, old_pins = patch.netlist.cells[cell]
-        if master not in SPARE_KINDS:
+        if master not in SPARE_FUNCTIONS:
             fail(f"gate {cell} ({master}) is shared with the link write port and has no spare kind")
+        # The copy is of the gate's function; binding chooses the spare's drive
+        master = SPARE_KINDS_BY_FUNCTION[SPARE_FUNCTIONS[master]]
         name = "eco_copy" + cell
         if name in patch.netlist.cells:
             patch.netlist.cells[name][1].update(pins)
@@ -261,6 +354,8 @@ def build_patch(patch, base_design, anchors, report):
             elif groups & ENTRY_SIDE:
                 pending.setdefault(load, {})[pin] = name
     report.write(f"lane E: {moved} load pins moved, {sum(1 for g in patch.gates if g.startswith('eco_copy'))} shared gates copied\n")
+
+    entry_zero(patch, base_design, roots, entry_valid, report)
 
     # Link update of the append at T's tail
     def at_input(register, value):

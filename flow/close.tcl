@@ -1,7 +1,6 @@
 # Closing round on the finish stage's extraction: repair of what routing left, routed again
-# incrementally, then the final database, its DEF and SPEF
+# incrementally, then the database and its extraction for the skew stage
 source [file dirname [info script]]/setup.tcl
-source [file dirname [info script]]/clock_report.tcl
 source [file dirname [info script]]/extract.tcl
 source [file dirname [info script]]/reroute.tcl
 source [file dirname [info script]]/repair.tcl
@@ -75,44 +74,7 @@ puts $figures "antenna_rounds $round"
 close $figures
 report_design_area
 
-# The database and DEF are written before extraction, which drops the router's patches.
-# The keep-out's routing obstructions stay in the database; the DEF for streaming goes without them.
-write_db $build/final.odb
-foreach obstruction [$block getObstructions] {
-  odb::dbObstruction_destroy $obstruction
-}
-write_def $build/final.def
-
-# Functional view of the final layout
-extract_corners final
-set_case_analysis 0 [get_ports scan_en]
-write_clock_report $reports/final_clock.txt
-report_checks -scenes slow -path_delay max -group_path_count 5 -endpoint_path_count 1 \
-  -fields {slew capacitance fanout} -digits 3 > $reports/final_setup.txt
-foreach corner {slow fast} {
-  report_checks -scenes $corner -path_delay min -group_path_count 5 -endpoint_path_count 1 \
-    -fields {slew capacitance fanout} -digits 3 > $reports/final_hold_$corner.txt
-}
-set figures [open $reports/final_slack.txt w]
-foreach corner {slow fast} {
-  set scene [sta::find_scene $corner]
-  puts $figures [format "%s_setup_wns_ns %.3f" $corner [expr {1e9 * min(0, [sta::worst_slack_scene $scene max])}]]
-  puts $figures [format "%s_setup_tns_ns %.3f" $corner [expr {1e9 * [sta::total_negative_slack_scene_cmd $scene max]}]]
-  puts $figures [format "%s_hold_wns_ns %.3f" $corner [expr {1e9 * min(0, [sta::worst_slack_scene $scene min])}]]
-  puts $figures [format "%s_hold_tns_ns %.3f" $corner [expr {1e9 * [sta::total_negative_slack_scene_cmd $scene min]}]]
-}
-
-# Worst SRAM input slew, over every corner loaded (the slow one binds)
-set worst_slew 0
-set worst_pin ""
-foreach pin [get_pins -of_objects [get_cells *u_macro] -filter "direction==input"] {
-  set slew [get_property $pin slew_max]
-  if {$slew > $worst_slew} {
-    set worst_slew $slew
-    set worst_pin [get_full_name $pin]
-  }
-}
-puts $figures [format "sram_input_slew_worst_ns %.3f %s" $worst_slew $worst_pin]
-close $figures
-report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/final_electrical.txt
-report_parasitic_annotation -report_unannotated > $reports/final_annotation.txt
+# The database is written before extraction, which drops the router's patches; the skew
+# stage reads it with this extraction and writes the final database
+write_db $build/close.odb
+extract_corners close

@@ -37,7 +37,8 @@ $(eval $(call stamp,cts,$(BUILD_DIR)/place.odb flow/cts.tcl flow/clock_report.tc
 $(eval $(call stamp,grt,$(BUILD_DIR)/cts.odb flow/grt.tcl flow/clock_report.tcl flow/shp_func.sdc $(SETUP)))
 $(eval $(call stamp,route,$(BUILD_DIR)/grt.odb flow/route.tcl flow/extract.tcl flow/shp_func.sdc $(SETUP)))
 $(eval $(call stamp,finish,$(BUILD_DIR)/route.odb flow/finish.tcl flow/reroute.tcl flow/extract.tcl flow/shp_func.sdc $(SETUP)))
-$(eval $(call stamp,close,$(BUILD_DIR)/finish.odb flow/close.tcl flow/reroute.tcl flow/repair.tcl flow/extract.tcl flow/clock_report.tcl flow/shp_func.sdc $(SETUP)))
+$(eval $(call stamp,close,$(BUILD_DIR)/finish.odb flow/close.tcl flow/reroute.tcl flow/repair.tcl flow/extract.tcl flow/shp_func.sdc $(SETUP)))
+$(eval $(call stamp,skew,$(BUILD_DIR)/close.odb $(BUILD_DIR)/close_slow.spef $(BUILD_DIR)/close_fast.spef flow/skew.tcl flow/reroute.tcl flow/extract.tcl flow/clock_report.tcl flow/shp_func.sdc $(SETUP)))
 
 $(BUILD_DIR)/synth.v: $(BUILD_DIR)/.synth.hash
 	@mkdir -p $(LOGS)
@@ -50,13 +51,19 @@ $(BUILD_DIR)/%.odb: $(BUILD_DIR)/.%.hash
 	$(OPENROAD) flow/$*.tcl > $(LOGS)/$*.log 2>&1 || { tail -20 $(LOGS)/$*.log; exit 1; }
 
 # The finish stage repairs on the routed parasitics, and the close stage once more on the
-# finish stage's own; close writes the final database, its DEF for streaming and the SPEF
+# finish stage's own; the skew stage delays the clock of a register that still misses
+# setup, where its hold and its own paths have room, and writes the final database, its
+# DEF for streaming and the SPEF
 $(BUILD_DIR)/finish.odb: $(BUILD_DIR)/.finish.hash
 	@mkdir -p $(LOGS)
 	$(OPENROAD) flow/finish.tcl > $(LOGS)/finish.log 2>&1 || { tail -20 $(LOGS)/finish.log; exit 1; }
-$(BUILD_DIR)/final.odb: $(BUILD_DIR)/.close.hash
+$(BUILD_DIR)/close.odb: $(BUILD_DIR)/.close.hash
 	@mkdir -p $(LOGS)
 	$(OPENROAD) flow/close.tcl > $(LOGS)/close.log 2>&1 || { tail -20 $(LOGS)/close.log; exit 1; }
+$(BUILD_DIR)/close_slow.spef $(BUILD_DIR)/close_fast.spef: $(BUILD_DIR)/close.odb
+$(BUILD_DIR)/final.odb: $(BUILD_DIR)/.skew.hash
+	@mkdir -p $(LOGS)
+	$(OPENROAD) flow/skew.tcl > $(LOGS)/skew.log 2>&1 || { tail -20 $(LOGS)/skew.log; exit 1; }
 $(BUILD_DIR)/final.def $(BUILD_DIR)/final_slow.spef: $(BUILD_DIR)/final.odb
 
 # GDS from the kit's layer map and cell and SRAM layouts. The technology file lists its
@@ -79,7 +86,7 @@ $(BUILD_DIR)/final.gds: $(BUILD_DIR)/final.def $(BUILD_DIR)/final.odb
 	  || { tail -20 $(LOGS)/gds.log; exit 1; }
 	mv $(BUILD_DIR)/final.new.gds $@
 
-.PHONY: synth floorplan scan pdn gpl place cts grt route finish close gds image final-image ci-flow check-floorplan utilization views FORCE
+.PHONY: synth floorplan scan pdn gpl place cts grt route finish close skew gds image final-image ci-flow check-floorplan utilization views FORCE
 synth: $(BUILD_DIR)/synth.v
 floorplan: $(BUILD_DIR)/floorplan.odb
 scan: $(BUILD_DIR)/scan.odb
@@ -90,7 +97,8 @@ cts: $(BUILD_DIR)/cts.odb
 grt: $(BUILD_DIR)/grt.odb
 route: $(BUILD_DIR)/route.odb
 finish: $(BUILD_DIR)/finish.odb
-close: $(BUILD_DIR)/final.odb
+close: $(BUILD_DIR)/close.odb
+skew: $(BUILD_DIR)/final.odb
 gds: $(BUILD_DIR)/final.gds
 FORCE:
 

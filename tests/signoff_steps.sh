@@ -53,7 +53,7 @@ step eco make eco eco-views THREADS="$THREADS"
 # The sign-off command on both revisions side by side, each with the pinned thread
 # count, and the own checks beside them; each group logs to its own file
 signoff_step signoff-base signoff/shp.toml --record &
-signoff_step signoff-eco signoff/shp_eco.toml &
+signoff_step signoff-eco signoff/shp_eco.toml --record &
 (
   step scan-flush make scan-flush
   step xcheck make xcheck
