@@ -130,6 +130,17 @@ def signature_roots(design, target, mask):
     return sorted(roots)
 
 
+def entry_registers_read(patch, base_design, net, substitute):
+    """Registers of slot T's entry side that read a net read its substitute."""
+    for key in base_design.sink_reads.get(net, ()):
+        register = key.split("/")[0]
+        if re.sub(r"(\[\d+\])?_reg$", "", register) not in ENTRY_SIDE:
+            continue
+        for pin, pin_net in patch.netlist.cells[register][1].items():
+            if pin_net == net:
+                patch.netlist.cells[register][1][pin] = substitute
+
+
 def buffered(design, net):
     """A net and the nets that buffers copy from it."""
     nets = [net]
@@ -333,6 +344,18 @@ def build_patch(patch, base_design, anchors, report):
         cell = min(pending)
         pins = pending.pop(cell)
         master, old_pins = patch.netlist.cells[cell]
+        if master.startswith("sg13g2_buf_"):
+            # A shared buffer is not copied: the entry side reads its input's substitute
+            source = pins["A"]
+            output_net = old_pins["X"]
+            entry_registers_read(patch, base_design, output_net, source)
+            for load, pin in base_design.loads.get(output_net, []):
+                groups = patch.reach(load, base_design)
+                if groups and groups <= ENTRY_SIDE:
+                    patch.netlist.cells[load][1][pin] = source
+                elif groups & ENTRY_SIDE:
+                    pending.setdefault(load, {})[pin] = source
+            continue
         if master not in SPARE_FUNCTIONS:
             fail(f"gate {cell} ({master}) is shared with the link write port and has no spare kind")
         # The copy is of the gate's function; binding chooses the spare's drive
@@ -347,6 +370,7 @@ def build_patch(patch, base_design, anchors, report):
         new_pins.update(pins)
         new_pins[output_pin] = name
         patch.gate(name, master, new_pins)
+        entry_registers_read(patch, base_design, output_net, name)
         for load, pin in base_design.loads.get(output_net, []):
             groups = patch.reach(load, base_design)
             if groups and groups <= ENTRY_SIDE:
