@@ -117,7 +117,8 @@ foreach inst [$block getInsts] {
   foreach iterm [$inst getITerms] {
     if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "CLOCK"} { set clock_cell 1 }
   }
-  if {($clock_cell || [[$inst getMaster] isBlock]) && [$inst getPlacementStatus] ne "FIXED"} {
+  # FIRM (the macros) already counts as fixed in legalization, and cannot be set back by name
+  if {($clock_cell || [[$inst getMaster] isBlock]) && [$inst getPlacementStatus] ni {FIXED FIRM}} {
     lappend held_in_place [list $inst [$inst getPlacementStatus]]
     $inst setPlacementStatus FIXED
   }
