@@ -489,6 +489,14 @@ corner, because their inputs need about 0.85 ns of hold at that corner and routi
 back. ``rclk`` has its own small tree. After the trees the constraints are read again, so that port budgets count
 from the tree's mean arrival, and setup and hold are repaired.
 
+After the last repair on the routed and extracted layout (the close stage), a register that still misses setup at
+the slow corner gets a delay cell on its clock pin (the skew stage), if its hold checks at every input (D, scan
+data and scan enable) and at both corners keep 0.05 ns, and the paths that it launches keep 0.1 ns, with the delay
+added. The smallest delay gate that leaves 0.05 ns of setup is taken; the cell goes beside the register, only the
+two clock nets that it splits are routed again, and the layout is extracted once more. This is the useful skew of
+the one endpoint of the wheel's search loop that five layouts missed by 0.065 to 0.525 ns: its capture register has
+0.19 ns of hold slack on its scan input and over 7 ns on the SRAM address that it drives.
+
 Scan and spare cells
 --------------------
 
@@ -510,6 +518,10 @@ the base folded the wheel's control, so the patch finds its signals (``ins_zero`
 that keeps them as named wires. The patch then takes ``pop_t`` from ``search_en`` under X, ties ``pre_t`` low,
 sets ``app_t_d`` for the link update, lets T's entry logic see the insertion as a lane E append (valid or X, flow
 from lane D unless lane E is valid), and gives the link update register its enable and T's tail as address under X.
+The base synthesis may also fold the head insertion into the selects of T's entry fields, nets that no load of
+``pre_t`` feeds, so T's entry logic reads ``ins_zero`` and not T's valid bit (an insertion at offset 0 into a
+valid slot T is no head insertion there); a gate whose output that changes is rewired where it feeds only T's
+entry, and copied where it also feeds other registers.
 That is 33 gates: 24 MUX2, 5 inverters, 3 NAND2 and a NOR2, five of them copies of gates that the entry logic
 shares with the link write port. ``eco/eco_patch.py`` checks the patched netlist against a synthesis of the new RTL
 at every register, macro and output before it binds the gates to the nearest free spares.

@@ -117,10 +117,10 @@ foreach inst [$block getInsts] {
   foreach iterm [$inst getITerms] {
     if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "CLOCK"} { set clock_cell 1 }
   }
-  # FIRM (the macros) already counts as fixed in legalization, and cannot be set back by name
-  if {($clock_cell || [[$inst getMaster] isBlock]) && [$inst getPlacementStatus] ni {FIXED FIRM}} {
+  # The database names DEF's FIXED status LOCKED; FIRM (the macros) counts as fixed too
+  if {($clock_cell || [[$inst getMaster] isBlock]) && [$inst getPlacementStatus] ni {LOCKED FIRM}} {
     lappend held_in_place [list $inst [$inst getPlacementStatus]]
-    $inst setPlacementStatus FIXED
+    $inst setPlacementStatus LOCKED
   }
 }
 detailed_placement
