@@ -471,6 +471,13 @@ def test_reset_core(run):
     run.ring_wait()
     check(run.last_response()[0] & 0x20, 'write during the clear without error')
 
+    # A refused register write must leave the register as it was, so CONTROL still holds its reset
+    # value when it is read back after the clear.
+    run.reg_write(1, 11)
+    check(run.last_response()[0] & 0x20, 'CONTROL write during the clear without error')
+    run.summary['clear_ring_end'] = b.cycle()
+    check(b.cycle() < 1000, 'ring accesses ran past the clear')
+
     # every port in cycle 1,024
     run.run_until(lambda: b.cycle() >= 1000, 2000, 'end of clear')
     run.send(300, 0, 700, 1, line=b.line_of_edge(1024))
@@ -487,6 +494,8 @@ def test_reset_core(run):
     drops, error = run.reg_read(2)
     check(drops == 1 and not error, 'RETURN_DROPS %d after the reset' % drops)
     run.summary['return_drops'] = drops
+    control, error = run.reg_read(1)
+    check(control == 6 and not error, 'CONTROL %d after a refused write' % control)
     run.summary['enq_drops'] = run.reg_read(3)[0]
     run.summary['grants_register'] = run.reg_read(4)[0]
     run.finish()
