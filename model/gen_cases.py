@@ -993,7 +993,81 @@ def test_races(run):
     check(max(runs) >= 3, 'no three pops from one slot every two cycles')
     check(inserts and max(inserts) >= 3, 'no three insertions into one slot in consecutive periods')
     wait_quiet(run, parked=parked)
+
+    # A flow alone in slot 10 that the find names after a pop from an earlier slot, and a second flow
+    # that joins it before it is due. The lone flow's link word still names the flow that followed it
+    # in an older list, so the slot's single-flow flag is all that tells the wheel where the list ends.
+    lone, follower, joiner = 60, 61, 62
+    ready.mode = 'low'
+    for flow in (50, 51):
+        run.send(flow, 0, 200, 0)
+        run.send(flow, 1, 200, 0)
+    run.run(40)
+    check(len(core.gfifo) == 4, 'grant FIFO not full')
+    run.send(lone, 0, 64, 0)
+    run.send(follower, 0, 64, 0)
+    run.run_until(lambda: core.slots[core.t][-2:] == [lone, follower], 200, 'lone flow and its follower in slot T')
+    ready.mode = 'high'
+    wait_quiet(run, parked=parked)
+    run.summary['lone_slot_lengths'] = lone_in_found_slot(run, lone, joiner)
+    wait_quiet(run, parked=parked)
     run.finish()
+
+
+def landing_slots(run, sends, flow, count, limit=1200):
+    """Slots of the first insertions of a flow after the given descriptors, from a copy of the bench."""
+    twin = run.b.fork()
+    twin.core.events = []
+    for word in sends:
+        twin.classifier.queue.append({'word': word, 'line': 0, 'keep': True})
+
+    def inserted():
+        return [item[4] for item in twin.core.events if item[0] == 'insert' and item[2] == flow]
+    twin.run_until(lambda: len(inserted()) >= count, limit, 'insertion of flow %d' % flow)
+    return inserted()[:count]
+
+
+def fit_length(run, plan, flow, index, count, target, low=65, high=4000):
+    """Shortest length for one packet of the plan that puts insertion number count of the flow into
+    the target slot. The slot grows with the length, so a bisection finds it."""
+    def landing(length):
+        plan[flow][index] = length
+        sends = [f | size << 11 for f in plan for size in plan[f]]
+        return landing_slots(run, sends, flow, count)[-1]
+    while high - low > 1:
+        middle = (low + high) // 2
+        if landing(middle) < target:
+            low = middle
+        else:
+            high = middle
+    check(landing(high) == target, 'no length of flow %d lands in slot %d' % (flow, target))
+
+
+def lone_in_found_slot(run, lone, joiner, target=10, start=1, first=5):
+    """Both flows join slot start together. The lone flow goes on to the target slot and the joiner to
+    an earlier one, and at its next decision the joiner joins the lone flow there."""
+    b = run.b
+    core = b.core
+    slot_cycles = 1 << saturate(core.control & 15, 4, 11)
+    run.run_until(lambda: core.w == start and core.t == core.w and b.cycle() % slot_cycles < 4,
+                  2 * NS * slot_cycles, 'wall clock at slot %d' % start)
+    plan = {joiner: [600, 500, 64], lone: [1000, 64]}
+    fit_length(run, plan, lone, 0, 1, target)
+    fit_length(run, plan, joiner, 0, 1, first)
+    fit_length(run, plan, joiner, 1, 2, target)
+
+    mark = b.edge_of_next_line()
+    for flow in plan:
+        for length in plan[flow]:
+            run.send(flow, 0, length, 0)
+    run.run_until(lambda: sum(1 for item in events(run, 'pop') if item[1] > mark and item[3] == target) >= 2,
+                  4000, 'pops of slot %d' % target)
+    inserts = [(item[2], item[4]) for item in events(run, 'insert') if item[1] > mark]
+    pops = [(item[2], item[3]) for item in events(run, 'pop') if item[1] > mark and item[3] != start]
+    check(set(inserts[:2]) == {(joiner, first), (lone, target)} and inserts[2] == (joiner, target),
+          'insertions %s' % inserts[:3])
+    check(pops[:3] == [(joiner, first), (lone, target), (joiner, target)], 'pops %s' % pops[:3])
+    return ' '.join('%d:%s' % (flow, ','.join(map(str, plan[flow]))) for flow in sorted(plan))
 
 
 def test_drr(run):
