@@ -35,6 +35,63 @@ traces of ``heavy`` and ``races``.
 Mutants 11 and 21 could differ only in capture cycles, where the grant contents are not stated. In the workload's
 capture window their outputs are identical, line for line, to those of the unmutated design.
 
-Not done: control mutant 108 (``u_cfg_cdc.refused`` stuck at 0) still survives in the control draw, and in the ECO
-draw mutant 92 (``single_q[10]`` stuck at 0) survives although the base revision's ``reset_ring`` kills it. Neither
-has a new test yet.
+Control mutants 108 and 92
+--------------------------
+
+Two control mutants were left: 108 (``u_cfg_cdc.refused`` stuck at 0 where it gates ``reg_valid``) in both draws,
+and 92 (``single_q[10]`` stuck at 0 where the find reads it) in the ECO draw only. Neither is equivalent, and both
+now have a test.
+
+Mutant 108 lets a refused access to space 0 reach the register file. Every refused register access in the bench
+was a read or named an index outside the table, which the register file ignores anyway, so nothing showed it. The
+interface specification (section Configuration ring) refuses every access while the core clears its memories, and
+the model does not do a write that it answers with an error unless a core reset cut it. ``reset_core`` now writes
+11 to ``CONTROL`` during the clear (answered with the error bit in cycle 265) and reads ``CONTROL`` back as 6 at
+its end. With the mutant the write goes through, slots last 2,048 cycles instead of 64, and the grants leave the
+trace about 70 cycles after cycle 1,024.
+
+Mutant 92 loses the single-flow flag of slot 10. When the find names slot 10 while it holds one flow, the entry
+is loaded with its tail unknown, and the wheel reads the slot's tail and the flow's link word. That link word is
+stale, since it names the flow that followed the lone flow in an older list, and the entry takes it as a second
+flow. This does no harm until another flow joins slot 10 before it is due: the joiner then becomes only the tail,
+and the stale flow is popped between the two. In the base revision ``reset_ring``'s background traffic happened to
+do this. The ECO revision's traces of the same test never did.
+
+``races`` now ends with a phase that does it on purpose. With slots of 16 cycles, flows 60 and 61 gather in slot T
+behind a full grant FIFO, so that flow 60's link word names 61. With the wall clock at slot 1, flow 62 (three
+packets) and flow 60 (two packets) are offered. Flow 62 goes to slot 5 and flow 60 to slot 10, and at its next
+decision flow 62 joins flow 60 in slot 10 after the find has named it. The generator finds the packet lengths by
+bisection on copies of the model (60: 956 and 64 bytes, 62: 556, 500 and 64) and checks the planned insertions and
+pops. With the mutant, slot 10 pops 60, 61 and 62 in turn, so 62's last grant is two cycles late (line 16,549),
+and flow 61 stays on the wheel as a ghost that is popped from every later slot.
+
+Both revisions' mutant runs were made with ``--only mutants`` before the change (commit 7681d1b, folders
+``build/so_mut0`` and ``build/so_eco_mut0``) and after it (commit ebf0360, ``build/so_mut`` and
+``build/so_eco_mut``), the ECO run on the sources that ``make eco-src`` builds.
+
+===============  ==============================  ==============================
+draw             before (7681d1b)                after (ebf0360)
+===============  ==============================  ==============================
+base, all        26 of 30                        26 of 30
+base, control    19 of 20 (108 survives)         20 of 20
+ECO, all         27 of 30                        27 of 30
+ECO, control     18 of 20 (92 and 108 survive)   20 of 20
+===============  ==============================  ==============================
+
+The two mutants' rows in ``mutants/mutants.csv`` after the change::
+
+    92,control,caught,test=races,"rtl/shp_wheel.sv:368: u_wheel.single_q[10] stuck at 0 in ..."
+    108,control,caught,test=reset_core,"rtl/shp_cfg_cdc.sv:78: u_cfg_cdc.refused stuck at 0 in '~refused', ..."
+    92,control,caught,"test=races,cases=eco","build/eco/src/rtl/shp_wheel.sv:368: u_wheel.single_q[10] ..."
+    108,control,caught,"test=reset_core,cases=eco","build/eco/src/rtl/shp_cfg_cdc.sv:78: u_cfg_cdc.refused ..."
+
+We also checked the tests on hand-mutated copies of the RTL in a scratch folder, built with the bench's own
+Verilator options. With ``reg_valid`` made ``busy & space_regs`` in the base RTL, the new ``reset_core`` trace fails
+(line 6,951) and the old one passes. With slot 10's flag forced to 0 at the find in the ECO RTL, the new ECO trace
+of ``races`` fails (line 16,549) and the old one passes, and the other eleven ECO tests pass.
+
+The bench still passes: ``signoff run signoff/shp.toml --only lock,design,bench`` gives lock 2 of 2, design 14 of
+14 and bench 16 of 16, and the ECO configuration's design and bench pass too. Coverage is unchanged at 98.8% of
+lines and 98.0% of branches. ``races`` grows from 15,079 to 16,639 cycles and ``reset_core`` by 64, which adds
+about 0.03 s to each bench run of ``races`` and about a second to the trace generation. Gate-level simulation of
+the new traces was not run, and no other seed's draw was tried.

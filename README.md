@@ -133,8 +133,8 @@ Open:
 - register skew after routing is 0.73 ns at the slow corner against the 0.5 ns aimed at;
 - the ECO revision: its patch builder's own check fails on route-6's netlist at 23 sinks of slot T's entry
   (`runs/eco.rst`);
-- mutants: three survivors are equivalent in functional mode and one is killed only in the ECO revision; two
-  control mutants survive in one draw (`runs/mutants.rst`);
+- mutants: three survivors are equivalent in functional mode and one is killed only in the ECO revision
+  (`runs/mutants.rst`); the control draws now catch 20 of 20 in both revisions;
 - detailed routing, finish and close were each built once per scripts' version, so their repeatability is not
   shown;
 
