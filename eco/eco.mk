@@ -8,7 +8,7 @@ ECO_BASE ?= $(BUILD_DIR)/final.odb
 ECO_THREADS ?= 4
 ECO_PATCHES = eco/reinsert_tail.patch eco/eco_cases.patch
 ECO_INPUTS = $(sort $(wildcard rtl/*) $(wildcard tb/*) design.json $(shell find tests/cases -type f))
-ECO_SCRIPTS = flow/eco_dump.tcl flow/eco.tcl flow/reroute.tcl flow/repair.tcl flow/extract.tcl flow/clock_report.tcl flow/shp_func.sdc \
+ECO_SCRIPTS = flow/eco_dump.tcl flow/eco.tcl flow/eco_second.tcl flow/eco_hold.tcl flow/reroute.tcl flow/repair.tcl flow/extract.tcl flow/clock_report.tcl flow/shp_func.sdc \
   eco/eco_diff.py eco/eco_patch.py $(SETUP)
 # The base database's extraction, beside it
 ECO_BASE_SPEF = $(ECO_BASE:.odb=_slow.spef) $(ECO_BASE:.odb=_fast.spef)
@@ -70,6 +70,7 @@ $(ECO_DIR)/final.odb: $(ECO_DIR)/.eco.hash
 	  --skip-port 'scan_out*' --plan $(ECO_DIR)/eco/plan.txt --report $(ECO_DIR)/reports/eco_patch.txt \
 	  > $(ECO_LOGS)/eco_patch.log 2>&1 || { tail -20 $(ECO_LOGS)/eco_patch.log; exit 1; }
 	$(ECO_OPENROAD) flow/eco.tcl > $(ECO_LOGS)/eco.log 2>&1 || { tail -20 $(ECO_LOGS)/eco.log; exit 1; }
+	$(ECO_OPENROAD) flow/eco_second.tcl > $(ECO_LOGS)/eco_second.log 2>&1 || { tail -20 $(ECO_LOGS)/eco_second.log; exit 1; }
 	@cat $(ECO_DIR)/reports/eco.txt
 $(ECO_DIR)/final.def: $(ECO_DIR)/final.odb
 

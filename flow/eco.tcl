@@ -1,10 +1,10 @@
 # Functional ECO on the routed base database: the plan of eco/eco_patch.py on spare gates,
 # repair of what the patch slows, touched nets routed again, then the ECO's final database
 source [file dirname [info script]]/setup.tcl
-source [file dirname [info script]]/clock_report.tcl
 source [file dirname [info script]]/extract.tcl
 source [file dirname [info script]]/reroute.tcl
 source [file dirname [info script]]/repair.tcl
+source [file dirname [info script]]/eco_hold.tcl
 set base_odb $::env(BASE_ODB)
 read_db $base_odb
 read_libraries
@@ -109,86 +109,21 @@ repair_timing -hold -hold_margin 0.05
 set held [hold_diode_fanout]
 repair_design
 release_nets $held
-# Clock-tree cells and macros stay where the base put them: legalization would
-# otherwise push a clock buffer aside for a repaired neighbour
-set held_in_place {}
-foreach inst [$block getInsts] {
-  set clock_cell 0
-  foreach iterm [$inst getITerms] {
-    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "CLOCK"} { set clock_cell 1 }
-  }
-  # The database names DEF's FIXED status LOCKED; FIRM (the macros) counts as fixed too
-  if {($clock_cell || [[$inst getMaster] isBlock]) && [$inst getPlacementStatus] ni {LOCKED FIRM}} {
-    lappend held_in_place [list $inst [$inst getPlacementStatus]]
-    $inst setPlacementStatus LOCKED
-  }
-}
-detailed_placement
-foreach held $held_in_place {
-  lassign $held inst status
-  $inst setPlacementStatus $status
-}
+legalize_holding_clock_cells
 lassign [drop_touched_wires $cells_before $nets_before] changed_cells rerouted
 global_route -end_incremental -congestion_report_file $reports/eco_congestion.rpt
 lassign [route_changes eco] markers round
 
-# Figures, without filler cells
-set cells_after [cell_state]
-set added 0
-set moved 0
-set resized 0
-dict for {name state} $cells_after {
-  if {[string match sg13g2_fill_* [lindex $state 0]]} continue
-  if {![dict exists $cells_before $name]} {
-    incr added
-    continue
-  }
-  set before [dict get $cells_before $name]
-  if {[lindex $before 0] ne [lindex $state 0]} { incr resized }
-  if {[lrange $before 1 end] ne [lrange $state 1 end]} { incr moved }
-}
-set removed 0
-dict for {name state} $cells_before {
-  if {![dict exists $cells_after $name]} { incr removed }
-}
-set figures [open $reports/eco.txt w]
-puts $figures "plan_connections $connections"
-puts $figures "plan_removals $removals"
-puts $figures "cells_added $added"
-puts $figures "cells_removed $removed"
-puts $figures "cells_moved $moved"
-puts $figures "cells_resized $resized"
-puts $figures "cells_changed [expr {$added + $moved + $resized}]"
-puts $figures "nets_removed $nets_removed"
-puts $figures "nets_rerouted $rerouted"
-puts $figures "router_markers $markers"
-puts $figures "antenna_rounds $round"
-close $figures
-report_design_area
-
-# The DEF for streaming goes without the keep-out's routing obstructions
-write_db $build/final.odb
-foreach obstruction [$block getObstructions] {
-  odb::dbObstruction_destroy $obstruction
-}
-write_def $build/final.def
-
-# Functional timing on the sign-off extraction
-extract_corners final
-set_case_analysis 0 [get_ports scan_en]
-write_clock_report $reports/eco_clock.txt
-report_checks -scenes slow -path_delay max -group_path_count 5 -endpoint_path_count 1 \
-  -fields {slew capacitance fanout} -digits 3 > $reports/eco_setup.txt
-foreach corner {slow fast} {
-  report_checks -scenes $corner -path_delay min -group_path_count 5 -endpoint_path_count 1 \
-    -fields {slew capacitance fanout} -digits 3 > $reports/eco_hold_$corner.txt
-}
-set figures [open $reports/eco_slack.txt w]
-foreach corner {slow fast} {
-  set scene [sta::find_scene $corner]
-  puts $figures [format "%s_setup_wns_ns %.3f" $corner [expr {1e9 * min(0, [sta::worst_slack_scene $scene max])}]]
-  puts $figures [format "%s_hold_wns_ns %.3f" $corner [expr {1e9 * min(0, [sta::worst_slack_scene $scene min])}]]
-}
-close $figures
-report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/eco_electrical.txt
-report_parasitic_annotation -report_unannotated > $reports/eco_annotation.txt
+# Round figures and the cell states before the ECO for the second round, then the database,
+# written before extraction, which drops the router's patches
+set handle [open $build/eco/round_first.tcl w]
+puts $handle [list set cells_before $cells_before]
+puts $handle [list set connections $connections]
+puts $handle [list set removals $removals]
+puts $handle [list set nets_removed $nets_removed]
+puts $handle [list set rerouted $rerouted]
+puts $handle [list set markers $markers]
+puts $handle [list set round $round]
+close $handle
+write_db $build/eco_first.odb
+extract_corners eco_first
