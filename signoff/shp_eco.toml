@@ -41,14 +41,14 @@ stage = "layout"
 reason = "scan chains are stitched after global placement; the RTL ties scan_out low"
 
 # The ECO against the routed base database. Gates that the patch leaves without loads
-# are removed, so placement is not kept; the figures below bound what was added or moved.
+# are removed, so placement is not kept; the goal below bounds what was added, moved or resized.
 [frozen]
 start = "$base/final.odb"
 keep = ["ports", "pins", "pin_order", "outline", "clock_tree"]
 
 [[goal]]
-figure = "eco_cells_added_or_moved"
-value = "cells_added + cells_moved"
+figure = "eco_cells_changed"
+value = "cells_added + cells_moved + cells_resized"
 max = 200
 
 # Clock-domain crossings. The ring and the core meet only in the configuration
