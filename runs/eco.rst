@@ -92,3 +92,42 @@ fields are what the base's prepend (``pre_t``) writes. The patch ties every load
 ``pre_t``'s function low, so the new netlist evidently folds part of the prepend into gates that no single
 anchor net feeds; this was found at the end of the session and not traced further. The ECO revision has no
 layout on route-6, so its sign-off, views and checks did not run.
+
+On route-6 with the skew stage
+------------------------------
+
+The builder's stop at 23 sinks was traced on the trial base (route-6's close database with the skew stage, in a
+scratch folder). Every differing pattern had ``pre_t`` high: an offset-0 insertion into a valid slot T with the
+search idle, which the new RTL appends at T's tail. The patched netlist kept slot T's head (``q0``, bits 24 to 33
+of ``ent_t_q``) wrong in those cycles, so the read address and ownership that follow from it were wrong too. The
+base synthesis had folded the head insertion into the selects of T's entry fields and into the entry's own
+single-flow compare, through nets that no load of ``pre_t``'s net feeds, so tying that net low left part of the
+prepend in place. A first fix, tying every net that is active only with ``pre_t``, made it worse (28 sinks,
+among them ``gap`` registers outside the wheel) and was not kept.
+
+The patch now lets slot T's entry side read ``ins_zero & ~ev`` in place of ``ins_zero`` (one MUX2 on a spare).
+An offset-0 insertion into a valid slot T is then no head insertion there, and the lane E substitution supplies
+the append. Only gates whose output changes with that substitution are touched: 477 nets change value, 13 gate
+pins on the entry side alone are rewired, and 4 gates that also feed other registers are copied. A shared
+buffer is not copied, since the entry side can read its input's substitute. The builder's own check then found
+0 sinks apart on 49,152 patterns, and the bound plan has 46 spares.
+
+The physical steps met two faults that had not run before. Holding the clock-tree cells with
+``setPlacementStatus FIXED`` stopped with "Unknown placement status", because the database calls DEF's FIXED
+``LOCKED``, and the macros are placed ``FIRM``. Both are now handled.
+
+============================================  ======================  ======================
+figure (flow extraction, slow corner)          first round             second round
+============================================  ======================  ======================
+setup WNS                                      -0.145 ns, 13 ends      met
+hold WNS                                       +0.054 ns               met
+cells added / moved / resized                  20 / 53 / 8             20 / 64 / 13
+router markers                                 0                       0
+============================================  ======================  ======================
+
+The first round repairs on placement estimates for the nets it changes. After routing, a size-1 NAND2 spare
+that drives a copy of the entry logic had 0.088 pF of wire (0.72 ns) between the lane E select and
+``u_wheel.link_rd_addr_q``. The second round (``flow/eco_second.tcl``) repairs on the first round's own
+extraction and routes the touched nets again, as the base's close stage does. It upsized 7 cells and swapped pins
+on 3. The removed-cell count of that trial (141) included filler cells and is now taken without them. These are
+trial figures; the ECO's sign-off figures come from the clean run.
