@@ -56,10 +56,30 @@ grt                            same reports and log in all three (setup -1.252 n
 route, finish, close           not built twice
 =============================  ===============================================================
 
+Route-6 built again
+-------------------
+
+The clean checkout of commit 7681d1b (the release run's layout, whose layout scripts equal route-6's at 1c0483b up
+to the close stage, which now writes ``close.odb`` where it wrote ``final.odb``) was built from empty at 7 threads
+and compared with route-6's build, file by file:
+
+=============================  ===============================================================
+stage                          result
+=============================  ===============================================================
+synth.v, floorplan, scan,      byte-identical
+pdn, gpl, place, cts, grt
+route, finish                  byte-identical databases; SPEF identical but for its date line
+close                          ``close.odb`` byte-identical to route-6's ``final.odb``; the
+                               same close figures (397 cells changed, 21 hold buffers, 541
+                               nets rerouted, 0 router markers)
+=============================  ===============================================================
+
+So every stage of the flow through close has now been built twice with the same result at the pinned count.
+
 Not checked here
 ----------------
 
 The later stages were read for the same kinds of hazard (arrays, time-outs, seeds, unsorted lists) and none was
 found; ``pin_access``, ``global_route``, ``repair_design``, ``repair_timing``, ``repair_antennas`` and
-``detailed_route`` run multi-threaded. Detailed routing, finish and close of one scripts' version were each run
-once only, so their repeatability rests on the router's own claim and is not shown.
+``detailed_route`` run multi-threaded. The skew stage and the ECO were built once each in the release run and once
+on a copy of route-6 at the same thread counts; the comparison of those pairs is in the release record.
