@@ -31,7 +31,8 @@ def figures(path):
     with open(path) as handle:
         for line in handle:
             fields = line.split()
-            if len(fields) == 2:
+            # Counts are integers; the round figures in ns are not counted here
+            if len(fields) == 2 and not fields[0].endswith('_ns'):
                 values[fields[0]] = int(fields[1])
     return values
 
