@@ -95,3 +95,8 @@ eco-signoff: $(ECO_DIR)/final.gds $(ECO_DIR)/synth.v $(ECO_SRC)/design.json
 .PHONY: check-eco
 check-eco: $(ECO_DIR)/final.def
 	python3 tests/eco/check_eco.py --base $(BUILD_DIR)/final.def --eco $(ECO_DIR)/final.def --figures $(ECO_DIR)/reports/eco.txt
+
+# Shift through every scan chain of the ECO's routed netlist
+.PHONY: eco-scan-flush
+eco-scan-flush: $(ECO_DIR)/final.odb
+	bash tests/scan/run_scan_flush.sh $(ECO_DIR)/final.odb $(ECO_DIR)/scan_flush

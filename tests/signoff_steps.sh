@@ -56,6 +56,7 @@ signoff_step signoff-base signoff/shp.toml --record &
 signoff_step signoff-eco signoff/shp_eco.toml --record &
 (
   step scan-flush make scan-flush
+  step eco-scan-flush make eco-scan-flush
   step xcheck make xcheck
   step floorplan make check-floorplan THREADS="$THREADS"
   step reset-fanout make check-reset-fanout
