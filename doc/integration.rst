@@ -154,13 +154,14 @@ The block's IR figure was taken with every pin shape fed, so a chip that feeds t
 run its own IR analysis of the block.
 
 =========================  ==========================  ===========================================================
-figure                     specification               route-6 (sign-off)
+figure                     specification               route-7 (sign-off)
 =========================  ==========================  ===========================================================
 static IR drop             3% of 1.2 V (36 mV) a rail  0.06% (0.69 mV), worst rail
 power, sustained workload  none                        68.1 mW, typical corner, window 1,816.2 to 1,910.5 us
 =========================  ==========================  ===========================================================
 
-The figures are sign-off's on route-6 (Route-6, section Sign-off). A release run has not been made.
+The figures are sign-off's on route-7, the release 1.0 build of both revisions (Route-7: the release run); the ECO
+revision reads the same IR drop and 68.06 mW.
 
 Test
 ----
@@ -171,7 +172,7 @@ of the scan flush on the routed base (Scan flush).
 ======  ========  ===============  ===============================
 chain   clock     flip-flops       ports
 ======  ========  ===============  ===============================
-0 to 7  ``clk``   631 or 632 each  ``scan_in[i]``, ``scan_out[i]``
+0 to 7  ``clk``   632 or 633 each  ``scan_in[i]``, ``scan_out[i]``
 8       ``rclk``  154              ``scan_in[8]``, ``scan_out[8]``
 ======  ========  ===============  ===============================
 
@@ -206,19 +207,20 @@ Revisions
 
 The two revisions have the same outline, pins and supply straps, and their abstracts are identical. The ECO
 revision makes a flow reinserted into the slot being served join its tail instead of its head (Interface of the
-shaper, section Requests that meet), as a 33-gate patch on the spare cells of the routed base.
+shaper, section Requests that meet), as a 46-gate patch on the spare cells of the routed base.
 
 ========  ==================================  ========================  =========================
 revision  rebuild                             views                     setup at the slow corner
 ========  ==================================  ========================  =========================
-base      ``make close gds``, ``make views``  ``build/shp/views/``      -0.150 ns on 1 endpoint
-ECO       ``make eco``, ``make eco-views``    ``build/shp_eco/views/``  not built on route-6
+base      ``make gds``, ``make views``        ``build/shp/views/``      +0.0006 ns
+ECO       ``make eco``, ``make eco-views``    ``build/shp_eco/views/``  +0.048 ns
 ========  ==================================  ========================  =========================
 
 ``make eco`` takes the base's final database of the same build folder, and ``make eco-signoff`` judges the ECO.
-Neither revision is signed off. The base misses setup on one endpoint of the wheel at the slow corner only, and
-hold is met at both corners in both modes (Hand-off timing, base revision (route-6)). The ECO patch did not build on
-route-6; its views exist only for route-5 (Hand-off timing, ECO revision). Both stand in sign-off's pending list.
+Both revisions are signed off at release 1.0. Setup and hold are met at every corner in both modes (Hand-off
+timing, base revision (route-7), and Hand-off timing, ECO revision). The base's worst setup endpoint, inside the
+wheel, has 0.6 ps at the slow corner. The outputs keep 2.18 ns of setup slack at the slow corner under the budgets
+above (``gnt_data[16]``).
 
 Estimates
 ---------
@@ -229,7 +231,7 @@ Estimates
   netlist, SPEF and shift SDC. The models also list ``VDD`` and ``VSS`` as input pins without arcs.
 - The clock-to-output tables leave the block's own wire to the pin (about 2.4 fF) as the pin's capacitance, so
   they read 4 to 14 ps low unless the chip's timer adds it.
-- The IR drop and power are route-6's sign-off figures. Power is at the typical corner over the sustained
+- The IR drop and power are route-7's sign-off figures. Power is at the typical corner over the sustained
   workload's fixed window, with every flow backlogged.
-- The timing figures are on the flow's own extraction. Sign-off, which extracts afresh, read hold 13 ps lower at
-  the fast corner (+0.039 ns).
+- The hand-off timing figures are from the views in plain OpenSTA with the block's own extraction. Sign-off,
+  which extracts afresh, read fast-corner hold 6 ps higher (+0.049 ns against +0.043 ns).

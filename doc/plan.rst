@@ -522,6 +522,6 @@ The base synthesis may also fold the head insertion into the selects of T's entr
 ``pre_t`` feeds, so T's entry logic reads ``ins_zero`` and not T's valid bit (an insertion at offset 0 into a
 valid slot T is no head insertion there); a gate whose output that changes is rewired where it feeds only T's
 entry, and copied where it also feeds other registers.
-That is 33 gates: 24 MUX2, 5 inverters, 3 NAND2 and a NOR2, five of them copies of gates that the entry logic
-shares with the link write port. ``eco/eco_patch.py`` checks the patched netlist against a synthesis of the new RTL
-at every register, macro and output before it binds the gates to the nearest free spares.
+On route-5's netlist that was 33 gates. On route-7's it is 46, because the entry logic there shares more gates
+with the link write port (12 copies), and the entry's view of ``ins_zero`` takes a MUX2 and four copied gates.
+``eco/eco_patch.py`` checks the patched netlist against a synthesis of the new RTL at every register, macro and output before it binds the gates to the nearest free spares.
