@@ -131,3 +131,12 @@ that drives a copy of the entry logic had 0.088 pF of wire (0.72 ns) between the
 extraction and routes the touched nets again, as the base's close stage does. It upsized 7 cells and swapped pins
 on 3. The removed-cell count of that trial (141) included filler cells and is now taken without them. These are
 trial figures; the ECO's sign-off figures come from the clean run.
+
+In the release run on route-7 (``route7.rst``) the same patch of 46 gates was built. The first round missed setup
+by 0.120 ns on the flow's extraction, and the second round met it with 48 more cells changed. Sign-off
+(``signoff run signoff/shp_eco.toml``) passed all 30 checks: setup +0.048 ns and hold +0.122 ns at the slow corner,
+hold +0.049 ns at the fast corner, frozen ports, pins, pin order, outline and clock tree unchanged, equivalence with
+the patched RTL, and 20 added, 97 moved, 14 resized and 2 removed cells (131 against 200). The two rounds of the
+trial and of the release run differ (15 and 48 cells in the second round) although their bases are byte-identical;
+the trial's first round ran as the single-round script of commit 7681d1b and the release run's as
+``flow/eco.tcl`` split from it, so the two first rounds were not the same build and were not compared.
