@@ -6,7 +6,8 @@ empty ``build/`` at 7 threads. The checkout was made at commit 7681d1b and moved
 built, before the ECO step began. The commits in between change the ECO scripts, the bench's cases and the pending
 list, and no input of a base layout stage. At commit 1ff146d (the sign-off figures recorded) every stage's
 content stamp of the build was computed again and none changed, so make rebuilt nothing there. The release runs
-(``signoff run ... --release``) then ran on that build at 1ff146d.
+(``signoff run signoff/shp.toml --release`` and ``signoff run signoff/shp_eco.toml --release``, 7 cores each)
+then ran on that build at 1ff146d, with the figures that ``make signoff`` had recorded in ``runs/signoff.csv``.
 
 ========================  ============  =======================================================
 step                      time          result
@@ -18,6 +19,8 @@ sign-off, ECO             00:33-01:21   SIGNOFF PASS shp_eco, 30 checks (4 not a
 own checks                00:33-01:21   scan flush, four-state run, floorplan, reset fan-out,
                                         utilization, clock report, antenna: pass; ECO check:
                                         failed (below)
+release, base (1ff146d)   01:35-01:53   SIGNOFF PASS shp, 30 checks, record within 2%
+release, ECO (1ff146d)    01:35-01:54   SIGNOFF PASS shp_eco, 31 checks, record within 2%
 ========================  ============  =======================================================
 
 The ECO check (``make check-eco``) stopped on a line that it could not read::
