@@ -1,7 +1,8 @@
 # Useful skew on the close stage's last setup misses, then the final database, its DEF and
-# SPEF. A register that still misses setup at the slow corner after the close stage gets a
-# delay cell on its clock pin when its hold checks, at both corners and on every input
-# (D, SCD, SCE), and the paths that it launches have room for that delay. The cell is
+# SPEF. A register whose setup slack at the slow corner after the close stage is under the
+# margin kept (a miss, or a pass by less than the margin) gets a delay cell on its clock pin
+# when its hold checks, at both corners and on every input (D, SCD, SCE), and the paths that
+# it launches have room for that delay. The cell is
 # placed beside the register, and only the two clock nets that it splits are routed again.
 source [file dirname [info script]]/setup.tcl
 source [file dirname [info script]]/clock_report.tcl
@@ -57,10 +58,10 @@ proc register_slacks {reg} {
 
 set log [open $reports/skew.txt w]
 set misses {}
-foreach end [find_timing_paths -path_delay max -group_path_count 100 -endpoint_path_count 1 -slack_max 0 -scenes slow] {
+foreach end [find_timing_paths -path_delay max -group_path_count 100 -endpoint_path_count 1 -slack_max $setup_margin -scenes slow] {
   set pin [$end pin]
   set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
-  puts $log [format "miss %s %.3f" [get_full_name $pin] [ns [$end slack]]]
+  puts $log [format "under margin %s %.3f" [get_full_name $pin] [ns [$end slack]]]
   if {$inst eq "NULL" || [$inst findITerm CLK] eq "NULL" || [[$inst findITerm D] getNet] eq "NULL"} {
     puts $log "  not a register's data pin: left"
     continue
