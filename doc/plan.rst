@@ -489,13 +489,15 @@ corner, because their inputs need about 0.85 ns of hold at that corner and routi
 back. ``rclk`` has its own small tree. After the trees the constraints are read again, so that port budgets count
 from the tree's mean arrival, and setup and hold are repaired.
 
-After the last repair on the routed and extracted layout (the close stage), a register that still misses setup at
-the slow corner gets a delay cell on its clock pin (the skew stage), if its hold checks at every input (D, scan
-data and scan enable) and at both corners keep 0.05 ns, and the paths that it launches keep 0.1 ns, with the delay
-added. The smallest delay gate that leaves 0.05 ns of setup is taken; the cell goes beside the register, only the
-two clock nets that it splits are routed again, and the layout is extracted once more. This is the useful skew of
-the one endpoint of the wheel's search loop that five layouts missed by 0.065 to 0.525 ns: its capture register has
-0.19 ns of hold slack on its scan input and over 7 ns on the SRAM address that it drives.
+After the last repair on the routed and extracted layout (the close stage), a register whose setup slack at the
+slow corner is under 0.05 ns, failing or not, gets a delay cell on its clock pin (the skew stage), if its hold
+checks at every input (D, scan data and scan enable) and at both corners keep 0.05 ns, and the paths that it
+launches keep 0.1 ns, with the delay added. The smallest delay gate that leaves 0.05 ns of setup is taken; the
+cell goes beside the register, only the two clock nets that it splits are routed again, and the layout is
+extracted once more. This is the useful skew of the wheel's search loop, which five layouts missed by 0.065 to
+0.525 ns at one endpoint: that capture register has 0.19 ns of hold slack on its scan input and over 7 ns on the
+SRAM address that it drives. Two enable registers of the same loop (``en_a``) passed by under 0.05 ns and take
+the smallest gate.
 
 Scan and spare cells
 --------------------
