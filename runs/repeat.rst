@@ -76,10 +76,30 @@ close                          ``close.odb`` byte-identical to route-6's ``final
 
 So every stage of the flow through close has now been built twice with the same result at the pinned count.
 
+Route-8 against route-7
+-----------------------
+
+Route-8's release build (commit ac5829a, from empty at 7 threads) has route-7's scripts up to the skew stage.
+Against route-7's release build, ``synth.v`` and the databases through cts are byte-identical. From grt on the
+database files differ in bytes, but every stage's figures and reports are the same, and the DEF and routing guides
+written from the two close databases are byte-identical, as with route-6a's grt. The skew stage, run once on
+route-7's close database at 4 threads and once in the build at 7, gave byte-identical final DEF and SPEF (less
+the date line).
+
+The ECO's patch builder
+-----------------------
+
+The ECO did not repeat. Its patch builder (``eco/eco_patch.py``) walks sets of net and cell names, whose order
+follows Python's string hash, and Python draws a new hash seed for every run. On one base it gave 7 rewired pins
+of the entry's ``ins_zero`` view with one seed and 16 with another (215 and 224 connections), each passing its
+comparison with the new synthesis. ``make eco`` now runs it with ``PYTHONHASHSEED=0``, which is part of the ECO
+stage's stamp. Two runs of the builder then gave the same plan, and the ECO built on route-7's close database
+with route-8's skew stage (at 4 threads) and the ECO of route-8's release build gave the same plan and
+byte-identical final DEF (``route8.rst``).
+
 Not checked here
 ----------------
 
-The later stages were read for the same kinds of hazard (arrays, time-outs, seeds, unsorted lists) and none was
-found; ``pin_access``, ``global_route``, ``repair_design``, ``repair_timing``, ``repair_antennas`` and
-``detailed_route`` run multi-threaded. The skew stage and the ECO were built once each in the release run and once
-on a copy of route-6 at the same thread counts; the comparison of those pairs is in the release record.
+The later stages were read for the same kinds of hazard (arrays, time-outs, seeds, unsorted lists); that reading
+missed the patch builder's hash order. ``pin_access``, ``global_route``, ``repair_design``, ``repair_timing``,
+``repair_antennas`` and ``detailed_route`` run multi-threaded.
