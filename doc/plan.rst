@@ -524,7 +524,7 @@ The base synthesis may also fold the head insertion into the selects of T's entr
 ``pre_t`` feeds, so T's entry logic reads ``ins_zero & ~ev`` in place of ``ins_zero`` (an insertion at offset 0 into a
 valid slot T is no head insertion there); a gate whose output that changes is rewired where it feeds only T's
 entry, and copied where it also feeds other registers.
-On route-5's netlist that was 33 gates. On route-7's it is 46, because the entry logic there shares more gates
+On route-5's netlist that was 33 gates. On route-7's and route-8's it is 46, because the entry logic there shares more gates
 with the link write port (12 copies), and the entry's view of ``ins_zero`` takes a MUX2 and four copied gates.
 ``eco/eco_patch.py`` checks the patched netlist against a synthesis of the new RTL at every register, macro and
 output before it binds the gates to the nearest free spares.

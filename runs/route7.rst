@@ -56,7 +56,7 @@ setup WNS, func, sign-off                 -0.150 ns (1)     +0.0006 ns
 setup WNS, func, typical / fast           +2.012 / +2.792   +2.012 / +2.792
 hold WNS, func, slow / typical / fast     +0.122 / +0.101   +0.122 / +0.102
                                           / +0.049          / +0.049
-shift, setup slow / hold fast (sign-off)  +2.769 / +0.049   +2.769 / +0.049
+shift, setup slow / hold fast (sign-off)  +2.394 / +0.049   +2.393 / +0.049
 clock skew, insertion (sign-off)          0.694, 2.050 ns   0.694, 2.050 ns
 port skew, clock slew (sign-off)          0.158 ns, 120 ps  0.159 ns, 120 ps
 register skew (flow, routed)              0.729 ns          0.729 ns
@@ -68,6 +68,9 @@ DRC, LVS                                  0, clean          0, clean
 utilization (plan's definition)           54.8%             54.8%
 die                                       6,790,321 um2     6,790,321 um2
 ========================================  ================  ================
+
+The shift setup row first read +2.769 ns, a figure that no sign-off report of route-6 or route-7 holds; both
+reports read +2.39 ns (2.394 and 2.393), and the row now gives each report's figure.
 
 The base's new worst endpoint is ``u_wheel.en_a[3]`` in the same search loop (``u_wheel.t_q[2]`` to
 ``u_wheel.en_a[3]_reg/D``), which route-6 already had at +0.001 ns. Its margin is 0.6 ps: the layout passes, and

@@ -24,11 +24,13 @@ route-6a   867d4cc (flow ea40242)   close        0.000 (1)  0.000        -0.006 
 route-6    867d4cc (flow 1c0483b)   sign-off     -0.150     -0.150       +0.049        0         0      54.8% util
 route-7    867d4cc (flow 7681d1b)   sign-off     +0.0006    0.000        +0.049        0         0      747,585
 eco-7      ECO patch (8047bf3)      sign-off     +0.048     0.000        +0.049        0         0      747,858
+route-8    867d4cc (flow ac5829a)   sign-off     +0.085     0.000        +0.049        0         0      747,614
+eco-8      ECO patch (b3de0ca)      sign-off     +0.056     0.000        +0.049        0         0      747,888
 =========  =======================  ===========  =========  ===========  ============  ========  =====  ==============
 
 Records: ``synth_size.rst`` (synth-256, synth-128), ``place_first.rst`` (place-1, and place-2 with its fix),
 ``signoff_first.rst`` (route-2 and route-3), ``signoff_route4.rst`` (route-4), ``signoff_route5.rst``
-(route-5), ``route6.rst`` (route-6a and route-6), ``route7.rst`` (the release run, route-7 and eco-7), ``repeat.rst`` (repeatable builds), ``workload.rst``,
+(route-5), ``route6.rst`` (route-6a and route-6), ``route7.rst`` (route-7 and eco-7), ``route8.rst`` (the release run, route-8 and eco-8), ``repeat.rst`` (repeatable builds), ``workload.rst``,
 ``mutants.rst``, ``antenna_route5.rst``, ``views.rst``, ``eco.rst`` (the ECO revision), ``scan_flush.rst``.
 place-2 added ``repair_timing`` at both corners after detailed placement (commit a270d2a), which took the slow
 corner from -1.00 to -0.03 ns. cts-1 (commit 7ad6785) built both trees with the SRAM clock pins 0.63 ns ahead of
@@ -60,3 +62,7 @@ endpoint at -0.150 ns.
 route-7 is route-6's layout, byte-identical through the close stage, with the skew stage after it (a delay gate on
 the clock pin of the one register that still missed setup), built and judged by ``make signoff`` in a clean
 checkout. Both revisions gave SIGNOFF PASS; eco-7 is the tail reinsertion ECO on it, with 131 cells changed.
+
+route-8 is route-7's layout with the skew stage also taking the loop's registers that passed by under 0.05 ns,
+built and judged by ``make signoff`` in a clean checkout with every project check passing; it is release 1.0.
+eco-8 is the ECO on it, with the patch builder's hash seed fixed, and 93 cells changed by sign-off's count.

@@ -2,7 +2,7 @@ name,figure,value
 shp,bench_decisions_per_kcycle,500
 shp,bench_workload_end_ns,1.91049e+06
 shp,bench_workload_start_ns,1.81619e+06
-shp,cell_area_um2,747585
+shp,cell_area_um2,747614
 shp,core_area_um2,6.56685e+06
 shp,die_area_um2,6.79032e+06
 shp,excepted_endpoints,2776
@@ -10,25 +10,25 @@ shp,exceptions,16
 shp,hold_slack_ns,0.049177
 shp,max_delays_ns,29.43
 shp,period_ns,9.43
-shp,power_mw,68.0634
-shp,setup_slack_ns,0.000592
+shp,power_mw,68.0697
+shp,setup_slack_ns,0.085024
 shp,synth_cells,37915
 shp,timed_endpoints,23818
-shp,wire_length_um,2.80139e+06
+shp,wire_length_um,2.80142e+06
 shp_eco,bench_decisions_per_kcycle,500
 shp_eco,bench_workload_end_ns,1.91049e+06
 shp_eco,bench_workload_start_ns,1.81619e+06
-shp_eco,cell_area_um2,747858
+shp_eco,cell_area_um2,747888
 shp_eco,core_area_um2,6.56685e+06
 shp_eco,die_area_um2,6.79032e+06
-shp_eco,eco_cells_changed,131
+shp_eco,eco_cells_changed,93
 shp_eco,excepted_endpoints,2776
 shp_eco,exceptions,16
 shp_eco,hold_slack_ns,0.049176
 shp_eco,max_delays_ns,29.43
 shp_eco,period_ns,9.43
-shp_eco,power_mw,68.0598
-shp_eco,setup_slack_ns,0.04849
+shp_eco,power_mw,68.0671
+shp_eco,setup_slack_ns,0.055948
 shp_eco,synth_cells,37911
 shp_eco,timed_endpoints,23818
-shp_eco,wire_length_um,2.81688e+06
+shp_eco,wire_length_um,2.81673e+06

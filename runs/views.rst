@@ -134,14 +134,14 @@ Not checked
 - The GDS was copied, not streamed again or compared, and the abstract with its keep-out cut was not read by a
   chip tool.
 
-Release build (route-7)
+Release build (route-8)
 -----------------------
 
-In the release run, ``make views`` and ``make eco-views`` wrote every view of both revisions from route-7's final
+In the release run, ``make views`` and ``make eco-views`` wrote every view of both revisions from route-8's final
 databases with no stage rebuilt, and every SDC passed its plain-STA check in both modes at both corners
 (``handoff_base_timing.txt``, ``handoff_eco_timing.txt``). The model arcs against the layout's own timing, from
 ``reports/views_compare_CORNER.txt`` of each build (ns; "bare" is the layout with ideal port edges, "sdc" with
-the SDC's drivers and loads):
+the SDC's drivers and loads). The base's arcs equal route-7's, and the ECO's differ from eco-7's only on the enqueue setup arc, by 2 to 5 ps.
 
 ::
 
@@ -169,7 +169,7 @@ the SDC's drivers and loads):
 
     # slow corner, build/shp_eco/final.odb with final_slow.spef against build/shp_eco/views/shp_top_slow.lib
     port               arc    clock     model      bare       sdc  endpoint
-    enq_data[1]        setup  clk      -0.080    -0.080     0.071  desc_flow[1]_reg/D
+    enq_data[1]        setup  clk      -0.085    -0.085     0.066  desc_flow[1]_reg/D
     hl_data[0]         setup  clk       0.288     0.288     0.444  u_hl.in_entry[0]_reg/D
     ring_in_data[0]    setup  rclk      2.346     2.346     2.441  u_ring.frame[0][4]_reg/D
     enq_data[11]       hold   clk       1.451     1.451     1.628  desc_len[0]_reg/D
@@ -180,10 +180,9 @@ the SDC's drivers and loads):
 
     # fast corner, build/shp_eco/final.odb with final_fast.spef against build/shp_eco/views/shp_top_fast.lib
     port               arc    clock     model      bare       sdc  endpoint
-    enq_data[1]        setup  clk      -0.225    -0.225    -0.169  desc_flow[1]_reg/D
+    enq_data[1]        setup  clk      -0.227    -0.227    -0.171  desc_flow[1]_reg/D
     hl_data[0]         setup  clk      -0.139    -0.139    -0.083  u_hl.in_entry[0]_reg/D
     ring_in_data[0]    setup  rclk      0.837     0.837     0.877  u_ring.byte_index[3]_reg/D
     enq_data[18]       hold   clk       0.640     0.640     0.710  desc_len[7]_reg/D
     gnt_data[16]       output clk       1.447     1.451     1.546  gnt_data[16]
     ring_out_data[4]   output rclk      0.488     0.491     0.554  ring_out_data[4]
-

@@ -17,19 +17,20 @@ the tests that cover them).
 
 ## Targets and results
 
-Release 1.0 is commit 1ff146d. Both revisions are signed off: `make signoff` in a clean checkout with an empty
+Release 1.0 is this commit, once the release runs on its build pass (`runs/route8.rst`). Both revisions are signed off: `make signoff` in a clean checkout with an empty
 `build/` at the pinned 7 threads gave SIGNOFF PASS for `signoff/shp.toml` (29 checks) and `signoff/shp_eco.toml`
-(30 checks), and then `signoff run ... --release` on the same build (`runs/route7.rst`, layout route-7, its ECO
-eco-7). The figures below come from that run's sign-off reports unless the run column names another command. The
-slow corner is 1.08 V and 125 C with maximum RC, the fast one 1.32 V and -40 C with minimum RC, with 5% derates.
+(30 checks) with every project check passing, and then `signoff run ... --release` on the same build
+(`runs/route8.rst`, layout route-8, its ECO eco-8). The figures below come from that run's sign-off reports unless
+the run column names another command. The slow corner is 1.08 V and 125 C with maximum RC, the fast one 1.32 V and
+-40 C with minimum RC, with 5% derates.
 
-| target | specification | base (route-7) | ECO (eco-7) | run |
+| target | specification | base (route-8) | ECO (eco-8) | run |
 |---|---|---|---|---|
-| core clock, setup, func | 9.43 ns, 280 ps uncertainty, every corner | +0.0006 ns slow, +2.012 ns typical, +2.792 ns fast | +0.048 ns slow, +2.011 typical, +2.792 fast | sign-off, slack |
-| hold, func | 50 ps uncertainty, every corner | +0.122 ns slow, +0.102 typical, +0.049 fast | +0.122, +0.100, +0.049 | sign-off, slack |
-| scan shift, 25 MHz | setup and hold, every corner | setup +2.769 ns slow, hold +0.049 ns fast | +2.760, +0.049 | sign-off, slack |
+| core clock, setup, func | 9.43 ns, 280 ps uncertainty, every corner | +0.085 ns slow, +2.011 ns typical, +2.792 ns fast | +0.056 ns slow, +2.011 typical, +2.792 fast | sign-off, slack |
+| hold, func | 50 ps uncertainty, every corner | +0.122 ns slow, +0.102 typical, +0.049 fast | +0.122, +0.097, +0.049 | sign-off, slack |
+| scan shift, 25 MHz | setup and hold, every corner | setup +2.393 ns slow, hold +0.049 ns fast | +2.385, +0.049 | sign-off, slack |
 | port budgets | enqueue 3.8 ns, grants 5.0 ns, head lengths 4.7 ns, ring 8 ns | met; port skew 0.159 ns | met; 0.159 ns | sign-off, sdc, slack, clocks |
-| clock tree | fanout 8, clock-pin slew 150 ps typical, port registers near the mean | clock slew 120 ps, skew 0.694 ns, insertion 2.050 ns slow; register skew 0.729 ns on the flow's extraction (aimed at 0.5) | unchanged (frozen) | sign-off, clocks; `runs/route7_clock.txt` |
+| clock tree | fanout 8, clock-pin slew 150 ps typical, port registers near the mean | clock slew 120 ps, skew 0.694 ns, insertion 2.050 ns slow; register skew 0.729 ns on the flow's extraction (aimed at 0.5) | unchanged (frozen) | sign-off, clocks; `runs/route8_clock.txt` |
 | SRAM clock lead (R11) | about 0.6 ns | 0.60 ns slow, 0.23 ns fast | unchanged | flow/clock_report.tcl |
 | hold buffers | (half of route-5's 1,730) | 399 | | `make utilization` |
 | slew, capacitance, fanout | Liberty's and the SDC's | met; worst SRAM input slew 0.146 ns against 0.595 | met | sign-off, electrical |
@@ -37,7 +38,7 @@ slow corner is 1.08 V and 125 C with maximum RC, the fast one 1.32 V and -40 C w
 | static IR drop | 3% per rail | 0.06% (0.69 mV), worst rail | 0.06% | sign-off, ir |
 | power | (none; on the workload window) | 68.1 mW typical, window 1,816.2 to 1,910.5 us | 68.1 mW | sign-off, power |
 | DRC, LVS | kit decks, no waiver | 0 violations, clean | 0, clean | sign-off, drc and lvs |
-| ECO size | at most 200 cells added, moved or resized; clock tree and macros kept | | 20 added, 97 moved, 14 resized (131), 2 removed; clock tree, ports, pins, outline unchanged; 11 macros in place | sign-off, frozen and goals; `make check-eco` |
+| ECO size | at most 200 cells added, moved or resized; clock tree and macros kept | | 19 added, 62 moved, 12 resized (93), 1 removed; clock tree, ports, pins, outline unchanged; 11 macros in place | sign-off, frozen and goals; `make check-eco` |
 | cells | about 30,000 (NS 128 to 512) | 37,915 at synthesis (31,865 logic, 5,136 flops), NS = 128 | 37,911 | sign-off, size |
 | SRAM macros | 11 | 11 | 11 | `make synth` |
 | outline | 1.2:1, keep-out NE 1/5 x 1/3, die at most 6,800,000 um2 | die 2,846.88 x 2,385.18 um (6,790,321 um2), core 2,806.56 x 2,339.82 um | same | sign-off, goals; `make check-floorplan` |
@@ -47,8 +48,8 @@ slow corner is 1.08 V and 125 C with maximum RC, the fast one 1.32 V and -40 C w
 | coverage, mutants | 90% lines and branches; 85% of 30, 70% of 20 in control | 98.8% lines, 98.0% branches; 26 of 30, 20 of 20 | 98.0%, 97.6%; 27 of 30, 20 of 20 | sign-off, coverage and mutants |
 | antennas, stricter reading | ratio 220 at most | no gate marked | | `make antenna` |
 
-The base's setup margin is thin: its worst endpoint, `u_wheel.en_a[3]` in the wheel's one-cycle search loop,
-has 0.6 ps (`runs/route7.rst`).
+The base's worst setup path runs inside the wheel's one-cycle search loop (`u_wheel.t_q[0]` to
+`u_wheel.slot_rd_addr_q[1]`), and the ECO's from `ins_d_offset[2]` to `u_wheel.link_rd_addr_q[6]`.
 
 ## Using it
 
@@ -85,8 +86,9 @@ Other targets:
 | `make signoff` | the layout, views and ECO from a clean checkout, then both sign-off runs (recording their figures) and the project's own checks side by side; about 3.5 hours |
 
 `build/` may be a link to a cache folder and is not tracked. Every result is rebuilt from the committed files. Builds
-from empty at the pinned 7 threads gave byte-identical netlists and databases through the close stage, and the
-skew stage gave the same database on a copy and in the release run (`runs/repeat.rst`, `runs/route7.rst`).
+from empty at the pinned 7 threads gave byte-identical netlists and databases through the cts stage and the same
+layout (DEF and routing guides) through the close stage; the skew stage and the ECO gave the same final DEF on a
+copy and in the release run (`runs/repeat.rst`, `runs/route8.rst`).
 
 ## The functional change
 
@@ -101,9 +103,10 @@ touched nets, and `flow/eco_second.tcl` repairs once more on that round's extrac
 `doc/plan.rst`). `make eco-signoff` judges it with `signoff/shp_eco.toml`, whose `[frozen]` table holds the ports,
 pins, outline and clock tree and whose goal bounds added, moved and resized cells at 200.
 
-On route-7 the patch has 46 gates on spares (MUX2, NAND2, NOR2 and inverters, the strong ones beside the registers
-that it reaches). The first round missed setup by 0.120 ns on the flow's extraction and the second met it, with
-131 cells changed in all.
+On route-8 the patch has 46 gates on spares (MUX2, NAND2, NOR2 and inverters, the strong ones beside the registers
+that it reaches). The first round missed setup by 0.183 ns on the flow's extraction and the second met it, with
+93 cells added, moved or resized by sign-off's count (97 by the flow's). The patch builder runs with a fixed string hash seed, since it walks sets of names and
+its patch otherwise changed from run to run (`runs/repeat.rst`).
 
 ## Status
 
@@ -112,31 +115,35 @@ its reason in the commit: the RTL's own checks now wait for the first reset, bec
 state failed on them (`tests/unit/run_random_start.sh`). A later change to the RTL needs a reason from a report, a
 review or a failing test, named in its commit. Coverage runs in CI.
 
-Both revisions are signed off at release 1.0 (commit 1ff146d, `runs/route7.rst`), and `signoff/pending` is empty.
-The layout of the release run was built at commit 7681d1b and the checkout moved to 8047bf3 before the ECO step;
-no input of a base layout stage differs between them, and at 1ff146d every stage's content stamp was unchanged.
-Within `make signoff` the ECO check failed on a figure that it could not parse; the check was fixed and passed
-on the same build, and the ECO netlist's scan flush, added to `make signoff` after the run, was run on that
-build by hand and passed.
+Both revisions are signed off by the release build's `make signoff` (`runs/route8.rst`), and `signoff/pending` is
+empty. The release build's layout was built at commit ac5829a and the checkout moved to b3de0ca before the ECO
+step, which fixed the ECO patch builder's hash seed; no input of a base layout stage differs between the two, and
+at this commit every stage's content stamp is to be computed again before the release runs. Release 1.0 was first stated at commit 1ff146d
+(route-7), whose `make signoff` had one project check fail on a parse fault (fixed at 0a1e7e6) and lacked the ECO
+scan flush; that statement is replaced by this one.
 
-Closed (`runs/route7.rst`, `runs/repeat.rst`, `runs/workload.rst`, `runs/mutants.rst`, `runs/eco.rst`):
-- setup on the wheel's search loop, which five layouts missed, by a delay gate on the one failing register's clock
-  pin after the last repair (the skew stage), where its hold and launched paths had room;
+Closed (`runs/route8.rst`, `runs/route7.rst`, `runs/repeat.rst`, `runs/workload.rst`, `runs/mutants.rst`,
+`runs/eco.rst`):
+- setup on the wheel's search loop, which five layouts missed, by delay gates on the clock pins of the loop's
+  registers under 0.05 ns of slack after the last repair (the skew stage), where their hold and launched paths had
+  room; the base's slow-corner margin rose from 0.6 ps (route-7) to 85 ps;
 - the ECO on the current base: the builder's stop traced and fixed, timing met by a second repair round;
 - the outline is held as fixed figures and meets the die-area goal;
 - the sustained workload is fixed before it runs and gives 500 grants per 1,000 cycles, with power measured on its
   window;
-- builds repeat at 7 threads through every stage that was built twice;
+- builds repeat at 7 threads through every stage that was built twice, and the ECO's patch now repeats too;
 - the clock tree is built from the floorplan: 399 hold buffers against 1,730, SRAM lead 0.60 ns;
 - every SRAM input is driven by a buffer beside its pin: worst slew 0.146 ns against 0.595;
 - the stricter antenna run marks no gate;
 - the two control mutants that survived (108 and, in the ECO revision, 92) are killed by new test phases.
 
 Open:
-- register skew after routing is 0.729 ns at the slow corner against the 0.5 ns aimed at;
-- the base's setup margin at the slow corner is 0.6 ps on `u_wheel.en_a[3]`; the skew stage acts only on failing
-  endpoints;
+- register skew after routing is 0.729 ns at the slow corner against the 0.5 ns aimed at. The ten head registers
+  of wheel slot 108 set the last 0.23 ns: their clock gate drives a 0.10 pF wire to registers placed in two
+  clusters 250 um apart (`runs/route8.rst`); a gate per cluster was not tried;
 - mutants: three survivors are equivalent in functional mode and one is killed only in the ECO revision
-  (`runs/mutants.rst`).
+  (`runs/mutants.rst`);
+- route-7's record and this README gave the scan shift setup at the slow corner as +2.769 ns; its sign-off
+  report read +2.393 ns, and the figure above is route-8's own.
 
 No item is pending as a fault of the sign-off command, and no limit misstates the requirements.
