@@ -75,9 +75,14 @@ sign-off, ECO             05:40-06:25   SIGNOFF PASS shp_eco, 30 checks (4 not a
 own checks                05:40-05:57   scan flush of both revisions, four-state run, floorplan,
                                         reset fan-out, utilization, clock report, antenna, ECO
                                         check: pass
+release, base (ffd3fef)   06:33-06:48   SIGNOFF PASS shp, 30 checks, record within 2%
+release, ECO (ffd3fef)    06:33-06:49   SIGNOFF PASS shp_eco, 31 checks, record within 2%
 ========================  ============  =======================================================
 
-``make signoff`` ended with ``13 passed, 0 open, 0 failed``. The checkout was moved from ac5829a to b3de0ca
+``make signoff`` ended with ``13 passed, 0 open, 0 failed``. Its figures were committed in ``runs/signoff.csv``
+at ffd3fef, where every stage's content stamp of the build was computed again and none changed, and the release
+runs (``signoff run signoff/shp.toml --release`` and ``signoff run signoff/shp_eco.toml --release``, 7 cores each)
+then ran on the same build. Release 1.0 is commit ffd3fef. The checkout was moved from ac5829a to b3de0ca
 while the base's views were written, before the ECO step began; the commits in between change the plan and the
 ECO's make file, and no input of a base layout stage.
 
