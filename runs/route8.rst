@@ -39,19 +39,19 @@ which holds the same connections as the trial's.
 Register skew
 -------------
 
-The 0.729 ns of register skew at the slow corner, against the 0.5 ns aimed at, comes from two clock-gated head
-groups of the wheel. Arrivals on route-8's trial base, from the flow's extraction::
+The 0.729 ns of register skew at the slow corner, against the 0.5 ns aimed at, is set by the clock-gated head
+group of wheel slot 108. Arrivals on route-8's trial base, from the flow's extraction::
 
     1.961  u_hl.entries[2][22]_reg           leaf of sub-root south_east (earliest)
-    2.458  u_wheel.link_rd_addr_q[3]_reg     behind its skew-stage delay gate
     2.456  u_wheel.g_head[101].head[1]_reg
+    2.458  u_wheel.link_rd_addr_q[3]_reg     behind its skew-stage delay gate
     2.606  u_wheel.g_head[108].head[1]_reg   (5 registers)
     2.690  u_wheel.g_head[108].head[0]_reg   (latest)
 
-Each head group is a clock gate (``sg13g2_slgcp_1``, the kit's only one) driving a buffer and two leaves. The
+Each head group is a clock gate (``sg13g2_slgcp_1``) driving a buffer and two leaves. The
 placer split the ten registers of slot 108 into two clusters 250 um apart (y = 540 um and y = 745 to 812 um), and
 its gate sits with the northern one, so the gate drives 0.10 pF to the group's first buffer and takes 0.555 ns
-where the other gates take about 0.2 ns::
+where slot 101's gate takes 0.197 ns::
 
     10.771 ^ clkbuf_5_4__f_clk_tap_wheel_gates/X (sg13g2_buf_16)
     11.326 ^ u_wheel.g_head[108].u_icg.u_cell/GCLK (sg13g2_slgcp_1)

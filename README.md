@@ -139,8 +139,8 @@ Closed (`runs/route8.rst`, `runs/route7.rst`, `runs/repeat.rst`, `runs/workload.
 
 Open:
 - register skew after routing is 0.729 ns at the slow corner against the 0.5 ns aimed at. The ten head registers
-  of wheel slot 108 set the last 0.23 ns: their clock gate drives a 0.10 pF wire to registers placed in two
-  clusters 250 um apart (`runs/route8.rst`); a gate per cluster was not tried;
+  of wheel slot 108 set the last 0.23 ns. They lie in two clusters 250 um apart, and their clock gate drives
+  0.10 pF to the group's buffer (`runs/route8.rst`); a gate per cluster was not tried;
 - mutants: three survivors are equivalent in functional mode and one is killed only in the ECO revision
   (`runs/mutants.rst`);
 - route-7's record and this README gave the scan shift setup at the slow corner as +2.769 ns; its sign-off
