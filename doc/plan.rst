@@ -467,8 +467,11 @@ north_gates     the clock gates of band N                                    ban
 ==============  ===========================================================  ======================
 
 Band N's two sub-roots are fed over row M from a repeater just south of it, on Metal5. Before the trunk is built,
-every clock gate moves to the centre of its registers, and a gate whose registers lie on both sides of row M is
-cloned, one copy for each band (four gates). The tree builder then makes a tree under every sub-root and every
+the registers of every clock gate are grouped by position: two registers join one group when they lie within
+100 um of each other on the same side of row M. Every group but the largest gets a copy of the gate, with the same
+clock, enable and test enable, and each gate then moves to the centre of its group. A gate that drives groups far
+apart would drive a long wire to its first tree buffer, so its registers would arrive late by up to 0.35 ns (slot
+108's head registers, in two groups 250 um apart, did so on route-8). The tree builder then makes a tree under every sub-root and every
 clock gate, with sinks in clusters of at most 8, because Liberty's fanout limit of 8 holds on clock nets too, and
 buffers of 2, 4 and 8. Clock nets are routed on Metal4 and Metal5, which have about a quarter of the resistance of
 Metal2 and Metal3, and the tree is built for their RC.
@@ -498,6 +501,11 @@ extracted once more. This is the useful skew of the wheel's search loop, which f
 0.525 ns at one endpoint: that capture register has 0.19 ns of hold slack on its scan input and over 7 ns on the
 SRAM address that it drives. Two enable registers of the same loop (``en_a``) passed by under 0.05 ns and take
 the smallest gate.
+
+The same stage takes every hold endpoint under 0.02 ns on that extraction, at either corner. The close stage
+repairs hold on estimates for the nets that it has just changed, and such a net can come out of routing up to
+0.07 ns faster. The endpoint gets the smallest delay cell that brings it to 0.05 ns and keeps its setup margin,
+in front of its pin, or in front of the SRAM input buffer where the endpoint is a macro pin.
 
 Scan and spare cells
 --------------------

@@ -52,7 +52,8 @@ report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/
 set held [hold_diode_fanout]
 repair_design -slew_margin 15 -cap_margin 15
 release_nets $held
-repair_timing -setup -setup_margin 0.08 -repair_tns 100
+# No buffer removal, as in the finish stage (GRT-0013)
+repair_timing -setup -setup_margin 0.08 -repair_tns 100 -skip_buffer_removal
 set count_before [llength [$block getInsts]]
 repair_timing -hold -hold_margin 0.05
 set hold_buffers [expr {[llength [$block getInsts]] - $count_before}]

@@ -43,8 +43,12 @@ proc new_clock_net {name} {
 set_wire_rc -clock -layers {Metal4 Metal5}
 
 # Clock gates beside their registers, so that each gated tree is short; the enables
-# have the period to reach them. A gate whose registers lie on both sides of row M is
-# cloned, one copy for each band, because one tree across the row goes round its macros.
+# have the period to reach them. The registers of one gate are grouped by position, two
+# registers joining a group when they lie within 100 um of each other on the same side of
+# row M, and every group but the largest gets a copy of the gate. One gate driving groups
+# far apart drives a long wire to its first tree buffer: on route-8 the gate of wheel
+# slot 108, with groups 250 um apart, took 0.555 ns where a gate beside its registers
+# takes 0.2 ns, and set the register skew.
 set row_m_box [[find_macro u_link] getBBox]
 set row_m_middle [expr {([$row_m_box yMin] + [$row_m_box yMax]) / 2}]
 proc move_to_loads {inst net} {
@@ -60,25 +64,56 @@ proc move_to_loads {inst net} {
     $inst setLocation [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}] [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
   }
 }
-set gate_clones 0
-foreach inst [$block getInsts] {
-  if {![string match sg13g2_slgcp_* [[$inst getMaster] getName]]} continue
-  set gated [[$inst findITerm GCLK] getNet]
-  set north {}
-  set south 0
-  foreach iterm [$gated getITerms] {
-    if {![$iterm isInputSignal]} continue
-    lassign [[$iterm getInst] getLocation] x y
-    if {$y > $row_m_middle} { lappend north $iterm } else { incr south }
+proc register_groups {iterms link} {
+  set count [llength $iterms]
+  set places {}
+  for {set i 0} {$i < $count} {incr i} {
+    lassign [[[lindex $iterms $i] getInst] getLocation] x y
+    lappend places [list $x $y [expr {$y > $::row_m_middle}]]
+    set leader($i) $i
   }
-  if {[llength $north] && $south} {
-    set clone [odb::dbInst_create $block [$inst getMaster] [$inst getName]_north]
+  for {set i 0} {$i < $count} {incr i} {
+    lassign [lindex $places $i] xi yi side_i
+    for {set j [expr {$i + 1}]} {$j < $count} {incr j} {
+      lassign [lindex $places $j] xj yj side_j
+      if {$side_i != $side_j || abs($xi - $xj) + abs($yi - $yj) > $link} continue
+      set a $i
+      while {$leader($a) != $a} { set a $leader($a) }
+      set b $j
+      while {$leader($b) != $b} { set b $leader($b) }
+      if {$a != $b} { set leader([expr {max($a, $b)}]) [expr {min($a, $b)}] }
+    }
+  }
+  set groups {}
+  for {set i 0} {$i < $count} {incr i} {
+    set a $i
+    while {$leader($a) != $a} { set a $leader($a) }
+    dict lappend groups $a [lindex $iterms $i]
+  }
+  return [lsort -command {apply {{a b} {expr {[llength $b] - [llength $a]}}}} [dict values $groups]]
+}
+set gate_clones 0
+set gates {}
+foreach inst [$block getInsts] {
+  if {[string match sg13g2_slgcp_* [[$inst getMaster] getName]]} { lappend gates $inst }
+}
+foreach inst $gates {
+  set gated [[$inst findITerm GCLK] getNet]
+  set loads {}
+  foreach iterm [$gated getITerms] {
+    if {[$iterm isInputSignal]} { lappend loads $iterm }
+  }
+  set groups [register_groups $loads [um 100]]
+  set copy 0
+  foreach group [lrange $groups 1 end] {
+    incr copy
+    set clone [odb::dbInst_create $block [$inst getMaster] [$inst getName]_clone$copy]
     foreach pin {CLK GATE SCE} {
       [$clone findITerm $pin] connect [[$inst findITerm $pin] getNet]
     }
-    set clone_net [new_clock_net [$gated getName]_north]
+    set clone_net [new_clock_net [$gated getName]_clone$copy]
     [$clone findITerm GCLK] connect $clone_net
-    foreach iterm $north {
+    foreach iterm $group {
       $iterm disconnect
       $iterm connect $clone_net
     }

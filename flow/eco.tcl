@@ -104,7 +104,8 @@ dict for {corner scale} $corner_rc_scale {
 set held [hold_diode_fanout]
 repair_design
 release_nets $held
-repair_timing -setup -setup_margin 0.05 -repair_tns 100
+# No buffer removal, as in the finish stage (GRT-0013)
+repair_timing -setup -setup_margin 0.05 -repair_tns 100 -skip_buffer_removal
 repair_timing -hold -hold_margin 0.05
 set held [hold_diode_fanout]
 repair_design

@@ -31,7 +31,9 @@ set nets_before [net_state]
 
 # Repair
 repair_design
-repair_timing -setup -setup_margin 0.0 -repair_tns 100
+# No buffer removal: merging the two nets of a removed buffer stopped incremental global
+# routing with GRT-0013 on a scan enable tree (the layout with copied clock gates)
+repair_timing -setup -setup_margin 0.0 -repair_tns 100 -skip_buffer_removal
 set count_before [llength [$block getInsts]]
 repair_timing -hold -hold_margin 0.05
 set hold_buffers [expr {[llength [$block getInsts]] - $count_before}]

@@ -74,9 +74,26 @@ foreach end [find_timing_paths -path_delay max -group_path_count 100 -endpoint_p
 }
 set misses [lsort -unique $misses]
 
+# Hold misses left by the close stage. Its hold repair runs on estimates for the nets that
+# it has just changed, which came out of routing up to 0.07 ns faster (an SRAM data input
+# at -0.016 ns, fast corner, after the close stage had it at +0.05). On this extraction
+# every endpoint under the floor gets a delay cell in front of it, or in front of its SRAM
+# input buffer, whose net to the pin is held.
+set hold_floor 0.02
+set hold_misses {}
+foreach scene {slow fast} {
+  foreach end [find_timing_paths -path_delay min -group_path_count 100 -endpoint_path_count 1 -slack_max $hold_floor -scenes $scene] {
+    set pin [$end pin]
+    puts $log [format "hold under floor %s %s %.3f" $scene [get_full_name $pin] [ns [$end slack]]]
+    lappend hold_misses [get_full_name $pin]
+  }
+}
+set hold_misses [lsort -unique $hold_misses]
+
 # Edits happen inside one incremental global route, as in the close stage
 set inserted {}
-if {[llength $misses]} {
+set hold_fixes {}
+if {[llength $misses] || [llength $hold_misses]} {
   remove_fillers
   global_route -start_incremental
   set cells_before [cell_state]
@@ -130,10 +147,63 @@ if {[llength $misses]} {
     set name skew_delay_$count
     incr count
   }
+  # Hold misses: the smallest delay cell that brings the endpoint to the margin and keeps
+  # its setup margin
+  set count 0
+  foreach end_name $hold_misses {
+    set end_pin [get_pins [literal $end_name]]
+    set load_pin $end_pin
+    set end_net [sta::sta_to_db_net [get_nets -of_objects $end_pin]]
+    if {[$end_net isDoNotTouch]} {
+      foreach iterm [$end_net getITerms] {
+        if {[$iterm isOutputSignal]} { set load_pin [get_pins [literal "[[$iterm getInst] getName]/A"]] }
+      }
+    }
+    set load_iterm [sta::sta_to_db_pin $load_pin]
+    set load_net [$load_iterm getNet]
+    lassign [$load_iterm getAvgXY] - x y
+    set hold_before [get_property $end_pin slack_min]
+    set setup_before [get_property $end_pin slack_max]
+    puts $log [format "%s: hold %.3f, setup %.3f, cell before %s" $end_name [ns $hold_before] [ns $setup_before] [get_full_name $load_pin]]
+    set kept ""
+    foreach cell $delay_cells {
+      set name hold_fix_$count
+      insert_buffer -buffer_cell $cell -net [$load_net getName] -load_pins [list $load_pin] \
+        -location [list [to_um $x] [to_um $y]] -buffer_name $name -net_name ${name}_net
+      set new_net [$load_iterm getNet]
+      set new_inst ""
+      foreach iterm [$new_net getITerms] {
+        if {[$iterm isOutputSignal]} { set new_inst [$iterm getInst] }
+      }
+      if {$new_net eq $load_net || $new_inst eq ""} {
+        error "no delay cell inserted before $end_name"
+      }
+      set hold_new [ns [get_property $end_pin slack_min]]
+      set setup_new [ns [get_property $end_pin slack_max]]
+      puts $log [format "  %s: hold %.3f, setup %.3f" $cell $hold_new $setup_new]
+      if {$hold_new >= $hold_margin && $setup_new >= min($setup_margin, [ns $setup_before])} {
+        set kept $cell
+        break
+      }
+      $load_iterm disconnect
+      $load_iterm connect $load_net
+      odb::dbInst_destroy $new_inst
+      odb::dbNet_destroy $new_net
+      flush $log
+      if {$setup_new < $setup_margin} break
+    }
+    if {$kept eq ""} {
+      puts $log "  no delay cell fits: left"
+      continue
+    }
+    lappend hold_fixes [list $end_name $kept [$new_inst getName]]
+    incr count
+  }
+
   # Only the new cells move in legalization
   set locked {}
   foreach inst [$block getInsts] {
-    if {[$inst getPlacementStatus] eq "PLACED" && ![string match skew_delay_* [$inst getName]]} {
+    if {[$inst getPlacementStatus] eq "PLACED" && ![regexp {^(skew_delay|hold_fix)_} [$inst getName]]} {
       $inst setPlacementStatus LOCKED
       lappend locked $inst
     }
@@ -156,6 +226,10 @@ if {[llength $misses]} {
 puts $log "delay_cells [llength $inserted]"
 foreach item $inserted {
   puts $log "inserted [join $item { }]"
+}
+puts $log "hold_fix_cells [llength $hold_fixes]"
+foreach item $hold_fixes {
+  puts $log "hold fix [join $item { }]"
 }
 close $log
 
@@ -206,6 +280,7 @@ foreach pin [get_pins -of_objects [get_cells *u_macro] -filter "direction==input
 }
 puts $figures [format "sram_input_slew_worst_ns %.3f %s" $worst_slew $worst_pin]
 puts $figures "skew_delay_cells [llength $inserted]"
+puts $figures "hold_fix_cells [llength $hold_fixes]"
 close $figures
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/final_electrical.txt
 report_parasitic_annotation -report_unannotated > $reports/final_annotation.txt

@@ -138,9 +138,12 @@ Closed (`runs/route8.rst`, `runs/route7.rst`, `runs/repeat.rst`, `runs/workload.
 - the two control mutants that survived (108 and, in the ECO revision, 92) are killed by new test phases.
 
 Open:
-- register skew after routing is 0.729 ns at the slow corner against the 0.5 ns aimed at. The ten head registers
-  of wheel slot 108 set the last 0.23 ns. They lie in two clusters 250 um apart, and their clock gate drives
-  0.10 pF to the group's buffer (`runs/route8.rst`); a gate per cluster was not tried;
+- register skew after routing is 0.729 ns at the slow corner in release 1.0, against the 0.5 ns aimed at. The ten
+  head registers of wheel slot 108 set the last 0.23 ns. They lie in two clusters 250 um apart, and their clock
+  gate drives 0.10 pF to the group's buffer (`runs/route8.rst`). The flow now copies a clock gate for each group
+  of its registers that lies over 100 um from the rest (38 copies), and its skew stage also mends hold endpoints
+  that the close stage left under 0.02 ns. A trial of that flow on route-8's placement read 0.415 ns of register
+  skew after routing; its `make signoff` build has not yet run, so the release figures above stay route-8's;
 - mutants: three survivors are equivalent in functional mode and one is killed only in the ECO revision
   (`runs/mutants.rst`);
 - route-7's record and this README gave the scan shift setup at the slow corner as +2.769 ns; its sign-off
