@@ -85,15 +85,14 @@ foreach scene {slow fast} {
   foreach end [find_timing_paths -path_delay min -group_path_count 100 -endpoint_path_count 1 -slack_max $hold_floor -scenes $scene] {
     set pin [$end pin]
     puts $log [format "hold under floor %s %s %.3f" $scene [get_full_name $pin] [ns [$end slack]]]
-    lappend hold_misses [get_full_name $pin]
+    dict set hold_misses [get_full_name $pin] $pin
   }
 }
-set hold_misses [lsort -unique $hold_misses]
 
 # Edits happen inside one incremental global route, as in the close stage
 set inserted {}
 set hold_fixes {}
-if {[llength $misses] || [llength $hold_misses]} {
+if {[llength $misses] || [dict size $hold_misses]} {
   remove_fillers
   global_route -start_incremental
   set cells_before [cell_state]
@@ -150,13 +149,12 @@ if {[llength $misses] || [llength $hold_misses]} {
   # Hold misses: the smallest delay cell that brings the endpoint to the margin and keeps
   # its setup margin
   set count 0
-  foreach end_name $hold_misses {
-    set end_pin [get_pins [literal $end_name]]
+  dict for {end_name end_pin} $hold_misses {
     set load_pin $end_pin
     set end_net [sta::sta_to_db_net [get_nets -of_objects $end_pin]]
     if {[$end_net isDoNotTouch]} {
       foreach iterm [$end_net getITerms] {
-        if {[$iterm isOutputSignal]} { set load_pin [get_pins [literal "[[$iterm getInst] getName]/A"]] }
+        if {[$iterm isOutputSignal]} { set load_pin [sta::find_pin "[[$iterm getInst] getName]/A"] }
       }
     }
     set load_iterm [sta::sta_to_db_pin $load_pin]
@@ -164,7 +162,7 @@ if {[llength $misses] || [llength $hold_misses]} {
     lassign [$load_iterm getAvgXY] - x y
     set hold_before [get_property $end_pin slack_min]
     set setup_before [get_property $end_pin slack_max]
-    puts $log [format "%s: hold %.3f, setup %.3f, cell before %s" $end_name [ns $hold_before] [ns $setup_before] [get_full_name $load_pin]]
+    puts $log [format "%s: hold %.3f, setup %.3f, cell before %s" $end_name $hold_before $setup_before [get_full_name $load_pin]]
     set kept ""
     foreach cell $delay_cells {
       set name hold_fix_$count
@@ -178,10 +176,10 @@ if {[llength $misses] || [llength $hold_misses]} {
       if {$new_net eq $load_net || $new_inst eq ""} {
         error "no delay cell inserted before $end_name"
       }
-      set hold_new [ns [get_property $end_pin slack_min]]
-      set setup_new [ns [get_property $end_pin slack_max]]
+      set hold_new [get_property $end_pin slack_min]
+      set setup_new [get_property $end_pin slack_max]
       puts $log [format "  %s: hold %.3f, setup %.3f" $cell $hold_new $setup_new]
-      if {$hold_new >= $hold_margin && $setup_new >= min($setup_margin, [ns $setup_before])} {
+      if {$hold_new >= $hold_margin && $setup_new >= min($setup_margin, $setup_before)} {
         set kept $cell
         break
       }
