@@ -502,9 +502,8 @@ extracted once more. This is the useful skew of the wheel's search loop, which f
 SRAM address that it drives. Two enable registers of the same loop (``en_a``) passed by under 0.05 ns and take
 the smallest gate.
 
-The same stage takes every hold endpoint under 0.02 ns on that extraction, at either corner. The close stage
-repairs hold on estimates for the nets that it has just changed, and such a net can come out of routing up to
-0.07 ns faster. The endpoint gets the smallest delay cell that brings it to 0.05 ns and keeps its setup margin,
+The same stage takes every hold endpoint under 0.02 ns on that extraction, at either corner, because the close
+stage's hold repair can report an endpoint mended that the extraction after it misses. The endpoint gets the smallest delay cell that brings it to 0.05 ns and keeps its setup margin,
 in front of its pin, or in front of the SRAM input buffer where the endpoint is a macro pin.
 
 Scan and spare cells

@@ -74,9 +74,8 @@ foreach end [find_timing_paths -path_delay max -group_path_count 100 -endpoint_p
 }
 set misses [lsort -unique $misses]
 
-# Hold misses left by the close stage. Its hold repair runs on estimates for the nets that
-# it has just changed, which came out of routing up to 0.07 ns faster (an SRAM data input
-# at -0.016 ns, fast corner, after the close stage had it at +0.05). On this extraction
+# Hold misses left by the close stage, whose repair can report an endpoint mended that its
+# extraction then misses (an SRAM data input at -0.016 ns, fast corner). On this extraction
 # every endpoint under the floor gets a delay cell in front of it, or in front of its SRAM
 # input buffer, whose net to the pin is held.
 set hold_floor 0.02
