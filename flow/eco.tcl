@@ -105,7 +105,7 @@ set held [hold_diode_fanout]
 repair_design
 release_nets $held
 # No buffer removal, as in the finish stage (GRT-0013)
-repair_timing -setup -setup_margin 0.05 -repair_tns 100 -skip_buffer_removal
+set setup_retried_first [repair_setup_without_broken_routes -setup_margin 0.05 -repair_tns 100 -skip_buffer_removal]
 repair_timing -hold -hold_margin 0.05
 set held [hold_diode_fanout]
 repair_design

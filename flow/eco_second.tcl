@@ -33,7 +33,7 @@ dict for {corner scale} $corner_rc_scale {
 set first_wns [expr {1e9 * [sta::worst_slack_scene [sta::find_scene slow] max]}]
 set first_hold [expr {1e9 * min([sta::worst_slack_scene [sta::find_scene slow] min], [sta::worst_slack_scene [sta::find_scene fast] min])}]
 # No buffer removal, as in the finish stage (GRT-0013)
-repair_timing -setup -setup_margin 0.08 -repair_tns 100 -skip_buffer_removal
+set setup_retried_second [repair_setup_without_broken_routes -setup_margin 0.08 -repair_tns 100 -skip_buffer_removal]
 repair_timing -hold -hold_margin 0.05
 legalize_holding_clock_cells
 lassign [drop_touched_wires $cells_round $nets_round] changed_second rerouted_second
