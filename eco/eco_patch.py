@@ -152,6 +152,20 @@ def buffered(design, net):
     return nets
 
 
+def strongest_copy(design, net):
+    """The buffered copy of a net with the strongest buffer, or the net itself if it has none.
+    A patch gate that reads a control net from its copy adds no wire to the net's own
+    driver (on one base the inverted search enable came from an o21ai_1 with 450 um of
+    wire to its buffer, and a spare inverter 150 um further missed setup by 0.225 ns)."""
+    best, best_drive = net, 0
+    for copy in buffered(design, net)[1:]:
+        cell = design.drivers[copy][0]
+        drive = int(design.netlist.cells[cell][0].rsplit("_", 1)[1])
+        if drive > best_drive:
+            best, best_drive = copy, drive
+    return best
+
+
 # Two-input functions as a MUX2 on input B: the output for B = 0 and for B = 1, each a
 # constant or input A (the spare kinds have no other two-input cells)
 MUX_FORMS = {"sg13g2_nand2b_1": ("A_N", "B", "1'b1", "A_N"), "sg13g2_nor2b_1": ("B_N", "A", "B_N", "1'b0"),
@@ -264,7 +278,7 @@ def build_patch(patch, base_design, anchors, report):
         inverted_zero = [net for net, inverted in roots["u_wheel.ins_zero"] if inverted]
         if len(inverted_zero) != 1:
             fail(f"anchor u_wheel.ins_zero has {len(inverted_zero)} inverted roots and no plain one in the database")
-        ins_zero = patch.gate("eco_zero", "sg13g2_inv_1", {"A": inverted_zero[0], "Y": "eco_zero"})
+        ins_zero = patch.gate("eco_zero", "sg13g2_inv_1", {"A": strongest_copy(base_design, inverted_zero[0]), "Y": "eco_zero"})
     pop_t = single("u_wheel.pop_t")
     pre_t = single("u_wheel.pre_t")
     app_t_d = single("u_wheel.app_t_d")
@@ -283,7 +297,7 @@ def build_patch(patch, base_design, anchors, report):
         inverted_search = [net for net, inverted in roots["u_wheel.search_en"] if inverted]
         if not inverted_search:
             fail("search_en is not in the database")
-        search_en = patch.gate("eco_search", "sg13g2_inv_1", {"A": inverted_search[0], "Y": "eco_search"})
+        search_en = patch.gate("eco_search", "sg13g2_inv_1", {"A": strongest_copy(base_design, inverted_search[0]), "Y": "eco_search"})
 
     # Pop of T's head, no insertion at the head
     pop_loads = patch.loads(pop_t)

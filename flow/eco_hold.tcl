@@ -22,11 +22,10 @@ proc legalize_holding_clock_cells {} {
 }
 
 # Setup repair on the ECO's routed database. repair_timing can stop with RSZ-0074 where it
-# rebuffers a net whose global route misses one of its pins (seen on the lane E path of a
-# base with copied clock gates, after the first round's antenna diodes); holding that net
-# only moved the fault to a pin swap on it. The repair then runs again without
-# rebuffering, keeping what it had done; any other failure stops the stage. Returns 1
-# when the second run was needed.
+# rebuffers a net whose global route it cannot follow to every pin (seen on one ECO, and
+# again after every net was routed globally anew); holding that net only moved the fault
+# to a pin swap on it. The repair then runs again without rebuffering, keeping what it
+# had done; any other failure stops the stage. Returns 1 when the second run was needed.
 proc repair_setup_without_broken_routes {args} {
   if {![catch {tee -variable output [list repair_timing -setup {*}$args]} message]} {
     return 0

@@ -97,6 +97,15 @@ stage's stamp. Two runs of the builder then gave the same plan, and the ECO buil
 with route-8's skew stage (at 4 threads) and the ECO of route-8's release build gave the same plan and
 byte-identical final DEF (``route8.rst``).
 
+Route-8 on a second machine
+---------------------------
+
+The machine that built route-8 was replaced. Route-8's scripts (commit 618ce87) built from empty at 7 threads on
+the new one gave the same skew stage decisions (the same three registers and delay cells) and a final clock table,
+setup and hold slack (+0.085 ns, +0.043 ns fast), worst SRAM input slew (0.146 ns) and SRAM lead equal to every
+digit of ``route8_clock.txt`` and ``route8.rst``. The old machine's databases were gone, so no file was compared
+byte for byte.
+
 Not checked here
 ----------------
 
