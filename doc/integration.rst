@@ -154,14 +154,14 @@ The block's IR figure was taken with every pin shape fed, so a chip that feeds t
 run its own IR analysis of the block.
 
 =========================  ==========================  ===========================================================
-figure                     specification               route-8 (sign-off)
+figure                     specification               route-9 (sign-off)
 =========================  ==========================  ===========================================================
-static IR drop             3% of 1.2 V (36 mV) a rail  0.06% (0.69 mV), worst rail
+static IR drop             3% of 1.2 V (36 mV) a rail  0.07% (0.82 mV), worst rail
 power, sustained workload  none                        68.1 mW, typical corner, window 1,816.2 to 1,910.5 us
 =========================  ==========================  ===========================================================
 
-The figures are sign-off's on route-8, the release 1.0 build of both revisions (Route-8: the skew stage on near
-misses, and the release run); the ECO revision reads the same IR drop and 68.07 mW.
+The figures are sign-off's on route-9, the release 1.1 build of both revisions (Route-9: a clock gate for each
+group of its registers); the ECO revision reads the same IR drop and 68.07 mW.
 
 Test
 ----
@@ -212,15 +212,15 @@ shaper, section Requests that meet), as a 46-gate patch on the spare cells of th
 ========  ==================================  ========================  =========================
 revision  rebuild                             views                     setup at the slow corner
 ========  ==================================  ========================  =========================
-base      ``make gds``, ``make views``        ``build/shp/views/``      +0.085 ns
-ECO       ``make eco``, ``make eco-views``    ``build/shp_eco/views/``  +0.056 ns
+base      ``make gds``, ``make views``        ``build/shp/views/``      +0.037 ns
+ECO       ``make eco``, ``make eco-views``    ``build/shp_eco/views/``  +0.059 ns
 ========  ==================================  ========================  =========================
 
 ``make eco`` takes the base's final database of the same build folder, and ``make eco-signoff`` judges the ECO.
-Both revisions are signed off at release 1.0. Setup and hold are met at every corner in both modes (Hand-off
-timing, base revision (route-8), and Hand-off timing, ECO revision). The base's worst setup endpoint, inside the
-wheel, has 85 ps at the slow corner. The outputs keep 2.18 ns of setup slack at the slow corner under the budgets
-above (``gnt_data[16]``).
+Both revisions are signed off at release 1.1. Setup and hold are met at every corner in both modes (Hand-off
+timing, base revision (route-9), and Hand-off timing, ECO revision). The base's worst setup endpoint, inside the
+wheel, has 37 ps at the slow corner. On the flow's own extraction and constraints the outputs keep 2.49 ns of
+setup slack at the slow corner under the budgets above (``gnt_data[6]``).
 
 Estimates
 ---------
@@ -231,7 +231,7 @@ Estimates
   netlist, SPEF and shift SDC. The models also list ``VDD`` and ``VSS`` as input pins without arcs.
 - The clock-to-output tables leave the block's own wire to the pin (about 2.4 fF) as the pin's capacitance, so
   they read 4 to 14 ps low unless the chip's timer adds it.
-- The IR drop and power are route-8's sign-off figures. Power is at the typical corner over the sustained
+- The IR drop and power are route-9's sign-off figures. Power is at the typical corner over the sustained
   workload's fixed window, with every flow backlogged.
 - The hand-off timing figures are from the views in plain OpenSTA with the block's own extraction. Sign-off,
-  which extracts afresh, read fast-corner hold 6 ps higher (+0.049 ns against +0.043 ns).
+  which extracts afresh, read fast-corner hold 2 ps higher (+0.046 ns against +0.044 ns).

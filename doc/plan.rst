@@ -471,7 +471,8 @@ the registers of every clock gate are grouped by position: two registers join on
 100 um of each other on the same side of row M. Every group but the largest gets a copy of the gate, with the same
 clock, enable and test enable, and each gate then moves to the centre of its group. A gate that drives groups far
 apart would drive a long wire to its first tree buffer, so its registers would arrive late by up to 0.35 ns (slot
-108's head registers, in two groups 250 um apart, did so on route-8). The tree builder then makes a tree under every sub-root and every
+108's head registers, in two groups 250 um apart, did so on route-8). On route-9's placement this gives 38 copies.
+The tree builder then makes a tree under every sub-root and every
 clock gate, with sinks in clusters of at most 8, because Liberty's fanout limit of 8 holds on clock nets too, and
 buffers of 2, 4 and 8. Clock nets are routed on Metal4 and Metal5, which have about a quarter of the resistance of
 Metal2 and Metal3, and the tree is built for their RC.
@@ -531,7 +532,7 @@ The base synthesis may also fold the head insertion into the selects of T's entr
 ``pre_t`` feeds, so T's entry logic reads ``ins_zero & ~ev`` in place of ``ins_zero`` (an insertion at offset 0 into a
 valid slot T is no head insertion there); a gate whose output that changes is rewired where it feeds only T's
 entry, and copied where it also feeds other registers.
-On route-5's netlist that was 33 gates. On route-7's and route-8's it is 46, because the entry logic there shares more gates
+On route-5's netlist that was 33 gates. On route-7's to route-9's it is 46, because the entry logic there shares more gates
 with the link write port (12 copies), and the entry's view of ``ins_zero`` takes a MUX2 and four copied gates.
 ``eco/eco_patch.py`` checks the patched netlist against a synthesis of the new RTL at every register, macro and
 output before it binds the gates to the nearest free spares.

@@ -134,55 +134,56 @@ Not checked
 - The GDS was copied, not streamed again or compared, and the abstract with its keep-out cut was not read by a
   chip tool.
 
-Release build (route-8)
+Release build (route-9)
 -----------------------
 
-In the release run, ``make views`` and ``make eco-views`` wrote every view of both revisions from route-8's final
+In the release run, ``make views`` and ``make eco-views`` wrote every view of both revisions from route-9's final
 databases with no stage rebuilt, and every SDC passed its plain-STA check in both modes at both corners
 (``handoff_base_timing.txt``, ``handoff_eco_timing.txt``). The model arcs against the layout's own timing, from
 ``reports/views_compare_CORNER.txt`` of each build (ns; "bare" is the layout with ideal port edges, "sdc" with
-the SDC's drivers and loads). The base's arcs equal route-7's, and the ECO's differ from eco-7's only on the enqueue setup arc, by 2 to 5 ps.
+the SDC's drivers and loads). The setup and hold arcs equal the bare layout's figures, and the output arcs
+are 3 to 11 ps under them, as on route-8.
 
 ::
 
     # slow corner, build/shp/final.odb with final_slow.spef against build/shp/views/shp_top_slow.lib
     port               arc    clock     model      bare       sdc  endpoint
-    enq_data[1]        setup  clk      -0.081    -0.081     0.070  desc_flow[1]_reg/D
-    hl_data[0]         setup  clk       0.288     0.288     0.444  u_hl.in_entry[0]_reg/D
-    ring_in_data[0]    setup  rclk      2.346     2.346     2.441  u_ring.frame[0][4]_reg/D
-    enq_data[11]       hold   clk       1.450     1.450     1.628  desc_len[0]_reg/D
-    gnt_data[16]       output clk       3.847     3.861     4.121  gnt_data[16]
-    ring_out_data[4]   output rclk      1.194     1.205     1.403  ring_out_data[4]
+    enq_data[3]        setup  clk      -0.180    -0.180    -0.035  desc_flow[3]_reg/D
+    hl_data[14]        setup  clk       0.161     0.161     0.312  u_hl.in_entry[14]_reg/D
+    ring_in_data[1]    setup  rclk      2.429     2.429     2.474  u_ring.frame[0][4]_reg/D
+    enq_data[24]       hold   clk       1.454     1.454     1.628  desc_len[13]_reg/D
+    gnt_data[6]        output clk       3.645     3.655     3.905  gnt_data[6]
+    ring_out_data[4]   output rclk      1.184     1.195     1.392  ring_out_data[4]
 
 ::
 
     # fast corner, build/shp/final.odb with final_fast.spef against build/shp/views/shp_top_fast.lib
     port               arc    clock     model      bare       sdc  endpoint
-    enq_data[1]        setup  clk      -0.225    -0.225    -0.169  desc_flow[1]_reg/D
-    hl_data[0]         setup  clk      -0.139    -0.139    -0.083  u_hl.in_entry[0]_reg/D
-    ring_in_data[0]    setup  rclk      0.837     0.837     0.877  u_ring.byte_index[3]_reg/D
-    enq_data[18]       hold   clk       0.640     0.640     0.709  desc_len[7]_reg/D
-    gnt_data[16]       output clk       1.447     1.451     1.546  gnt_data[16]
-    ring_out_data[4]   output rclk      0.488     0.491     0.554  ring_out_data[4]
+    enq_data[3]        setup  clk      -0.238    -0.238    -0.185  desc_flow[3]_reg/D
+    hl_data[14]        setup  clk      -0.177    -0.177    -0.121  u_hl.in_entry[14]_reg/D
+    ring_in_data[0]    setup  rclk      0.855     0.855     0.899  u_ring.frame[0][4]_reg/D
+    enq_data[24]       hold   clk       0.635     0.635     0.703  desc_len[13]_reg/D
+    gnt_data[6]        output clk       1.413     1.416     1.509  gnt_data[6]
+    ring_out_data[4]   output rclk      0.479     0.482     0.545  ring_out_data[4]
 
 ::
 
     # slow corner, build/shp_eco/final.odb with final_slow.spef against build/shp_eco/views/shp_top_slow.lib
     port               arc    clock     model      bare       sdc  endpoint
-    enq_data[1]        setup  clk      -0.085    -0.085     0.066  desc_flow[1]_reg/D
-    hl_data[0]         setup  clk       0.288     0.288     0.444  u_hl.in_entry[0]_reg/D
-    ring_in_data[0]    setup  rclk      2.346     2.346     2.441  u_ring.frame[0][4]_reg/D
-    enq_data[11]       hold   clk       1.451     1.451     1.628  desc_len[0]_reg/D
-    gnt_data[16]       output clk       3.847     3.861     4.121  gnt_data[16]
-    ring_out_data[4]   output rclk      1.194     1.205     1.403  ring_out_data[4]
+    enq_data[3]        setup  clk      -0.230    -0.230    -0.087  desc_flow[3]_reg/D
+    hl_data[14]        setup  clk       0.161     0.161     0.312  u_hl.in_entry[14]_reg/D
+    ring_in_data[1]    setup  rclk      2.429     2.429     2.474  u_ring.frame[0][4]_reg/D
+    enq_data[24]       hold   clk       1.455     1.455     1.629  desc_len[13]_reg/D
+    gnt_data[6]        output clk       3.645     3.655     3.905  gnt_data[6]
+    ring_out_data[4]   output rclk      1.184     1.195     1.392  ring_out_data[4]
 
 ::
 
     # fast corner, build/shp_eco/final.odb with final_fast.spef against build/shp_eco/views/shp_top_fast.lib
     port               arc    clock     model      bare       sdc  endpoint
-    enq_data[1]        setup  clk      -0.227    -0.227    -0.171  desc_flow[1]_reg/D
-    hl_data[0]         setup  clk      -0.139    -0.139    -0.083  u_hl.in_entry[0]_reg/D
-    ring_in_data[0]    setup  rclk      0.837     0.837     0.877  u_ring.byte_index[3]_reg/D
-    enq_data[18]       hold   clk       0.640     0.640     0.710  desc_len[7]_reg/D
-    gnt_data[16]       output clk       1.447     1.451     1.546  gnt_data[16]
-    ring_out_data[4]   output rclk      0.488     0.491     0.554  ring_out_data[4]
+    enq_data[3]        setup  clk      -0.253    -0.253    -0.200  desc_flow[3]_reg/D
+    hl_data[14]        setup  clk      -0.177    -0.177    -0.121  u_hl.in_entry[14]_reg/D
+    ring_in_data[0]    setup  rclk      0.855     0.855     0.899  u_ring.frame[0][4]_reg/D
+    enq_data[24]       hold   clk       0.635     0.635     0.704  desc_len[13]_reg/D
+    gnt_data[6]        output clk       1.413     1.416     1.509  gnt_data[6]
+    ring_out_data[4]   output rclk      0.479     0.482     0.545  ring_out_data[4]
