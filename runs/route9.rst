@@ -113,6 +113,20 @@ the ECO step began; the commits in between change the skew stage's comments, the
 final DEF equals the trial's but for the header lines. ``make signoff`` ended with ``13 passed, 0 open, 0
 failed``: SIGNOFF PASS for ``shp`` (28 checks) and ``shp_eco`` (29 checks), and every own check passed (scan flush
 of both revisions, four-state run, floorplan, reset fan-out, utilization, clock report, antenna, ECO check).
+Its figures were committed in ``runs/signoff.csv`` at bd92ad9, where every stage's content stamp of the build was
+computed again and none changed. ``signoff run signoff/shp.toml --release`` and ``signoff run signoff/shp_eco.toml
+--release`` (7 cores each) then ran on the same build at bd92ad9 and gave SIGNOFF PASS (29 and 30 checks, the
+record's 18 and 19 figures within 2%). Release 1.1 is commit bd92ad9.
+
+============================  ============  ==================================================
+step                          time (UTC)    result
+============================  ============  ==================================================
+layout, views                 16:15-18:30   pass
+ECO, ECO views                18:30-19:22   pass
+sign-off, base and ECO        19:22-20:14   SIGNOFF PASS shp (28 checks), shp_eco (29 checks)
+own checks                    19:22-19:44   pass
+release, base and ECO         20:28-20:46   SIGNOFF PASS shp (29 checks), shp_eco (30 checks)
+============================  ============  ==================================================
 
 ========================================  ================  ================
 figure (sign-off, slow corner unless      route-8           route-9

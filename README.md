@@ -17,10 +17,10 @@ the tests that cover them).
 
 ## Targets and results
 
-Both revisions are signed off on route-9: `make signoff` in a clean checkout with an empty `build/` at the pinned
-7 threads gave SIGNOFF PASS for `signoff/shp.toml` (28 checks) and `signoff/shp_eco.toml` (29 checks) with every
-project check passing (`runs/route9.rst`, layout route-9, its ECO eco-9). Release 1.1 is to be cut from this
-build once `signoff run ... --release` has passed on it.
+Release 1.1 is commit bd92ad9. Both revisions are signed off: `make signoff` in a clean checkout with an empty
+`build/` at the pinned 7 threads gave SIGNOFF PASS for `signoff/shp.toml` (28 checks) and `signoff/shp_eco.toml`
+(29 checks) with every project check passing, and then `signoff run ... --release` on the same build at bd92ad9
+gave SIGNOFF PASS for both (29 and 30 checks, record within 2%) (`runs/route9.rst`, layout route-9, its ECO eco-9).
 The figures below come from that run's sign-off reports unless the run column names another command. The slow
 corner is 1.08 V and 125 C with maximum RC, the fast one 1.32 V and -40 C with minimum RC, with 5% derates.
 Release 1.0 (commit ffd3fef, route-8) had 0.729 ns of register skew; the other targets were met there too
@@ -122,11 +122,12 @@ its reason in the commit: the RTL's own checks now wait for the first reset, bec
 state failed on them (`tests/unit/run_random_start.sh`). A later change to the RTL needs a reason from a report, a
 review or a failing test, named in its commit. Coverage runs in CI.
 
-Both revisions are signed off on route-9 (`runs/route9.rst`), and `signoff/pending` is empty. The build was
+Both revisions are signed off at release 1.1 (commit bd92ad9, `runs/route9.rst`), and `signoff/pending` is empty. The build was
 started in a clean checkout of commit 597eb0f and its checkout was moved forward to f46a12a while it ran: the commits
 in between change the skew stage's comments (before that stage began) and the ECO's scripts (before the ECO step
-began), and no other input of a layout stage. Release 1.0 is commit ffd3fef (route-8), with 0.729 ns of register
-skew; release 1.1 is to follow from route-9.
+began), and no other input of a layout stage. At bd92ad9 every stage's content stamp of the build was computed
+again and none changed, and the release runs followed. Release 1.1 is commit bd92ad9; release 1.0 (commit
+ffd3fef, route-8, with 0.729 ns of register skew) stays as it was stated.
 
 Closed (`runs/route9.rst`, `runs/route8.rst`, `runs/route7.rst`, `runs/repeat.rst`, `runs/workload.rst`,
 `runs/mutants.rst`, `runs/eco.rst`):
