@@ -44,9 +44,10 @@ Two more changes came out of the first build of that tree (a trial on route-8's 
 - After the skew stage one SRAM data input missed hold at the fast corner on the flow's extraction
   (``u_fsp.u_dfc.u_macro/B_DIN[22]``, -0.016 ns). It was the worst hold endpoint when the close stage's hold
   repair began (-0.018 ns on the finish stage's extraction), and the repair ended at +0.051 ns with four buffers,
-  none of them on that path; why its own timing saw the endpoint mended was not traced. The skew stage now also takes every hold endpoint under 0.02 ns on the
-  close stage's extraction and puts the smallest delay cell that brings it to 0.05 ns in front of it (here
-  ``sg13g2_dlygate4sd2_1`` before the macro pin's input buffer, +0.076 ns on that extraction).
+  none of them on that path; why its own timing saw the endpoint mended was not traced. The skew stage now also
+  takes every hold endpoint under 0.02 ns on the close stage's extraction and puts the smallest delay cell that
+  brings it to 0.05 ns in front of it (here ``sg13g2_dlygate4sd2_1`` before the macro pin's input buffer,
+  +0.076 ns on that extraction).
 
 The trial
 ---------
