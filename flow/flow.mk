@@ -113,6 +113,14 @@ utilization: $(BUILD_DIR)/final.odb
 	  || { tail -20 $(LOGS)/utilization.log; exit 1; }
 	@cat $(BUILD_DIR)/reports/utilization_final.txt
 
+# Clock arrival at the wheel's search-loop registers before and after the skew stage
+loop-clock: $(BUILD_DIR)/close.odb $(BUILD_DIR)/final.odb
+	for stage in close final; do \
+	  LOOP_STAGE=$$stage $(OPENROAD) flow/loop_clock.tcl > $(LOGS)/loop_clock_$$stage.log 2>&1 \
+	    || { tail -20 $(LOGS)/loop_clock_$$stage.log; exit 1; }; \
+	  cat $(BUILD_DIR)/reports/$${stage}_loop_clock.txt; \
+	done
+
 # CI: the flow through global placement, the early sign-off and the floorplan check
 ci-flow: $(BUILD_DIR)/gpl.odb
 	signoff run $(SIGNOFF_CONFIG) --early $(BUILD_DIR)/gpl.odb

@@ -152,8 +152,21 @@ stricter antenna run, worst ratio         none marked       200.1 (2 shapes)
 ========================================  ================  ================
 
 The base's worst setup path is ``u_wheel.t_q[0]`` to ``u_wheel.n_slot_q[0]`` (+0.037 ns). The shift setup figure
-fell from +2.393 ns; in the hand-off views' check its clk group keeps 28 ns, and the path that sets the figure
-was not read.
+fell from +2.393 ns. Its path, read in the sign-off report of the shift mode at the slow corner, is no clocked
+path: it is the recovery check of ``rst_n``, which scan mode passes around the synchronizer to every register's
+reset pin, bounded by the shift SDC's 20 ns maximum delay after 8 ns of input delay. The pin's input buffer
+(``sg13g2_buf_1``) drives 244 fF with 1.54 ns of slew, and the reset reaches ``u_regs.grants[26]`` through the
+bypass gate and nine further ``sg13g2_buf_1`` fanout buffers::
+
+     4  243.8799    1.5369    1.1235   11.2932 ^ input21129/X (sg13g2_buf_1)
+    11  155.6312    0.9847    1.0035   15.0288 ^ fanout22832/X (sg13g2_buf_1)
+                    0.2871    0.0030   18.0637 ^ u_regs.grants[26]_reg/RESET_B (sg13g2_sdfrbpq_1)
+                             -0.3037   19.6963   library recovery time
+                                        1.6325   slack (MET)
+
+The flow repairs this tree for slew and capacitance only, since its SDC leaves ``scan_mode`` free and times the
+functional mode, where the synchronizer stands in front of the registers. Route-8's sign-off report of the same
+mode was not kept, so which buffer of the tree changed between the two layouts was not read.
 
 ========================================  ================  ================
 ECO figure (sign-off)                     eco-8             eco-9
@@ -170,7 +183,38 @@ mutants, all / control                    27 of 30, 20/20   27 of 30, 20/20
 ========================================  ================  ================
 
 The ECO's worst setup path runs from ``ins_d_offset[1]`` to ``u_wheel.link_rd_addr_q[6]``. The flow's own count
-is 30 added, 101 moved and 22 resized (153).
+is 30 added, 101 moved and 22 resized (153). The 5 cells between the two counts are the antenna diodes
+(``sg13g2_antennanp``) that the ECO's antenna repair added. The flow counts every cell but fill, and sign-off's
+frozen check leaves the diodes out with the fill: its start and final instance lists (``frozen/start.txt`` and
+``final.txt`` of the ECO's sign-off folder) differ by 191 added names, of which 161 are fill cells, 5 diodes and
+25 buffers and delay cells.
+
+Search-loop clock arrival
+-------------------------
+
+The clock tree was built so that the registers of the wheel's search loop hang off one sub-root, and the aim was
+that launch and capture in the loop arrive within about 50 ps. ``make loop-clock`` (``flow/loop_clock.tcl``,
+added after this build and run on it) gives the late arrival at every loop register by group, on the close
+stage's database and extraction and on the final one. Before the skew stage, at the slow corner:
+
+==================  =====  ==============  =====  ==============
+group               count  min to max, ns  mean   5% to 95%, ns
+==================  =====  ==============  =====  ==============
+service slot T      7      2.165 - 2.186   2.183  2.165 - 2.186
+next slot           10     2.124 - 2.187   2.164  2.124 - 2.187
+slot T entry        35     2.119 - 2.146   2.137  2.120 - 2.145
+occupancy, single   256    1.992 - 2.187   2.161  2.125 - 2.181
+read addresses      20     2.124 - 2.187   2.150  2.124 - 2.187
+loop, all of these  328    1.992 - 2.187   2.158  2.124 - 2.184
+slot heads (gated)  1280   2.159 - 2.378   2.211  2.166 - 2.336
+==================  =====  ==============  =====  ==============
+
+327 of the 328 loop registers arrive within 68 ps (2.119 to 2.187 ns), and at the fast corner the same registers lie within 35 ps. The
+one stray is ``u_wheel.occ_q[20]``, at 1.992 ns: the tree builder hung its clock pin on the level-4 net
+``clknet_4_15__leaf_clk_tap_wheel`` beside four leaf buffers instead of on a leaf, so it skips one buffer and
+arrives 0.166 ns early. That costs setup only on paths into slot 20's occupancy bit, which are not among the
+worst. After the skew stage the loop spans 1.992 to 2.351 ns, because ``u_wheel.link_rd_addr_q[3]`` took a delay
+cell as useful skew (+0.19 ns), as the skew stage intends.
 
 Not checked here
 ----------------

@@ -78,6 +78,7 @@ Other targets:
 | `make synth floorplan scan pdn gpl place cts grt route finish close skew gds` | the flow stages, each saving a database in `build/shp/`; a stage reruns when the content of its inputs changes |
 | `make views`, `make eco-views` | hand-off views of each revision in its build folder's `views/`: GDS, abstract LEF, Liberty at the slow and fast corners (a session each), netlist, SPEF per corner, a stand-alone SDC per mode, each SDC checked in plain OpenSTA (`runs/views.rst`, `doc/integration.rst`) |
 | `make utilization` | utilization as the plan defines it, on the final layout |
+| `make loop-clock` | clock arrival at the wheel's search-loop registers by group, before and after the skew stage |
 | `make scan-flush`, `make eco-scan-flush` | shift through every scan chain of the routed netlist of each revision |
 | `make xcheck` | four-state Icarus run: no control output unknown after reset |
 | `make check-floorplan` | floorplan and scan targets on the placed database (also in CI) |
