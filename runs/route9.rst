@@ -165,8 +165,11 @@ bypass gate and nine further ``sg13g2_buf_1`` fanout buffers::
                                         1.6325   slack (MET)
 
 The flow repairs this tree for slew and capacitance only, since its SDC leaves ``scan_mode`` free and times the
-functional mode, where the synchronizer stands in front of the registers. Route-8's sign-off report of the same
-mode was not kept, so which buffer of the tree changed between the two layouts was not read.
+functional mode, where the synchronizer stands in front of the registers. OpenSTA on each layout's final database with
+the flow's slow extraction and the shift SDC gives the same path at +2.392 ns for route-8 (built on this machine
+from its scripts) and +1.631 ns for route-9. The difference is one buffer: in route-9 a fanout repair put
+``fanout22846`` (``sg13g2_buf_1``, 0.721 ns) in series between the input buffer and the bypass gate. The path keeps
+1.6 ns, and the flow was not changed for it.
 
 ========================================  ================  ================
 ECO figure (sign-off)                     eco-8             eco-9
@@ -194,8 +197,9 @@ Search-loop clock arrival
 
 The clock tree was built so that the registers of the wheel's search loop hang off one sub-root, and the aim was
 that launch and capture in the loop arrive within about 50 ps. ``make loop-clock`` (``flow/loop_clock.tcl``,
-added after this build and run on it) gives the late arrival at every loop register by group, on the close
-stage's database and extraction and on the final one. Before the skew stage, at the slow corner:
+written after this build) gives the late arrival at every loop register by group, on the close stage's database
+and extraction and on the final one. It was run on this build and on the release 1.2 build, with identical
+reports (``runs/route9_loop_clock.txt``). Before the skew stage, at the slow corner:
 
 ==================  =====  ==============  =====  ==============
 group               count  min to max, ns  mean   5% to 95%, ns
