@@ -160,7 +160,7 @@ static IR drop             3% of 1.2 V (36 mV) a rail  0.07% (0.82 mV), worst ra
 power, sustained workload  none                        68.1 mW, typical corner, window 1,816.2 to 1,910.5 us
 =========================  ==========================  ===========================================================
 
-The figures are sign-off's on route-9, the release 1.1 build of both revisions (Route-9: a clock gate for each
+The figures are sign-off's on route-9, the release 1.2 build of both revisions (Route-9: a clock gate for each
 group of its registers); the ECO revision reads the same IR drop and 68.07 mW.
 
 Test
@@ -217,7 +217,7 @@ ECO       ``make eco``, ``make eco-views``    ``build/shp_eco/views/``  +0.059 n
 ========  ==================================  ========================  =========================
 
 ``make eco`` takes the base's final database of the same build folder, and ``make eco-signoff`` judges the ECO.
-Both revisions are signed off at release 1.1. Setup and hold are met at every corner in both modes (Hand-off
+Both revisions are signed off at release 1.2. Setup and hold are met at every corner in both modes (Hand-off
 timing, base revision (route-9), and Hand-off timing, ECO revision). The base's worst setup endpoint, inside the
 wheel, has 37 ps at the slow corner. On the flow's own extraction and constraints the outputs keep 2.49 ns of
 setup slack at the slow corner under the budgets above (``gnt_data[6]``).

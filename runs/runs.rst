@@ -28,12 +28,14 @@ route-8    867d4cc (flow ac5829a)   sign-off     +0.085     0.000        +0.049 
 eco-8      ECO patch (b3de0ca)      sign-off     +0.056     0.000        +0.049        0         0      747,888
 route-9    867d4cc (flow f46a12a)   sign-off     +0.037     0.000        +0.046        0         0      749,647
 eco-9      ECO patch (f46a12a)      sign-off     +0.059     0.000        +0.046        0         0      750,048
+route-9r   867d4cc (flow 63e8ecf)   sign-off     +0.037     0.000        +0.046        0         0      749,647
+eco-9r     ECO patch (63e8ecf)      sign-off     +0.059     0.000        +0.046        0         0      750,048
 =========  =======================  ===========  =========  ===========  ============  ========  =====  ==============
 
 Records: ``synth_size.rst`` (synth-256, synth-128), ``place_first.rst`` (place-1, and place-2 with its fix),
 ``signoff_first.rst`` (route-2 and route-3), ``signoff_route4.rst`` (route-4), ``signoff_route5.rst``
 (route-5), ``route6.rst`` (route-6a and route-6), ``route7.rst`` (route-7 and eco-7), ``route8.rst`` (the release 1.0 run, route-8 and eco-8), ``route9.rst``
-(clock gate copies, the release 1.1 run, route-9 and eco-9), ``repeat.rst`` (repeatable builds), ``workload.rst``,
+(clock gate copies, the release 1.1 run, route-9 and eco-9), ``release12.rst`` (route-9r and eco-9r), ``repeat.rst`` (repeatable builds), ``workload.rst``,
 ``mutants.rst``, ``antenna_route5.rst``, ``views.rst``, ``eco.rst`` (the ECO revision), ``scan_flush.rst``.
 place-2 added ``repair_timing`` at both corners after detailed placement (commit a270d2a), which took the slow
 corner from -1.00 to -0.03 ns. cts-1 (commit 7ad6785) built both trees with the SRAM clock pins 0.63 ns ahead of
@@ -69,3 +71,6 @@ checkout. Both revisions gave SIGNOFF PASS; eco-7 is the tail reinsertion ECO on
 route-8 is route-7's layout with the skew stage also taking the loop's registers that passed by under 0.05 ns,
 built and judged by ``make signoff`` in a clean checkout with every project check passing; it is release 1.0.
 eco-8 is the ECO on it, with the patch builder's hash seed fixed, and 93 cells changed by sign-off's count.
+
+route-9r and eco-9r are route-9's scripts built and judged again by one ``make signoff`` in a fresh clone of commit
+63e8ecf; both revisions gave SIGNOFF PASS with the same final DEFs and figures as route-9, and this is release 1.2.

@@ -17,11 +17,13 @@ the tests that cover them).
 
 ## Targets and results
 
-Release 1.1 is commit bd92ad9. Both revisions are signed off: `make signoff` in a clean checkout with an empty
-`build/` at the pinned 7 threads gave SIGNOFF PASS for `signoff/shp.toml` (28 checks) and `signoff/shp_eco.toml`
-(29 checks) with every project check passing, and then `signoff run ... --release` on the same build at bd92ad9
-gave SIGNOFF PASS for both (29 and 30 checks, record within 2%) (`runs/route9.rst`, layout route-9, its ECO eco-9).
-The figures below come from that run's sign-off reports unless the run column names another command. The slow
+Release 1.2 is commit 63e8ecf. Both revisions are signed off: one `make signoff` in a fresh clone of that commit
+with an empty `build/` at the pinned 7 threads, with nothing in the checkout changed while it ran, gave SIGNOFF PASS
+for `signoff/shp.toml` (28 checks) and `signoff/shp_eco.toml` (29 checks) with every project check passing, and
+then `signoff run ... --release` on the same build at 63e8ecf gave SIGNOFF PASS for both (29 and 30 checks, record
+within 2%) (`runs/release12.rst`; layout route-9, its ECO eco-9, `runs/route9.rst`). That build's databases, final
+DEFs and sign-off figures equal those of route-9's first build, which was release 1.1 (commit bd92ad9). The figures
+below come from the release 1.2 run's sign-off reports unless the run column names another command. The slow
 corner is 1.08 V and 125 C with maximum RC, the fast one 1.32 V and -40 C with minimum RC, with 5% derates.
 Release 1.0 (commit ffd3fef, route-8) had 0.729 ns of register skew; the other targets were met there too
 (`runs/route8.rst`).
@@ -92,8 +94,9 @@ Other targets:
 from empty at the pinned 7 threads gave byte-identical netlists and databases through the cts stage and the same
 layout (DEF and routing guides) through the close stage; the skew stage and the ECO gave the same final DEF on a
 copy and in the release run (`runs/repeat.rst`, `runs/route8.rst`). Route-9's release build gave the same final
-DEF as its trial, stage by stage from the same placement, and route-8's scripts on a second machine gave route-8's
-figures to the digit (`runs/route9.rst`, `runs/repeat.rst`).
+DEF as its trial, stage by stage from the same placement, release 1.2's build from empty gave route-9's
+databases through cts, final DEFs and sign-off figures again, and route-8's scripts on a second machine gave
+route-8's figures to the digit (`runs/route9.rst`, `runs/release12.rst`, `runs/repeat.rst`).
 
 ## The functional change
 
@@ -123,14 +126,13 @@ its reason in the commit: the RTL's own checks now wait for the first reset, bec
 state failed on them (`tests/unit/run_random_start.sh`). A later change to the RTL needs a reason from a report, a
 review or a failing test, named in its commit. Coverage runs in CI.
 
-Both revisions are signed off at release 1.1 (commit bd92ad9, `runs/route9.rst`), and `signoff/pending` is empty. The build was
-started in a clean checkout of commit 597eb0f and its checkout was moved forward to f46a12a while it ran: the commits
-in between change the skew stage's comments (before that stage began) and the ECO's scripts (before the ECO step
-began), and no other input of a layout stage. At bd92ad9 every stage's content stamp of the build was computed
-again and none changed, and the release runs followed. Release 1.1 is commit bd92ad9; release 1.0 (commit
-ffd3fef, route-8, with 0.729 ns of register skew) stays as it was stated.
+Both revisions are signed off at release 1.2 (commit 63e8ecf, `runs/release12.rst`), and `signoff/pending` is
+empty. Release 1.1 (commit bd92ad9) was judged on a build whose checkout was moved forward from 597eb0f to f46a12a
+while it ran; release 1.2 repeats that layout from one clean checkout of one commit, with the same results.
+Release 1.0 (commit ffd3fef, route-8, with 0.729 ns of register skew) stays as it was stated. Later commits add
+reports and records only; no layout stage's input has changed since 63e8ecf.
 
-Closed (`runs/route9.rst`, `runs/route8.rst`, `runs/route7.rst`, `runs/repeat.rst`, `runs/workload.rst`,
+Closed (`runs/release12.rst`, `runs/route9.rst`, `runs/route8.rst`, `runs/route7.rst`, `runs/repeat.rst`, `runs/workload.rst`,
 `runs/mutants.rst`, `runs/eco.rst`):
 - register skew: 0.415 ns at the slow corner after routing (0.729 ns in release 1.0), by a copy of a clock gate
   for each distant group of its registers; the late head registers of slot 108 now arrive with the rest;
@@ -146,7 +148,12 @@ Closed (`runs/route9.rst`, `runs/route8.rst`, `runs/route7.rst`, `runs/repeat.rs
 - the clock tree is built from the floorplan: 425 hold buffers against 1,730, SRAM lead 0.61 ns;
 - every SRAM input is driven by a buffer beside its pin: worst slew 0.140 ns against 0.595;
 - the stricter antenna run marks two gate shapes at a ratio of 200.1, under the 220 that may stand;
-- the two control mutants that survived (108 and, in the ECO revision, 92) are killed by new test phases.
+- the two control mutants that survived (108 and, in the ECO revision, 92) are killed by new test phases;
+- the search loop's clock: before the skew stage 327 of its 328 registers arrive within 68 ps at the slow corner
+  (`make loop-clock`, `runs/route9_loop_clock.txt`);
+- the shift mode's worst path (+1.633 ns) is the raw reset's recovery through the scan bypass, and it lost 0.76 ns
+  against route-8 to one fanout buffer in series; the flow's ECO count exceeds sign-off's by the 5 antenna diodes
+  that sign-off leaves out (`runs/route9.rst`).
 
 Open:
 - mutants: three survivors are equivalent in functional mode and one is killed only in the ECO revision
@@ -154,7 +161,9 @@ Open:
 - the finish, close and ECO setup repairs run without buffer removal, and the ECO's may run a second time without
   rebuffering, because the resizer stopped on incremental global routes (GRT-0013, RSZ-0074); why its route of
   one ECO net misses a load was not traced;
-- route-7's record gave the scan shift setup at the slow corner as +2.769 ns; its sign-off report read
-  +2.393 ns.
+- one loop register, `u_wheel.occ_q[20]`, arrives 0.166 ns early, because the tree builder hung it on a level-4
+  clock net beside four leaf buffers; the flow does not yet move such sinks onto a leaf;
+- why the close stage's hold repair reported an SRAM input mended that the next extraction missed was not traced;
+  the skew stage's hold step covers it.
 
 No item is pending as a fault of the sign-off command, and no limit misstates the requirements.
