@@ -63,6 +63,7 @@ signoff_step signoff-eco signoff/shp_eco.toml --record &
   step utilization make utilization THREADS="$THREADS"
   step clock-report test -s build/shp/reports/final_clock.txt
   cat build/shp/reports/final_clock.txt 2>/dev/null
+  step loop-clock make loop-clock THREADS="$THREADS"
   step antenna make antenna
   step eco-check make check-eco
 ) > build/own_checks.log 2>&1 &

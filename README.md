@@ -88,7 +88,7 @@ Other targets:
 | `make eco`, `make eco-signoff` | the ECO revision on the routed base in `build/shp_eco/`, and its sign-off |
 | `make check-eco` | the 11 macros of the ECO layout in the base's places, and added + moved + resized cells within 200 |
 | `make antenna` | the kit's antenna deck read strictly (no credit for a diode that only a higher metal joins) on the final GDS; fails above a ratio of 220 |
-| `make signoff` | the layout, views and ECO from a clean checkout, then both sign-off runs (recording their figures) and the project's own checks side by side; about 4 hours |
+| `make signoff` | the layout, views and ECO from a clean checkout, then both sign-off runs (recording their figures) and the project's own checks side by side; 3.5 to 4 hours |
 
 `build/` may be a link to a cache folder and is not tracked. Every result is rebuilt from the committed files. Builds
 from empty at the pinned 7 threads gave byte-identical netlists and databases through the cts stage and the same
