@@ -130,7 +130,8 @@ Both revisions are signed off at release 1.2 (commit 63e8ecf, `runs/release12.rs
 empty. Release 1.1 (commit bd92ad9) was judged on a build whose checkout was moved forward from 597eb0f to f46a12a
 while it ran; release 1.2 repeats that layout from one clean checkout of one commit, with the same results.
 Release 1.0 (commit ffd3fef, route-8, with 0.729 ns of register skew) stays as it was stated. Later commits add
-reports and records only; no layout stage's input has changed since 63e8ecf.
+the loop clock report and records; no layout stage's input has changed since 63e8ecf, and `make loop-clock`
+in the release build's checkout at the later commits rebuilt no stage.
 
 Closed (`runs/release12.rst`, `runs/route9.rst`, `runs/route8.rst`, `runs/route7.rst`, `runs/repeat.rst`, `runs/workload.rst`,
 `runs/mutants.rst`, `runs/eco.rst`):
@@ -162,7 +163,7 @@ Open:
   rebuffering, because the resizer stopped on incremental global routes (GRT-0013, RSZ-0074); why its route of
   one ECO net misses a load was not traced;
 - one loop register, `u_wheel.occ_q[20]`, arrives 0.166 ns early, because the tree builder hung it on a level-4
-  clock net beside four leaf buffers; the flow does not yet move such sinks onto a leaf;
+  clock net beside four leaf buffers; the flow leaves such sinks where the tree builder puts them;
 - why the close stage's hold repair reported an SRAM input mended that the next extraction missed was not traced;
   the skew stage's hold step covers it.
 
