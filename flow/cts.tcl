@@ -317,6 +317,81 @@ foreach inst [$block getInsts] {
   }
 }
 
+# Registers on branch nets. The builder hangs a register that no cluster took on the
+# net that feeds the leaf buffers, one buffer level early (route-9: u_wheel.occ_q[20]
+# 0.166 ns ahead of the search loop's mean). Each such register moves to the nearest
+# leaf of that net with room under the fanout limit, or else behind a buffer of the
+# leaves' kind placed beside it.
+set branch_registers {}
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} continue
+  set registers {}
+  set leaves {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set inst [$iterm getInst]
+    if {[string match clkbuf_leaf_* [$inst getName]]} {
+      lappend leaves $inst
+    } elseif {[string match sg13g2_sdf* [[$inst getMaster] getName]]} {
+      lappend registers $iterm
+    }
+  }
+  if {[llength $registers] && [llength $leaves]} {
+    lappend branch_registers [list $net $registers $leaves]
+  }
+}
+proc leaf_loads {leaf} {
+  set count 0
+  foreach iterm [[[$leaf findITerm X] getNet] getITerms] {
+    if {[$iterm isInputSignal]} { incr count }
+  }
+  return $count
+}
+set branch_moves 0
+set branch_buffers 0
+foreach entry $branch_registers {
+  lassign $entry net registers leaves
+  set unplaced {}
+  foreach iterm $registers {
+    lassign [[$iterm getInst] getLocation] x y
+    set nearest ""
+    foreach leaf $leaves {
+      if {[leaf_loads $leaf] >= 8} continue
+      lassign [$leaf getLocation] leaf_x leaf_y
+      set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
+      if {$nearest eq "" || $distance < $best} {
+        set nearest $leaf
+        set best $distance
+      }
+    }
+    if {$nearest eq ""} {
+      lappend unplaced $iterm
+      continue
+    }
+    $iterm disconnect
+    $iterm connect [[$nearest findITerm X] getNet]
+    incr branch_moves
+  }
+  if {![llength $unplaced]} continue
+  set pins {}
+  set xs {}
+  set ys {}
+  foreach iterm $unplaced {
+    lappend pins [sta::find_pin "[[$iterm getInst] getName]/CLK"]
+    lassign [[$iterm getInst] getLocation] x y
+    lappend xs $x
+    lappend ys $y
+  }
+  set master [[[lindex $leaves 0] getMaster] getName]
+  insert_buffer -buffer_cell $master -net [sta::find_net [$net getName]] -load_pins $pins \
+    -buffer_name clk_branch_$branch_buffers -net_name clk_branch_$branch_buffers
+  foreach iterm [[[lindex $unplaced 0] getNet] getITerms] {
+    if {[$iterm isOutputSignal]} { set buffer [$iterm getInst] }
+  }
+  $buffer setLocation [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}] [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
+  incr branch_buffers
+}
+
 # Stray leaf registers. A leaf of a small gated tree can take a register hundreds of
 # microns from the rest, which the router then takes round a macro (0.41 pF and 518 ps
 # of clock slew at the typical corner on one leaf). Registers more than 400 um from
@@ -524,6 +599,8 @@ puts $lead_report "fanout_split_buffers $splits"
 puts $lead_report "tree_buffers_moved $moved_buffers"
 puts $lead_report "gate_delay_cells $gate_delays"
 puts $lead_report "stray_leaf_buffers $stray_buffers"
+puts $lead_report "branch_registers_moved $branch_moves"
+puts $lead_report "branch_register_buffers $branch_buffers"
 close $lead_report
 
 # Port budgets now count from the tree's mean arrival
