@@ -1,9 +1,8 @@
 Design review
 =============
 
-The plan was reviewed before design work by readers who had no part in it and who were given only the
-requirements and the plan. They worked concrete cases through it and reported the faults that they could show.
-A second reading of the plan later added the cases S1 to S5. Each row below gives the failing case, its severity,
+The plan was reviewed before design work against the requirements alone, by working concrete cases through it,
+and only faults with a failing case were kept. A second reading of the plan later added the cases S1 to S5. Each row below gives the failing case, its severity,
 what the specification now does about it, and the test or run that covers it. Test names are the runs of the
 top-level testbench (``+test=NAME``).
 
@@ -60,8 +59,9 @@ top-level testbench (``+test=NAME``).
    * - R7
      - The last-refill time of a bucket wraps, so a flow idle past the wrap refills by the remainder only.
      - serious
-     - The background engine refreshes both buckets of every flow at least once in 32,768 cycles, under half the
-       262,144-cycle wrap of bucket time.
+     - The background engine visits every flow at least once in 32,768 cycles and refreshes each bucket whose
+       elapsed time has reached 4,096 time units, so no bucket goes untouched for more than 98,304 cycles, under
+       half the 262,144-cycle wrap of bucket time.
      - ``idle_wrap``
    * - R8
      - A ring reset clears the held address and data while the core samples them, and a mixed word is written.
@@ -72,7 +72,7 @@ top-level testbench (``+test=NAME``).
      - Row N memories with a transport stage each way return data after the marking that needs it.
      - moderate
      - Row N is addressed straight from band S, with one return stage beside the macro.
-     - placed timing of the row N read paths
+     - sign-off setup timing of the routed layout, in which the row N read paths pass at the slow corner
    * - R10
      - The head-length word needs 36 bits with pending flags.
      - moderate
@@ -82,7 +82,8 @@ top-level testbench (``+test=NAME``).
      - SRAM inputs need about 0.85 ns of hold at the slow corner, so about 600 inputs would need hold buffers.
      - moderate
      - The macros' clock pins are reached about 0.6 ns before the registers beside them.
-     - hold slack at the SRAM inputs and hold-buffer count after the clock tree
+     - the clock tree stage's SRAM lead and SRAM input hold reports, and the hold-buffer count of
+       ``make utilization``
    * - R12
      - A transfer in the cycle in which a reset asserts has no outcome, and scan shifting through a reset
        synchronizer resets the chain.
@@ -102,7 +103,8 @@ top-level testbench (``+test=NAME``).
      - serious
      - Flip-flops that drive SRAM pins have no asynchronous reset, and their enables are cleared synchronously
        (plan, section Clocks and resets).
-     - netlist check that no SRAM input is driven from a flip-flop with an asynchronous reset
+     - ``make check-sram-drivers``, which fails where a flip-flop with an asynchronous reset reaches an SRAM
+       input, and ``make check-reset-fanout``
    * - S3
      - A flow parked after a grant returns to the wheel only after the buffer manager answers, past the limit of
        eight cycles, and then at slot T instead of its eligible slot.

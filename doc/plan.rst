@@ -354,7 +354,11 @@ Each reset passes through ``shp_rst_sync``, a two-stage synchronizer for both ed
 the second rising edge at which the pin is sampled low and releases at the second at which it is sampled high.
 ``scan_mode`` bypasses it. Every internal flip-flop therefore enters and leaves reset just after a clock edge, as a
 timed signal, so a reset that asserts close to a clock edge never moves a macro pin inside its setup or hold window,
-and the configuration memories keep their contents. Flip-flops that drive SRAM pins have no reset at all. Only the
+and the configuration memories keep their contents. Flip-flops that drive SRAM pins have no reset at all, because
+a path through a flip-flop's clear arc is not timed at sign-off. The wheel's pop (``pop_valid``, ``pop_flow``) is
+reset for the pipeline and reaches the macros' read enables and addresses through copies without a reset
+(``pin_pop_valid``, ``pin_pop_flow``), loaded at the same edges. ``make check-sram-drivers`` fails where a flip-flop
+with an asynchronous reset reaches a macro input. Only the
 two handshake outputs ``enq_ready`` and ``gnt_valid`` are also cleared at once by the raw ``rst_n``, so that no
 transfer takes place in the cycle in which the reset asserts. Their data inputs are low while the internal reset
 is asserted, so their asynchronous release is safe.

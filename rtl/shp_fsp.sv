@@ -24,6 +24,8 @@ module shp_fsp #(
 
   input  logic          pop_valid,
   input  logic [9:0]    pop_flow,
+  input  logic          pin_pop_valid,
+  input  logic [9:0]    pin_pop_flow,
   input  logic [AW-1:0] gap,
   output logic          ins_d_valid,
   output logic [9:0]    ins_d_flow,
@@ -453,7 +455,7 @@ module shp_fsp #(
 
   logic [9:0] read_addr;
 
-  assign read_addr = pin_odd ? pop_flow : e_read_flow;
+  assign read_addr = pin_odd ? pin_pop_flow : e_read_flow;
 
   // ---------------------------------------------------------------------------
   // Memories, with their read-data capture registers
@@ -465,9 +467,9 @@ module shp_fsp #(
   logic [63:0] rd_cfg_shp;
   logic [31:0] rd_cfg_aqm;
 
-  assign en_cfg_shp = pop_valid || e_read_shp;
+  assign en_cfg_shp = pin_pop_valid || e_read_shp;
   assign we_cfg_shp = e_read_shp && e_write_cfg;
-  assign en_cfg_aqm = pop_valid || e_read_aqm;
+  assign en_cfg_aqm = pin_pop_valid || e_read_aqm;
   assign we_cfg_aqm = e_read_aqm && e_write_cfg;
 
   shp_sram_sp1024x64 u_cfg_shp (
@@ -606,7 +608,7 @@ module shp_fsp #(
 
   shp_sram_tp1024x32 u_bkt_s (
     .clk     (clk),
-    .rd_en   (pop_valid || e_read_bkt),
+    .rd_en   (pin_pop_valid || e_read_bkt),
     .rd_addr (read_addr),
     .rd_data (rd_bkt_s),
     .wr_en   (pin_bkt_s_en),
@@ -617,7 +619,7 @@ module shp_fsp #(
 
   shp_sram_tp1024x32 u_bkt_p (
     .clk     (clk),
-    .rd_en   (pop_valid || e_read_bkt),
+    .rd_en   (pin_pop_valid || e_read_bkt),
     .rd_addr (read_addr),
     .rd_data (rd_bkt_p),
     .wr_en   (pin_bkt_p_en),
@@ -628,7 +630,7 @@ module shp_fsp #(
 
   shp_sram_tp1024x32 u_occ_c (
     .clk     (clk),
-    .rd_en   (pop_valid || e_read_occ_c),
+    .rd_en   (pin_pop_valid || e_read_occ_c),
     .rd_addr (read_addr),
     .rd_data (rd_occ_c),
     .wr_en   (pin_occ_c_en),
@@ -639,7 +641,7 @@ module shp_fsp #(
 
   shp_sram_tp1024x32 u_occ_l (
     .clk     (clk),
-    .rd_en   (pop_valid || e_read_occ_l),
+    .rd_en   (pin_pop_valid || e_read_occ_l),
     .rd_addr (read_addr),
     .rd_data (rd_occ_l),
     .wr_en   (pin_occ_l_en),
@@ -650,7 +652,7 @@ module shp_fsp #(
 
   shp_sram_tp1024x32 u_hlen (
     .clk     (clk),
-    .rd_en   (pop_valid),
+    .rd_en   (pin_pop_valid),
     .rd_addr (read_addr),
     .rd_data (rd_hlen),
     .wr_en   (pin_hlen_en),
@@ -661,7 +663,7 @@ module shp_fsp #(
 
   shp_sram_tp1024x32 u_aqm_st (
     .clk     (clk),
-    .rd_en   (pop_valid || e_read_state),
+    .rd_en   (pin_pop_valid || e_read_state),
     .rd_addr (read_addr),
     .rd_data (rd_state),
     .wr_en   (pin_state_en),
@@ -672,7 +674,7 @@ module shp_fsp #(
 
   shp_sram_tp1024x32 u_dfc (
     .clk     (clk),
-    .rd_en   (pop_valid),
+    .rd_en   (pin_pop_valid),
     .rd_addr (read_addr),
     .rd_data (rd_dfc),
     .wr_en   (pin_dfc_en),
@@ -1263,6 +1265,8 @@ module shp_fsp #(
         else $error("fsp: decision and lane E read one port in one cycle");
       assert (!pop_valid || pin_odd)
         else $error("fsp: decision read at an even edge");
+      assert (pin_pop_valid == pop_valid && (!pop_valid || pin_pop_flow == pop_flow))
+        else $error("fsp: macro pin copy of the pop out of step");
       assert (pin_odd == odd)
         else $error("fsp: pin phase out of step with the cycle count");
       assert (!(e_read_shp || e_read_aqm || e_read_bkt || e_read_occ_c || e_read_occ_l || e_read_state) || !pin_odd)

@@ -71,6 +71,8 @@ module shp_top #(
   logic          search_en;
   logic          pop_valid;
   logic [9:0]    pop_flow;
+  logic          pin_pop_valid;
+  logic [9:0]    pin_pop_flow;
   logic [AW-1:0] gap;
   logic          ins_d_valid;
   logic [9:0]    ins_d_flow;
@@ -150,6 +152,8 @@ module shp_top #(
     .search_en        (search_en),
     .pop_valid        (pop_valid),
     .pop_flow         (pop_flow),
+    .pin_pop_valid    (pin_pop_valid),
+    .pin_pop_flow     (pin_pop_flow),
     .gap              (gap),
     .ins_d_valid      (ins_d_valid),
     .ins_d_flow       (ins_d_flow),
@@ -203,6 +207,8 @@ module shp_top #(
     .search_en    (search_en),
     .pop_valid    (pop_valid),
     .pop_flow     (pop_flow),
+    .pin_pop_valid (pin_pop_valid),
+    .pin_pop_flow  (pin_pop_flow),
     .gap          (gap),
     .ins_d_valid  (ins_d_valid),
     .ins_d_flow   (ins_d_flow),

@@ -16,6 +16,8 @@ module shp_wheel #(
   input  logic          search_en,
   output logic          pop_valid,
   output logic [9:0]    pop_flow,
+  output logic          pin_pop_valid,
+  output logic [9:0]    pin_pop_flow,
   output logic [AW-1:0] gap,
   input  logic          ins_d_valid,
   input  logic [9:0]    ins_d_flow,
@@ -569,6 +571,16 @@ module shp_wheel #(
       link_wr_prev_q <= link_wr_q;
       slot_rd_addr_b_q <= slot_rd_addr_q;
       slot_wr_prev_q <= slot_wr_q;
+    end
+  end
+
+  // Copies of the pop for the macro pins. A core reset must not move an SRAM's enable or
+  // address inside its setup and hold window, so these take no asynchronous reset and
+  // follow the pop at the next edge.
+  always_ff @(posedge clk) begin
+    pin_pop_valid <= t_pop | move;
+    if (t_pop | move) begin
+      pin_pop_flow <= pop_flow_d;
     end
   end
 

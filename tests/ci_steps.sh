@@ -24,6 +24,7 @@ step traces make test-cases
 step unit make test-unit
 step function make signoff-function
 step flow make ci-flow
+step sram-drivers make check-sram-drivers
 
 echo "failed steps:${failures:- none}"
 echo "$passed passed, $failed failed"

@@ -60,6 +60,8 @@ signoff_step signoff-eco signoff/shp_eco.toml --record &
   step xcheck make xcheck
   step floorplan make check-floorplan THREADS="$THREADS"
   step reset-fanout make check-reset-fanout
+  step sram-drivers make check-sram-drivers SRAM_NETLIST=build/shp/views/shp_top.v
+  step eco-sram-drivers make check-sram-drivers SRAM_NETLIST=build/shp_eco/views/shp_top.v
   step utilization make utilization THREADS="$THREADS"
   step clock-report test -s build/shp/reports/final_clock.txt
   cat build/shp/reports/final_clock.txt 2>/dev/null

@@ -20,13 +20,18 @@ signoff-function:
 ci:
 	bash tests/ci_steps.sh
 
-.PHONY: xcheck check-reset-fanout
+.PHONY: xcheck check-reset-fanout check-sram-drivers
 
 xcheck:
 	bash tests/xcheck/run_xcheck.sh
 
 check-reset-fanout: build/shp/synth.v
 	NETLIST=build/shp/synth.v sta -no_splash -exit tests/netlist/check_reset_fanout.tcl
+
+# The netlist may also be a final one (views/shp_top.v of either revision)
+SRAM_NETLIST ?= build/shp/synth.v
+check-sram-drivers: $(SRAM_NETLIST)
+	NETLIST=$(SRAM_NETLIST) sta -no_splash -exit tests/netlist/check_sram_drivers.tcl
 
 # Full sign-off from the committed files; hours, so outside CI
 .PHONY: signoff

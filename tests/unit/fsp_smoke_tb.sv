@@ -70,7 +70,7 @@ module fsp_smoke_tb;
   logic          enq_drop;
   logic          ret_unmatched;
 
-  shp_fsp #(.NS(NS)) u_fsp (.*, .test_en(1'b0));
+  shp_fsp #(.NS(NS)) u_fsp (.*, .test_en(1'b0), .pin_pop_valid(pop_valid), .pin_pop_flow(pop_flow));
 
   // ---------------------------------------------------------------------------
   // Wheel: slot lists, T and W, as in the plan's Wheel section

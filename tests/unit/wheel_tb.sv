@@ -19,6 +19,8 @@ module wheel_tb;
   logic [9:0]    ins_e_flow = '0;
   logic          pop_valid;
   logic [9:0]    pop_flow;
+  logic          pin_pop_valid;
+  logic [9:0]    pin_pop_flow;
   logic [AW-1:0] gap;
 
   shp_wheel #(
@@ -33,6 +35,8 @@ module wheel_tb;
     .search_en    (search_en),
     .pop_valid    (pop_valid),
     .pop_flow     (pop_flow),
+    .pin_pop_valid (pin_pop_valid),
+    .pin_pop_flow  (pin_pop_flow),
     .gap          (gap),
     .ins_d_valid  (ins_d_valid),
     .ins_d_flow   (ins_d_flow),
@@ -404,6 +408,11 @@ module wheel_tb;
       if ($isunknown(pop_valid) || $isunknown(gap) || (pop_valid === 1'b1 && $isunknown(pop_flow))) begin
         errors = errors + 1;
         $display("cycle %0d: unknown output, pop %b flow %b gap %b", cyc, pop_valid, pop_flow, gap);
+      end
+      if (pin_pop_valid !== pop_valid || (pop_valid && pin_pop_flow !== pop_flow)) begin
+        errors = errors + 1;
+        $display("cycle %0d: macro pin copy %b flow %0d, pop %b flow %0d", cyc, pin_pop_valid, pin_pop_flow,
+                 pop_valid, pop_flow);
       end
       if (pop_valid != (exp_valid != 0) || (exp_valid != 0 && int'(pop_flow) != exp_flow)) begin
         errors = errors + 1;
