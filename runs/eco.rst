@@ -90,7 +90,7 @@ sinks (``u_wheel.ent_t_q`` q0, q1 and their tags)
 The last one is the builder's own check on 49,152 patterns, and it stops the ECO before any database edit. Those
 fields are what the base's prepend (``pre_t``) writes. The patch ties every load of the one net that has
 ``pre_t``'s function low, so the new netlist evidently folds part of the prepend into gates that no single
-anchor net feeds; this was found at the end of the session and not traced further. The ECO revision has no
+anchor net feeds. This was not traced further. The ECO revision has no
 layout on route-6, so its sign-off, views and checks did not run.
 
 On route-6 with the skew stage

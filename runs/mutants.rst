@@ -32,8 +32,9 @@ meet T's last flow. Sign-off on a copy with the ECO patches applied drew the sam
 ``overload`` (27 of 30). On a hand-mutated copy of the ECO RTL the new phase alone fails the bench, as do the ECO
 traces of ``heavy`` and ``races``.
 
-Mutants 11 and 21 could differ only in capture cycles, where the grant contents are not stated. In the workload's
-capture window their outputs are identical, line for line, to those of the unmutated design.
+Mutants 11 and 21 could differ only in scan capture cycles, where the grant contents are not stated, and the
+bench runs in functional mode only. Neither reasoning above was checked by a proof or a simulation of the mutated
+netlist, so the three survivors stay listed.
 
 Control mutants 108 and 92
 --------------------------
@@ -42,13 +43,13 @@ Two control mutants were left: 108 (``u_cfg_cdc.refused`` stuck at 0 where it ga
 and 92 (``single_q[10]`` stuck at 0 where the find reads it) in the ECO draw only. Neither is equivalent, and both
 now have a test.
 
-Mutant 108 lets a refused access to space 0 reach the register file. Every refused register access in the bench
-was a read or named an index outside the table, which the register file ignores anyway, so nothing showed it. The
-interface specification (section Configuration ring) refuses every access while the core clears its memories, and
-the model does not do a write that it answers with an error unless a core reset cut it. ``reset_core`` now writes
-11 to ``CONTROL`` during the clear (answered with the error bit in cycle 265) and reads ``CONTROL`` back as 6 at
-its end. With the mutant the write goes through, slots last 2,048 cycles instead of 64, and the grants leave the
-trace about 70 cycles after cycle 1,024.
+Mutant 108 lets a refused access to space 0 reach the register file. Every refused register access in the bench was
+a read or named an index outside the table, which the register file ignores anyway, so nothing showed it. The
+specification (Interface of the shaper, section Configuration ring) refuses every access while the core clears its
+memories, and the model does not do a write that it answers with an error unless a core reset cut it.
+``reset_core`` now writes 11 to ``CONTROL`` during the clear (answered with the error bit in cycle 265) and reads
+``CONTROL`` back as 6 at its end. With the mutant the write goes through, slots last 2,048 cycles instead of 64,
+and the grants leave the trace about 70 cycles after cycle 1,024.
 
 Mutant 92 loses the single-flow flag of slot 10. When the find names slot 10 while it holds one flow, the entry
 is loaded with its tail unknown, and the wheel reads the slot's tail and the flow's link word. That link word is

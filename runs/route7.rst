@@ -32,7 +32,7 @@ The ECO's figures now carry the first round's slack in ns, and the check read ev
 figures in ns (commit 1ff146d's parent), and on the same build it passed: the 11 macros in the base's places, 20
 cells added, 97 moved and 14 resized (131 against 200), 2 removed. On a figures file with 250 moved cells it
 fails. The scan flush through the ECO netlist's nine chains (``tests/scan/run_scan_flush.sh`` on
-``build/shp_eco/final.odb``) was run by hand on the same build and passed; ``make signoff`` runs it from then on.
+``build/shp_eco/final.odb``) was run on its own on the same build and passed; ``make signoff`` runs it from then on.
 
 Skew stage
 ----------

@@ -117,7 +117,7 @@ of both revisions, four-state run, floorplan, reset fan-out, utilization, clock 
 Its figures were committed in ``runs/signoff.csv`` at bd92ad9, where every stage's content stamp of the build was
 computed again and none changed. ``signoff run signoff/shp.toml --release`` and ``signoff run signoff/shp_eco.toml
 --release`` (7 cores each) then ran on the same build at bd92ad9 and gave SIGNOFF PASS (29 and 30 checks, the
-record's 18 and 19 figures within 2%). Release 1.1 is commit bd92ad9.
+16 and 17 recorded figures within 2%). Release 1.1 is commit bd92ad9.
 
 ============================  ============  ==================================================
 step                          time (UTC)    result

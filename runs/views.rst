@@ -142,7 +142,7 @@ databases with no stage rebuilt, and every SDC passed its plain-STA check in bot
 (``handoff_base_timing.txt``, ``handoff_eco_timing.txt``). The model arcs against the layout's own timing, from
 ``reports/views_compare_CORNER.txt`` of each build (ns; "bare" is the layout with ideal port edges, "sdc" with
 the SDC's drivers and loads). The setup and hold arcs equal the bare layout's figures, and the output arcs
-are 3 to 11 ps under them, as on route-8.
+are 3 to 11 ps under them.
 
 ::
 
