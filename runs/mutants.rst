@@ -7,8 +7,8 @@ mutants that it drew. The four survivors were worked through against the RTL and
 ======  ================================  =================  ===============================================
 mutant  change                            fate               reason
 ======  ================================  =================  ===============================================
-0       ``post_queue`` in ``shp_fsp``     survives           The inverted output also feeds the register's own
-        inverted                          (equivalent)       hold path, so it toggles every cycle while it
+0       ``post_queue`` in ``shp_fsp``     survives (proved   The inverted output also feeds the register's own
+        inverted                          equivalent)        hold path, so it toggles every cycle while it
                                                              holds. It is loaded at the end of an odd cycle and
                                                              read only in odd cycles, an odd number of edges
                                                              later, so the reader always sees the stored queue.
@@ -32,9 +32,20 @@ meet T's last flow. Sign-off on a copy with the ECO patches applied drew the sam
 ``overload`` (27 of 30). On a hand-mutated copy of the ECO RTL the new phase alone fails the bench, as do the ECO
 traces of ``heavy`` and ``races``.
 
+Mutant 0 is proved equivalent by ``make prove-mutant0`` (``tests/formal/mutant0``, run in CI). The proof
+rebuilds the mutant from the RTL as the sign-off netlist applies it, builds a miter of ``shp_fsp`` and its mutant
+with every input free, cuts the nine macros (their pins are compared and their read data is shared) and every
+register but ``post_queue``, ``post_valid`` and ``cyc`` (current value shared, next value compared), and proves
+by k-induction (sby, yices, depth 2, about 5 s) that outputs, macro pins and next register values never differ
+and that, while ``post_valid`` is set, the mutant's stored bit equals the original XOR ``cyc[0]``. The same
+target plants two real differences on top of the mutant (the hold path keeping the stored bit, and ``post_len[0]``
+inverted at its reader) and requires a counterexample for each, which both give at the first step. The proof
+models the clock gates as ideal enables and does not cover scan shift, and the match between the rebuilt mutant
+and sign-off's mutated netlist rests on reading that netlist.
+
 Mutants 11 and 21 could differ only in scan capture cycles, where the grant contents are not stated, and the
 bench runs in functional mode only. Neither reasoning above was checked by a proof or a simulation of the mutated
-netlist, so the three survivors stay listed.
+netlist, so both stay listed as survivors.
 
 Control mutants 108 and 92
 --------------------------

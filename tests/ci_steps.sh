@@ -23,6 +23,7 @@ step() {
 step traces make test-cases
 step unit make test-unit
 step function make signoff-function
+step mutant0 make prove-mutant0
 step flow make ci-flow
 step sram-drivers make check-sram-drivers
 

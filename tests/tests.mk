@@ -20,13 +20,19 @@ signoff-function:
 ci:
 	bash tests/ci_steps.sh
 
-.PHONY: xcheck check-reset-fanout check-sram-drivers
+.PHONY: xcheck check-reset-fanout check-sram-drivers prove-mutant0
 
 xcheck:
 	bash tests/xcheck/run_xcheck.sh
 
 check-reset-fanout: build/shp/synth.v
 	NETLIST=build/shp/synth.v sta -no_splash -exit tests/netlist/check_reset_fanout.tcl
+
+# Equivalence of a surviving mutant, and two planted differences that the proof must reject
+prove-mutant0:
+	bash tests/formal/mutant0/run_mutant0.sh
+	bash tests/formal/mutant0/run_mutant0.sh -f reader | grep "counterexample from the start state"
+	bash tests/formal/mutant0/run_mutant0.sh -f length | grep "counterexample from the start state"
 
 # The netlist may also be a final one (views/shp_top.v of either revision)
 SRAM_NETLIST ?= build/shp/synth.v
