@@ -62,7 +62,11 @@ foreach end [find_timing_paths -path_delay max -group_path_count 100 -endpoint_p
   set pin [$end pin]
   set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
   puts $log [format "under margin %s %.3f" [get_full_name $pin] [ns [$end slack]]]
-  if {$inst eq "NULL" || [$inst findITerm CLK] eq "NULL" || [[$inst findITerm D] getNet] eq "NULL"} {
+  if {$inst eq "NULL" || [$inst findITerm CLK] eq "NULL" || [$inst findITerm D] eq "NULL"} {
+    puts $log "  not a register's data pin: left"
+    continue
+  }
+  if {[[$inst findITerm D] getNet] eq "NULL"} {
     puts $log "  not a register's data pin: left"
     continue
   }
