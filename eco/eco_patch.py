@@ -50,6 +50,49 @@ SPARE_FUNCTIONS = {"sg13g2_nand2_1": "nand2", "sg13g2_nand2_2": "nand2", "sg13g2
                    "sg13g2_inv_1": "inv", "sg13g2_inv_2": "inv"}
 STRONG_FANOUT = 3
 SPARE_KINDS_BY_FUNCTION = {function: master for master, function in SPARE_KINDS.items()}
+SPARE_OUTPUTS = {"nand2": "Y", "nor2": "Y", "inv": "Y", "mux2": "X"}
+# Other kinds are copied as small trees of spare functions. Each step is a function and
+# its pins, read from the gate's input pins or from an earlier step (by index); the last
+# step drives the copy's net.
+DECOMPOSITIONS = {
+    "and2": [("nand2", {"A": "A", "B": "B"}), ("inv", {"A": 0})],
+    "or2": [("nor2", {"A": "A", "B": "B"}), ("inv", {"A": 0})],
+    "nand2b": [("inv", {"A": "A_N"}), ("nand2", {"A": 0, "B": "B"})],
+    "nor2b": [("inv", {"A": "B_N"}), ("nor2", {"A": "A", "B": 0})],
+    "nand3": [("nand2", {"A": "A", "B": "B"}), ("inv", {"A": 0}), ("nand2", {"A": 1, "B": "C"})],
+    "nor3": [("nor2", {"A": "A", "B": "B"}), ("inv", {"A": 0}), ("nor2", {"A": 1, "B": "C"})],
+    "o21ai": [("nor2", {"A": "A1", "B": "A2"}), ("inv", {"A": 0}), ("nand2", {"A": 1, "B": "B1"})],
+    "a21oi": [("nand2", {"A": "A1", "B": "A2"}), ("inv", {"A": 0}), ("nor2", {"A": 1, "B": "B1"})],
+    "a21o": [("nand2", {"A": "A1", "B": "A2"}), ("inv", {"A": "B1"}), ("nand2", {"A": 0, "B": 1})],
+    "a22oi": [("nand2", {"A": "A1", "B": "A2"}), ("nand2", {"A": "B1", "B": "B2"}), ("nand2", {"A": 0, "B": 1}),
+              ("inv", {"A": 2})],
+    "xor2": [("inv", {"A": "B"}), ("mux2", {"S": "A", "A0": "B", "A1": 0})],
+    "xnor2": [("inv", {"A": "B"}), ("mux2", {"S": "A", "A0": 0, "A1": "B"})],
+}
+
+
+def copy_on_spares(patch, name, master, inputs):
+    """Gates of spare kinds that compute master's function of inputs on net name, or None."""
+    if master in SPARE_FUNCTIONS:
+        steps = [(SPARE_FUNCTIONS[master], {pin: pin for pin in inputs})]
+    else:
+        steps = DECOMPOSITIONS.get(re.sub(r"^sg13g2_|_\d+$", "", master))
+        if steps is None:
+            return None
+    made = []
+    for index, (function, sources) in enumerate(steps):
+        net = name if index == len(steps) - 1 else f"{name}_{index}"
+        pins = {pin: made[source] if isinstance(source, int) else inputs[source] for pin, source in sources.items()}
+        pins[SPARE_OUTPUTS[function]] = net
+        patch.gate(net, SPARE_KINDS_BY_FUNCTION[function], pins)
+        made.append(net)
+    return made
+
+
+def drop_gates(patch, names):
+    for name in names:
+        del patch.netlist.cells[name]
+        patch.gates.remove(name)
 
 
 class Patch:
@@ -235,11 +278,7 @@ def entry_zero(patch, base_design, roots, entry_valid, report):
             mux_low = new_pins[a] if low == a else low
             mux_high = new_pins[a] if high == a else high
             patch.gate(name, "sg13g2_mux2_1", {"S": new_pins[b], "A0": mux_low, "A1": mux_high, "X": name})
-        elif master in SPARE_FUNCTIONS:
-            output_pin = next(p for p in pins if patch.is_output(master, p))
-            new_pins[output_pin] = name
-            patch.gate(name, SPARE_KINDS_BY_FUNCTION[SPARE_FUNCTIONS[master]], new_pins)
-        else:
+        elif copy_on_spares(patch, name, master, new_pins) is None:
             fail(f"gate {cell} ({master}) feeds slot T's entry and other registers and has no spare form")
         copied[master] += 1
         view[outputs[0]] = name
@@ -354,6 +393,7 @@ def build_patch(patch, base_design, anchors, report):
     # Shared gates are copied for the entry's side; a load of a copied gate that again
     # feeds both sides is copied in its turn
     pending = dict(copies)
+    copy_inputs = {}
     while pending:
         cell = min(pending)
         pins = pending.pop(cell)
@@ -370,20 +410,24 @@ def build_patch(patch, base_design, anchors, report):
                 elif groups & ENTRY_SIDE:
                     pending.setdefault(load, {})[pin] = source
             continue
-        if master not in SPARE_FUNCTIONS:
-            fail(f"gate {cell} ({master}) is shared with the link write port and has no spare kind")
-        # The copy is of the gate's function; binding chooses the spare's drive
-        master = SPARE_KINDS_BY_FUNCTION[SPARE_FUNCTIONS[master]]
+        # The copy is of the gate's function; binding chooses the spare's drive. A gate
+        # reached again gets its copy rebuilt with the new substitutes.
         name = "eco_copy" + cell
-        if name in patch.netlist.cells:
-            patch.netlist.cells[name][1].update(pins)
-            continue
         output_pin = next(p for p in old_pins if patch.is_output(master, p))
         output_net = old_pins[output_pin]
-        new_pins = dict(old_pins)
-        new_pins.update(pins)
-        new_pins[output_pin] = name
-        patch.gate(name, master, new_pins)
+        revisit = name in copy_inputs
+        if revisit:
+            drop_gates(patch, copy_inputs[name][1])
+            inputs = copy_inputs[name][0]
+        else:
+            inputs = {p: n for p, n in old_pins.items() if p != output_pin}
+        inputs.update(pins)
+        made = copy_on_spares(patch, name, master, inputs)
+        if made is None:
+            fail(f"gate {cell} ({master}) is shared with the link write port and has no spare form")
+        copy_inputs[name] = (inputs, made)
+        if revisit:
+            continue
         entry_registers_read(patch, base_design, output_net, name)
         for load, pin in base_design.loads.get(output_net, []):
             groups = patch.reach(load, base_design)
