@@ -12,13 +12,16 @@ mutant  change                            fate               reason
                                                              holds. It is loaded at the end of an odd cycle and
                                                              read only in odd cycles, an odd number of edges
                                                              later, so the reader always sees the stored queue.
-11      clock of slot 110's head clock    survives           The head register loads half a cycle early. It
-        gate inverted                     (equivalent in     loads only while slot 110 is empty, and the find
+11      clock of slot 110's head clock    survives (proved   The head register loads half a cycle early. It
+        gate inverted                     equivalent in      loads only while slot 110 is empty, and the find
                                           functional mode)   reads only the heads of occupied slots.
-21      ``B_CLK`` of ``u_occ_l``          survives           The write happens half a cycle early with the same
-        inverted                          (equivalent in     pins. Only a port A read of the same word at that
-                                          functional mode)   edge could tell, and lane E's forwarding always
-                                                             replaces that read data.
+21      ``B_CLK`` of ``u_occ_l``          survives (not      The write happens half a cycle early with the same
+        inverted                          proved)            pins. Only a port A read of the same word at that
+                                                             edge could tell. Lane E's forwarding replaces such
+                                                             read data, and a decision reads a flow at the edge
+                                                             of its own earlier write only if the wheel pops it
+                                                             again four cycles after its last pop, which the
+                                                             reinsertion at c6 rules out.
 25      lane E's append flag              killed in the ECO  In the base revision the lost flag is recovered by
                                           revision           the link read of the old tail, which forwarding
                                                              supplies in time. In the ECO revision an offset-0
@@ -43,9 +46,21 @@ inverted at its reader) and requires a counterexample for each, which both give 
 models the clock gates as ideal enables and does not cover scan shift, and the match between the rebuilt mutant
 and sign-off's mutated netlist rests on reading that netlist.
 
-Mutants 11 and 21 could differ only in scan capture cycles, where the grant contents are not stated, and the
-bench runs in functional mode only. Neither reasoning above was checked by a proof or a simulation of the mutated
-netlist, so both stay listed as survivors.
+Mutant 11 is proved equivalent in functional mode by ``make prove-mutant11`` (``tests/formal/mutant11``, run in
+CI). A first proof, with both clock edges and the gate's latch modelled (sby ``multiclock on``), shows that the
+gate cell on the inverted clock with a register on its output equals the original register with a bypass that
+shows the new flow while the enable is high. The second, on two copies of ``shp_wheel`` (``NS`` = 128, both
+values of ``REINSERT_TAIL``) with the macros and every register cut, proves in one step by k-induction that
+outputs, macro pins and next register values agree. Three planted differences must give counterexamples: the
+gate also opening for an insertion into the occupied slot, ``test_en`` left free (scan capture, where the copies
+do differ) and the cell on the true clock. The other clock gates are ideal enables in this model.
+
+A proof of mutant 21 was attempted and did not close. With the write of ``u_occ_l`` modelled half a cycle early
+(the read returns the written word when port B writes the read address at that edge), the miter of ``shp_fsp``
+needs the wheel's guarantee that a flow popped in one cycle is not popped four cycles later, which was argued
+and not proved at the boundary. PDR proved 15 helper invariants and timed out on the output equality after
+15 minutes, and k-induction at depth 4 did not finish. Mutant 21 stays a survivor whose equivalence rests on
+that reasoning.
 
 Control mutants 108 and 92
 --------------------------

@@ -24,6 +24,7 @@ step traces make test-cases
 step unit make test-unit
 step function make signoff-function
 step mutant0 make prove-mutant0
+step mutant11 make prove-mutant11
 step flow make ci-flow
 step sram-drivers make check-sram-drivers
 

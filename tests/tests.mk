@@ -20,7 +20,7 @@ signoff-function:
 ci:
 	bash tests/ci_steps.sh
 
-.PHONY: xcheck check-reset-fanout check-sram-drivers prove-mutant0
+.PHONY: xcheck check-reset-fanout check-sram-drivers prove-mutant0 prove-mutant11
 
 xcheck:
 	bash tests/xcheck/run_xcheck.sh
@@ -33,6 +33,12 @@ prove-mutant0:
 	bash tests/formal/mutant0/run_mutant0.sh
 	bash tests/formal/mutant0/run_mutant0.sh -f reader | grep "counterexample from the start state"
 	bash tests/formal/mutant0/run_mutant0.sh -f length | grep "counterexample from the start state"
+
+prove-mutant11:
+	bash tests/formal/mutant11/run_mutant11.sh
+	bash tests/formal/mutant11/run_mutant11.sh -f occupied | grep "counterexample from the start state"
+	bash tests/formal/mutant11/run_mutant11.sh -f scan | grep "counterexample from the start state"
+	bash tests/formal/mutant11/run_mutant11.sh -f clock | grep "counterexample from the start state"
 
 # The netlist may also be a final one (views/shp_top.v of either revision)
 SRAM_NETLIST ?= build/shp/synth.v
