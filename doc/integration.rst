@@ -68,13 +68,13 @@ The chip drives both in functional mode, and in shift the tester drives both at 
 ========  =======  =====  ===============  ==========================  ========================
 clock     period   shift  pin capacitance  mean register arrival       model's tree, min to max
 ========  =======  =====  ===============  ==========================  ========================
-``clk``   9.43 ns  40 ns  162 fF slow      2.80 ns slow, 1.18 ns fast  1.65 to 3.71 ns slow
-``rclk``  20 ns    40 ns  68 fF slow       0.66 ns slow, 0.27 ns fast  0.49 to 0.56 ns slow
+``clk``   9.43 ns  40 ns  24 fF slow       2.09 ns slow, 0.89 ns fast  1.41 to 2.46 ns slow
+``rclk``  20 ns    40 ns  52 fF slow       0.55 ns slow, 0.23 ns fast  0.43 to 0.45 ns slow
 ========  =======  =====  ===============  ==========================  ========================
 
 The mean arrival is counted from the clock pin, with the SDC's ``sg13g2_buf_4`` driving it and 5% derates, and is
 written in each SDC's header. The model's tree is its clock-tree path from the pin with an ideal edge and no
-derates (0.70 to 1.69 ns and 0.22 to 0.25 ns at the fast corner). Paths between the clocks are synchronized inside
+derates (0.59 to 1.05 ns and 0.19 to 0.21 ns at the fast corner). The figures are route-10's base views. Paths between the clocks are synchronized inside
 and bounded to one core period, so the chip has no relation to keep between ``clk`` and ``rclk``.
 
 Resets
@@ -118,10 +118,10 @@ ports                                         clock  dir  outside  block, func  
 ``rst_n``, ``rrst_n``                         own    in   3.8 ns   bound 9.43 ns  8.0 ns, bound 20 ns
 ============================================  =====  ===  =======  =============  ===================
 
-For example, at the slow corner the ``clk`` reference register sees the edge about 2.80 ns after the ``clk`` pin,
-so ``enq_data`` must be at its pin about 6.6 ns after the edge at the ``clk`` pin. In the models the worst enqueue
-setup arc is -0.95 ns slow and -0.51 ns fast, and the worst grant clock-to-output is 4.44 ns slow at 15 fF
-(Hand-off views, section Model against layout).
+For example, at the slow corner the ``clk`` reference register sees the edge about 2.09 ns after the ``clk`` pin,
+so ``enq_data`` must be at its pin about 5.9 ns after the edge at the ``clk`` pin. In route-10's models the worst
+enqueue setup arc is -0.001 ns slow and -0.191 ns fast, and the worst grant clock-to-output is 3.39 ns slow and
+1.35 ns fast (``make views``, ``reports/views_compare_CORNER.txt``).
 
 PLL keep-out
 ------------

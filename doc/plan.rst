@@ -37,12 +37,12 @@ Size
 
 The requirements estimate about 30,000 cells and accept 128 to 512 wheel slots. The wheel's head registers (10 bits
 a slot), single-flow flags, per-slot clock gates and find-first scale with NS: at 256 slots the design synthesized
-to 44,806 cells, of which the wheel took about 14,800. At 128 slots it is 38,115 cells (32,078 logic cells without
-buffers and ties, 5,136 flip-flops, 153 clock gates), or 37,915 by sign-off's count since the RTL's checks wait for
-reset, the nearest to the estimate that the accepted range allows, so NS is 128 and the planned size is 38,000
-cells. No function was cut to reach the estimate. The routed layout of route-6 holds 48,095 cells besides fill:
-31,721 logic cells, 13,149 buffers and ties from repair and the SRAM input buffers, 1,987 clock-tree cells, 399
-hold buffers, 565 spares and 274 antenna diodes.
+to 44,806 cells, of which the wheel took about 14,800. At 128 slots the current RTL synthesizes to 37,760 cells
+(31,784 logic cells without buffers and ties, 5,147 flip-flops, 153 clock gates), 37,749 by sign-off's count. That
+is the nearest to the estimate that the accepted range allows, so NS is 128 and the planned size is 38,000 cells.
+No function was cut to reach the estimate. The routed layout of route-10 holds 48,117 cells besides fill: 31,640
+logic cells, 13,464 buffers and ties from repair and the SRAM input buffers, 1,786 clock-tree cells, 394 hold
+buffers, 565 spares and 268 antenna diodes.
 
 Cycles and periods
 ------------------
@@ -471,15 +471,18 @@ north_gates     the clock gates of band N                                    ban
 ==============  ===========================================================  ======================
 
 Band N's two sub-roots are fed over row M from a repeater just south of it, on Metal5. Before the trunk is built,
-the registers of every clock gate are grouped by position: two registers join one group when they lie within
-100 um of each other on the same side of row M. Every group but the largest gets a copy of the gate, with the same
-clock, enable and test enable, and each gate then moves to the centre of its group. A gate that drives groups far
-apart would drive a long wire to its first tree buffer, so its registers would arrive late by up to 0.35 ns (slot
-108's head registers, in two groups 250 um apart, did so on route-8). On route-9's placement this gives 38 copies.
-The tree builder then makes a tree under every sub-root and every
-clock gate, with sinks in clusters of at most 8, because Liberty's fanout limit of 8 holds on clock nets too, and
-buffers of 2, 4 and 8. Clock nets are routed on Metal4 and Metal5, which have about a quarter of the resistance of
-Metal2 and Metal3, and the tree is built for their RC.
+the registers of every clock gate are grouped by position: two registers join one group when they lie within 100 um
+of each other on the same side of row M. Every group but the largest gets a copy of the gate, with the same clock,
+enable and test enable, and each gate then moves to the centre of its group. A gate that drives groups far apart
+would drive a long wire to its first tree buffer, so its registers would arrive late by up to 0.35 ns (slot 108's
+head registers, in two groups 250 um apart, did so on route-8). On route-9's placement this gives 38 copies. The
+tree builder then makes a tree under every sub-root and every clock gate, with sinks in clusters of at most 8,
+because Liberty's fanout limit of 8 holds on clock nets too, and buffers of 2, 4 and 8. Clock nets are routed on
+Metal4 and Metal5, which have about a quarter of the resistance of Metal2 and Metal3, and the tree is built for
+their RC. The builder hangs a register that no cluster took on the net that feeds the leaf buffers, one buffer
+level early (0.166 ns for ``u_wheel.occ_q[20]`` on route-9), so each such register is moved to the nearest of those
+leaves with room under the fanout limit, or behind a buffer of the leaves' kind beside it when none has room. A
+register more than 400 um from its leaf buffer gets a buffer of its own under that leaf.
 
 The wheel's search loop (T, the occupancy and single-flow flags, the next-slot and slot-T entries, the slot and link
 read addresses) therefore hangs off one sub-root, and its launch and capture registers share a balanced tree. The
@@ -508,17 +511,20 @@ SRAM address that it drives. Two enable registers of the same loop (``en_a``) pa
 the smallest gate.
 
 The same stage takes every hold endpoint under 0.02 ns on that extraction, at either corner, because the close
-stage's hold repair can report an endpoint mended that the extraction after it misses. The endpoint gets the smallest delay cell that brings it to 0.05 ns and keeps its setup margin,
-in front of its pin, or in front of the SRAM input buffer where the endpoint is a macro pin.
+stage's hold repair can report an endpoint mended that the extraction after it misses: a buffer that the repair
+tries and takes out again leaves the net with a placement estimate of its wire in place of the extracted one
+(route-9's ``u_fsp.pin_dfc_data[22]``, 0.134 pF against 0.067 pF). The endpoint gets the smallest delay cell that
+brings it to 0.05 ns and keeps its setup margin, in front of its pin, or in front of the SRAM input buffer where
+the endpoint is a macro pin.
 
 Scan and spare cells
 --------------------
 
-Every flip-flop is a scan flip-flop. Nine chains are stitched by location after global placement, eight on
-``clk`` of 629 to 635 flip-flops and one on ``rclk`` of 154. A chain never crosses a clock, and a synchronizer's two
-stages stay together in a chain, first stage first, so no chain ends on a first stage. Each ``scan_out`` is the
-last flip-flop's output gated by ``scan_en``, so it stays low in functional mode. Shift runs at 25 MHz with
-``scan_mode`` high, which opens every clock gate and bypasses the reset synchronizers.
+Every flip-flop is a scan flip-flop. Nine chains are stitched by location after global placement, eight on ``clk``
+of 631 to 637 flip-flops on route-10 and one on ``rclk`` of 154. A chain never crosses a clock, and a
+synchronizer's two stages stay together in a chain, first stage first, so no chain ends on a first stage. Each
+``scan_out`` is the last flip-flop's output gated by ``scan_en``, so it stays low in functional mode. Shift runs at
+25 MHz with ``scan_mode`` high, which opens every clock gate and bypasses the reset synchronizers.
 
 For the functional change, 72 groups of spare cells (a scan flip-flop on the ``clk`` tree and chains, NAND2, NOR2,
 MUX2 and an inverter, each group with its own tie cells, 504 cells in all) are placed over the wheel after global
@@ -536,7 +542,9 @@ The base synthesis may also fold the head insertion into the selects of T's entr
 ``pre_t`` feeds, so T's entry logic reads ``ins_zero & ~ev`` in place of ``ins_zero`` (an insertion at offset 0 into a
 valid slot T is no head insertion there); a gate whose output that changes is rewired where it feeds only T's
 entry, and copied where it also feeds other registers.
-On route-5's netlist that was 33 gates. On route-7's to route-9's it is 46, because the entry logic there shares more gates
-with the link write port (12 copies), and the entry's view of ``ins_zero`` takes a MUX2 and four copied gates.
+On route-5's netlist that was 33 gates. On route-7's to route-9's it is 46, because the entry logic there shares
+more gates with the link write port (12 copies), and the entry's view of ``ins_zero`` takes a MUX2 and four copied
+gates. On route-10's it is 45. A shared gate of a kind that the spares lack is copied as a small tree of spare
+functions, as route-10's one shared ``sg13g2_o21ai_1`` is (NOR2, inverter and NAND2).
 ``eco/eco_patch.py`` checks the patched netlist against a synthesis of the new RTL at every register, macro and
 output before it binds the gates to the nearest free spares.
