@@ -154,25 +154,25 @@ The block's IR figure was taken with every pin shape fed, so a chip that feeds t
 run its own IR analysis of the block.
 
 =========================  ==========================  ===========================================================
-figure                     specification               route-9 (sign-off)
+figure                     specification               route-10 (sign-off)
 =========================  ==========================  ===========================================================
-static IR drop             3% of 1.2 V (36 mV) a rail  0.07% (0.82 mV), worst rail
-power, sustained workload  none                        68.1 mW, typical corner, window 1,816.2 to 1,910.5 us
+static IR drop             3% of 1.2 V (36 mV) a rail  0.06% (0.77 mV), worst rail
+power, sustained workload  none                        67.6 mW, typical corner, window 1,816.2 to 1,910.5 us
 =========================  ==========================  ===========================================================
 
-The figures are sign-off's on route-9, the release 1.2 build of both revisions (Route-9: a clock gate for each
-group of its registers); the ECO revision reads the same IR drop and 68.07 mW.
+The figures are sign-off's on route-10 and its ECO (Route-10: macro pins off the reset, stray clock sinks on
+leaves); the ECO revision reads 0.77 mV and 67.56 mW.
 
 Test
 ----
 
 Every flip-flop is a scan flip-flop on one of nine chains, and a chain never crosses a clock. The lengths are those
-of the scan flush on the routed base (Scan flush).
+of the scan flush on route-10's base (``make scan-flush``).
 
 ======  ========  ===============  ===============================
 chain   clock     flip-flops       ports
 ======  ========  ===============  ===============================
-0 to 7  ``clk``   632 or 633 each  ``scan_in[i]``, ``scan_out[i]``
+0 to 7  ``clk``   631 to 637 each  ``scan_in[i]``, ``scan_out[i]``
 8       ``rclk``  154              ``scan_in[8]``, ``scan_out[8]``
 ======  ========  ===============  ===============================
 
@@ -212,15 +212,14 @@ shaper, section Requests that meet), as a 46-gate patch on the spare cells of th
 ========  ==================================  ========================  =========================
 revision  rebuild                             views                     setup at the slow corner
 ========  ==================================  ========================  =========================
-base      ``make gds``, ``make views``        ``build/shp/views/``      +0.037 ns
-ECO       ``make eco``, ``make eco-views``    ``build/shp_eco/views/``  +0.059 ns
+base      ``make gds``, ``make views``        ``build/shp/views/``      +0.079 ns
+ECO       ``make eco``, ``make eco-views``    ``build/shp_eco/views/``  +0.080 ns
 ========  ==================================  ========================  =========================
 
 ``make eco`` takes the base's final database of the same build folder, and ``make eco-signoff`` judges the ECO.
-Both revisions are signed off at release 1.2. Setup and hold are met at every corner in both modes (Hand-off
-timing, base revision (route-9), and Hand-off timing, ECO revision). The base's worst setup endpoint, inside the
-wheel, has 37 ps at the slow corner. On the flow's own extraction and constraints the outputs keep 2.49 ns of
-setup slack at the slow corner under the budgets above (``gnt_data[6]``).
+Route-10 and eco-10 pass sign-off, and release 1.2 (route-9) is the last release. Setup and hold are met at every
+corner in both modes. The base's worst setup endpoint, inside the wheel, has 79 ps at the slow corner, and the
+outputs keep 2.70 ns of setup slack at the slow corner under the budgets above (``gnt_data[10]``, sign-off).
 
 Estimates
 ---------
@@ -231,7 +230,8 @@ Estimates
   netlist, SPEF and shift SDC. The models also list ``VDD`` and ``VSS`` as input pins without arcs.
 - The clock-to-output tables leave the block's own wire to the pin (about 2.4 fF) as the pin's capacitance, so
   they read 4 to 14 ps low unless the chip's timer adds it.
-- The IR drop and power are route-9's sign-off figures. Power is at the typical corner over the sustained
+- The IR drop and power are route-10's sign-off figures. Power is at the typical corner over the sustained
   workload's fixed window, with every flow backlogged.
 - The hand-off timing figures are from the views in plain OpenSTA with the block's own extraction. Sign-off,
-  which extracts afresh, read fast-corner hold 2 ps higher (+0.046 ns against +0.044 ns).
+  which extracts afresh, read fast-corner hold on route-10's base 3 ps higher (+0.049 ns against +0.046 ns) and on
+  its ECO 3 ps lower (+0.048 ns against +0.051 ns).

@@ -122,3 +122,12 @@ The bench still passes: ``signoff run signoff/shp.toml --only lock,design,bench`
 lines and 98.0% of branches. ``races`` grows from 15,079 to 16,639 cycles and ``reset_core`` by 64, which adds
 about 0.03 s to each bench run of ``races`` and about a second to the trace generation. Gate-level simulation of
 the new traces was not run, and no other seed's draw was tried.
+
+Route-10 and eco-10
+-------------------
+
+The RTL change of fac8c08 left the draw as it was. Sign-off's run on route-10's base killed 26 of 30 with the
+same survivors (0, 11, 21 and 25) and proved mutant 28 (``u_wheel.lu2_q`` never reset) equivalent, as every earlier
+run did. In eco-10's run mutant 25 was caught and 28 was left as a survivor without that proof, so the ECO
+revision also reads 26 of 30. The proof's outcome there was not traced; the run shared the machine with a layout
+build, and no test can kill a mutant that sign-off proves equivalent elsewhere.

@@ -13,47 +13,47 @@ The block holds about 38,000 cells and 11 SRAM macros and runs at 106 MHz.
 The specification is in `doc/`: `doc/interface.rst` (ports, formats, protocols, registers, resets and the outcome
 wherever requests meet), `doc/plan.rst` (pipeline, memories, wheel, lanes, ring, clocks and resets, floorplan,
 power grid, clock trees, scan and spare cells) and `doc/design_review.rst` (the review findings, their fixes and
-the tests that cover them).
+the tests that cover them). `doc/integration.rst` is for the chip team that places the block.
 
 ## Targets and results
 
-Release 1.2 is commit 63e8ecf. Both revisions are signed off: one `make signoff` in a fresh clone of that commit
-with an empty `build/` at the pinned 7 threads, with nothing in the checkout changed while it ran, gave SIGNOFF PASS
-for `signoff/shp.toml` (28 checks) and `signoff/shp_eco.toml` (29 checks) with every project check passing, and
-then `signoff run ... --release` on the same build at 63e8ecf gave SIGNOFF PASS for both (29 and 30 checks, record
-within 2%) (`runs/release12.rst`; layout route-9, its ECO eco-9, `runs/route9.rst`). That build's databases, final
-DEFs and sign-off figures equal those of route-9's first build, which was release 1.1 (commit bd92ad9). The figures
-below come from the release 1.2 run's sign-off reports unless the run column names another command. The slow
-corner is 1.08 V and 125 C with maximum RC, the fast one 1.32 V and -40 C with minimum RC, with 5% derates.
-Release 1.0 (commit ffd3fef, route-8) had 0.729 ns of register skew; the other targets were met there too
-(`runs/route8.rst`).
+The figures below are route-10's, the layout of the current RTL (commit fac8c08), and of eco-10, its ECO
+(`runs/route10.rst`). Route-10 was built from a fresh clone of fac8c08 with an empty `build/` at the pinned 7
+threads, with the skew stage's fix (f0febd0) pulled in before that stage, and eco-10 in a copy of that base with a
+clean checkout of 03a55b9. `signoff run signoff/shp.toml` gave SIGNOFF PASS (28 checks) and `signoff run
+signoff/shp_eco.toml` SIGNOFF PASS (29 checks), and every project check of `make signoff` passed on them. A second
+fresh clone of f0febd0 built the same databases, byte for byte, through the final stage. The last release is 1.2
+(commit 63e8ecf, route-9, `runs/release12.rst`), whose RTL still drove nine macros' read pins from reset flip-flops.
+The slow corner is 1.08 V and 125 C with maximum RC, the fast one 1.32 V and -40 C with minimum RC, with 5% derates.
 
-| target | specification | base (route-9) | ECO (eco-9) | run |
+| target | specification | base (route-10) | ECO (eco-10) | run |
 |---|---|---|---|---|
-| core clock, setup, func | 9.43 ns, 280 ps uncertainty, every corner | +0.037 ns slow, +1.990 ns typical, +2.789 ns fast | +0.059 ns slow, +1.990 typical, +2.789 fast | sign-off, slack |
-| hold, func | 50 ps uncertainty, every corner | +0.170 ns slow, +0.088 typical, +0.046 fast | +0.170, +0.088, +0.046 | sign-off, slack |
-| scan shift, 25 MHz | setup and hold, every corner | setup +1.633 ns slow, hold +0.046 ns fast | +1.626, +0.046 | sign-off, slack |
-| port budgets | enqueue 3.8 ns, grants 5.0 ns, head lengths 4.7 ns, ring 8 ns | met; port skew 0.169 ns | met; 0.170 ns | sign-off, sdc, slack, clocks |
-| clock tree | fanout 8, clock-pin slew 150 ps typical, port registers near the mean | clock slew 109 ps, skew 0.396 ns, mean insertion 2.061 ns slow; register skew 0.415 ns on the flow's extraction (aimed at 0.5) | unchanged (frozen) | sign-off, clocks; `runs/route9_clock.txt` |
-| SRAM clock lead (R11) | about 0.6 ns | 0.61 ns slow, 0.24 ns fast | unchanged | flow/clock_report.tcl |
-| hold buffers | (half of route-5's 1,730) | 425 | | `make utilization` |
-| slew, capacitance, fanout | Liberty's and the SDC's | met; worst SRAM input slew 0.140 ns against 0.595 | met | sign-off, electrical |
+| core clock, setup, func | 9.43 ns, 280 ps uncertainty, every corner | +0.079 ns slow, +1.963 ns typical, +2.788 ns fast | +0.080 ns slow, +1.963 typical, +2.788 fast | sign-off, slack |
+| hold, func | 50 ps uncertainty, every corner | +0.170 ns slow, +0.105 typical, +0.049 fast | +0.174, +0.104, +0.048 | sign-off, slack |
+| scan shift, 25 MHz | setup and hold, every corner | setup +1.930 ns slow, hold +0.049 ns fast | +1.956, +0.048 | sign-off, slack |
+| port budgets | enqueue 3.8 ns, grants 5.0 ns, head lengths 4.7 ns, ring 8 ns | met; port skew 0.075 ns | met; 0.077 ns | sign-off, sdc, slack, clocks |
+| clock tree | fanout 8, clock-pin slew 150 ps typical, port registers near the mean | clock slew 73 ps, skew 0.456 ns, mean insertion 2.085 ns slow; register skew 0.479 ns on the flow's extraction (aimed at 0.5) | skew 0.450 ns (tree frozen) | sign-off, clocks; flow's `final_clock.txt` |
+| search loop clock | launch and capture within about 50 ps | 328 registers within 71 ps at the close stage, none over 50 ps from the mean | unchanged | `make loop-clock` |
+| SRAM clock lead (R11) | about 0.6 ns | 0.61 ns slow, 0.24 ns fast | unchanged | flow's `final_clock.txt` |
+| hold buffers | (half of route-5's 1,730) | 394 | | `make utilization` |
+| slew, capacitance, fanout | Liberty's and the SDC's | met; worst SRAM input slew 0.124 ns against 0.595 (flow) | met | sign-off, electrical; flow's `final_slack.txt` |
+| SRAM inputs | no flip-flop with a reset in their fan-in | 435 flip-flops, none reset | same | `make check-sram-drivers` |
 | decisions | 500 grants per 1,000 cycles, sustained | 500 on the fixed 10,000-cycle window | 500 | sign-off, bench and goals |
-| static IR drop | 3% per rail | 0.07% (0.82 mV), worst rail | 0.07% | sign-off, ir |
-| power | (none; on the workload window) | 68.1 mW typical, window 1,816.2 to 1,910.5 us | 68.1 mW | sign-off, power |
+| static IR drop | 3% per rail | 0.06% (0.77 mV), worst rail | 0.06% | sign-off, ir |
+| power | (none; on the workload window) | 67.6 mW typical, window 1,816.2 to 1,910.5 us | 67.6 mW | sign-off, power |
 | DRC, LVS | kit decks, no waiver | 0 violations, clean | 0, clean | sign-off, drc and lvs |
-| ECO size | at most 200 cells added, moved or resized; clock tree and macros kept | | 25 added, 101 moved, 22 resized (148), 2 removed; clock tree, ports, pins, outline unchanged; 11 macros in place | sign-off, frozen and goals; `make check-eco` |
-| cells | about 30,000 (NS 128 to 512) | 37,915 at synthesis (31,865 logic, 5,136 flops), NS = 128 | 37,911 | sign-off, size |
+| ECO size | at most 200 cells added, moved or resized; clock tree and macros kept | | 14 added, 135 moved, 17 resized (166), 1 removed; clock tree, ports, pins, outline unchanged; 11 macros in place | sign-off, frozen and goals; `make check-eco` |
+| cells | about 30,000 (NS 128 to 512) | 37,749 at synthesis (31,784 logic, 5,147 flops), NS = 128 | 37,775 | sign-off, size |
 | SRAM macros | 11 | 11 | 11 | `make synth` |
 | outline | 1.2:1, keep-out NE 1/5 x 1/3, die at most 6,800,000 um2 | die 2,846.88 x 2,385.18 um (6,790,321 um2), core 2,806.56 x 2,339.82 um | same | sign-off, goals; `make check-floorplan` |
-| utilization | 52% at the start, (cells + macros) / (core - keep-out) | 52.1% at the start, 54.9% routed | | `make check-floorplan`, `make utilization` (`runs/utilization.txt`) |
+| utilization | 52% at the start, (cells + macros) / (core - keep-out) | 52.1% at the start, 54.9% routed | | `make check-floorplan`, `make utilization` |
 | signal layers | Metal1 to Metal5 | Metal2 to Metal5 | same | sign-off, routing |
-| scan | 9 chains, balanced within 10% | 632 to 633 flops on clk, 154 on rclk; every chain flushes | every chain flushes | `make scan-flush`, `make eco-scan-flush` |
-| coverage, mutants | 90% lines and branches; 85% of 30, 70% of 20 in control | 98.8% lines, 98.0% branches; 26 of 30, 20 of 20 | 98.0%, 97.6%; 27 of 30, 20 of 20 | sign-off, coverage and mutants |
-| antennas, stricter reading | ratio 220 at most | 2 gate shapes over 200, worst 200.1 | | `make antenna` |
+| scan | 9 chains, balanced within 10% | 631 to 637 flops on clk, 154 on rclk; every chain flushes | every chain flushes | `make scan-flush`, `make eco-scan-flush` |
+| coverage, mutants | 90% lines and branches; 85% of 30, 70% of 20 in control | 98.8% lines, 98.0% branches; 26 of 30, 20 of 20 | 98.0%, 97.6%; 26 of 30, 20 of 20 | sign-off, coverage and mutants |
+| antennas, stricter reading | ratio 220 at most | no gate shape marked | | `make antenna` |
 
-The base's worst setup path runs inside the wheel's one-cycle search loop (`u_wheel.t_q[0]` to
-`u_wheel.n_slot_q[0]`), and the ECO's from `ins_d_offset[1]` to `u_wheel.link_rd_addr_q[6]`.
+The base's worst setup path runs inside the wheel's one-cycle search loop (`u_wheel.t_q[3]` to
+`u_wheel.slot_rd_addr_q[0]`), and the ECO's from `ins_d_offset[0]` to `u_wheel.link_rd_addr_q[5]`.
 
 ## Using it
 
@@ -68,9 +68,9 @@ The test command, which CI runs through `.ci/run`, is:
 
 It checks that the committed traces equal the reference model's, runs the unit testbenches, runs
 `signoff run signoff/shp.toml --only lock,design,bench,coverage,mutants` (the top-level testbench on the RTL
-against the model's traces, line and branch coverage, and mutants), and runs the flow through global placement
-with `signoff run --early` and the floorplan and scan check (`flow/check_floorplan.tcl`). It ends with a line
-`N passed, N failed`.
+against the model's traces, line and branch coverage, and mutants), runs the two mutant proofs, runs the flow
+through global placement with `signoff run --early` and the floorplan and scan check (`flow/check_floorplan.tcl`),
+and checks the SRAM inputs' drivers on the synthesis. It ends with a line `N passed, N failed`.
 
 Other targets:
 
@@ -85,6 +85,8 @@ Other targets:
 | `make xcheck` | four-state Icarus run: no control output unknown after reset |
 | `make check-floorplan` | floorplan and scan targets on the placed database (also in CI) |
 | `make check-reset-fanout` | no SRAM pin and no register but the synchronizers and two handshake flops on a raw reset |
+| `make check-sram-drivers` | no flip-flop with an asynchronous reset in the fan-in of any SRAM input (`SRAM_NETLIST` names another netlist; also in CI) |
+| `make prove-mutant0`, `make prove-mutant11` | equivalence proofs of two surviving mutants, each with planted differences that must fail (also in CI) |
 | `make eco`, `make eco-signoff` | the ECO revision on the routed base in `build/shp_eco/`, and its sign-off |
 | `make check-eco` | the 11 macros of the ECO layout in the base's places, and added + moved + resized cells within 200 |
 | `make antenna` | the kit's antenna deck read strictly (no credit for a diode that only a higher metal joins) on the final GDS; fails above a ratio of 220 |
@@ -111,60 +113,63 @@ touched nets, and `flow/eco_second.tcl` repairs once more on that round's extrac
 `doc/plan.rst`). `make eco-signoff` judges it with `signoff/shp_eco.toml`, whose `[frozen]` table holds the ports,
 pins, outline and clock tree and whose goal bounds added, moved and resized cells at 200.
 
-On route-9 the patch has 46 gates on spares (MUX2, NAND2, NOR2 and inverters, the strong ones beside the registers
-that it reaches), and it reads an inverted control net from its strongest buffered copy, because on this base the
-search enable's inverter would otherwise hang 600 um of wire on an `sg13g2_o21ai_1`. The first round missed setup
-by 0.117 ns on the flow's extraction and the second met it, with 148 cells added, moved or resized by sign-off's
-count (153 by the flow's). Where the resizer stops with RSZ-0074 on a net whose global route it cannot follow, the
+On route-10 the patch has 45 gates on spares (MUX2, NAND2, NOR2 and inverters, the strong ones beside the registers
+that it reaches). It reads an inverted control net from its strongest buffered copy, because a weak inverter would
+otherwise hang a long wire on one gate, and it copies the one shared `sg13g2_o21ai_1` as a NOR2, an inverter and a
+NAND2. The first round missed setup by 0.188 ns on the flow's extraction and the second met it, with 166 cells
+added, moved or resized by sign-off's count (174 by the flow's, which also counts antenna diodes). Where the resizer stops with RSZ-0074 on a net whose global route it cannot follow, the
 ECO's setup repair runs again without rebuffering. The patch builder runs with a fixed string hash seed, since it
 walks sets of names and its patch otherwise changed from run to run (`runs/repeat.rst`).
 
 ## Status
 
-The RTL was frozen at commit 820f087 (`rtl/` and `design.json`). Since then it changed once, at 867d4cc, with
-its reason in the commit: the RTL's own checks now wait for the first reset, because the bench from a random start
-state failed on them (`tests/unit/run_random_start.sh`). A later change to the RTL needs a reason from a report, a
-review or a failing test, named in its commit. Coverage runs in CI.
+The RTL was frozen at commit 820f087 (`rtl/` and `design.json`). Since then it changed twice, each time with its
+reason in the commit. At 867d4cc the RTL's own checks began to wait for the first reset, because the bench from a
+random start state failed on them (`tests/unit/run_random_start.sh`). At fac8c08 the macros' read enables and
+addresses began to come from copies of the wheel's pop without a reset, because `make check-sram-drivers` failed on
+release 1.2's netlists (`runs/route10.rst`). A later change to the RTL needs a reason from a report, a review or a
+failing test, named in its commit. Coverage runs in CI.
 
-Both revisions are signed off at release 1.2 (commit 63e8ecf, `runs/release12.rst`), and `signoff/pending` is
-empty. Release 1.1 (commit bd92ad9) was judged on a build whose checkout was moved forward from 597eb0f to f46a12a
-while it ran; release 1.2 repeats that layout from one clean checkout of one commit, with the same results.
-Release 1.0 (commit ffd3fef, route-8, with 0.729 ns of register skew) stays as it was stated. Later commits add
-the loop clock report and records; no layout stage's input has changed since 63e8ecf, and `make loop-clock`
-in the release build's checkout at the later commits rebuilt no stage.
+Route-10 and eco-10 pass sign-off, and `signoff/pending` is empty. They are not yet a release: their build took
+two script fixes during the run, and the release build from one clean checkout of the current scripts has not
+finished. Release 1.2 (commit 63e8ecf) was one `make signoff` from a clean checkout with both `--release` runs
+passing; release 1.1 (bd92ad9) and 1.0 (ffd3fef, route-8) stay as they were stated.
 
-Closed (`runs/release12.rst`, `runs/route9.rst`, `runs/route8.rst`, `runs/route7.rst`, `runs/repeat.rst`, `runs/workload.rst`,
-`runs/mutants.rst`, `runs/eco.rst`):
-- register skew: 0.415 ns at the slow corner after routing (0.729 ns in release 1.0), by a copy of a clock gate
-  for each distant group of its registers; the late head registers of slot 108 now arrive with the rest;
+Closed (`runs/route10.rst`, `runs/release12.rst`, `runs/route9.rst`, `runs/route8.rst`, `runs/route7.rst`,
+`runs/repeat.rst`, `runs/workload.rst`, `runs/mutants.rst`, `runs/eco.rst`):
+- no SRAM input is reached from a flip-flop with an asynchronous reset, checked on the synthesis in CI and on both
+  final netlists in `make signoff`;
+- register skew: 0.479 ns at the slow corner after routing (0.729 ns in release 1.0), by a copy of a clock gate for
+  each distant group of its registers;
+- the search loop's clock: its 328 registers arrive within 71 ps at the close stage, none more than 50 ps from
+  their mean, since registers that the tree builder hangs on branch nets now go to leaves (route-9's
+  `u_wheel.occ_q[20]` was 0.166 ns early);
 - setup on the wheel's search loop, which five layouts missed, by delay gates on the clock pins of the loop's
   registers under 0.05 ns of slack after the last repair (the skew stage), where their hold and launched paths had
   room; hold endpoints that the close stage leaves under 0.02 ns take a delay cell in the same stage;
-- the ECO on the current base: the builder reads buffered copies of control nets, and timing is met by a second
-  repair round;
+- the close stage's hold repair counted an SRAM input mended because a net that it touched took a placement estimate
+  twice its extracted wire; the skew stage's hold step covers such endpoints;
+- the ECO on the current base: the builder reads buffered copies of control nets and copies shared gates of kinds
+  that the spares lack as small trees of spare gates, and timing is met by a second repair round;
 - the outline is held as fixed figures and meets the die-area goal;
 - the sustained workload is fixed before it runs and gives 500 grants per 1,000 cycles, with power measured on its
   window;
-- builds repeat at 7 threads through every stage that was built twice, and the ECO's patch now repeats too;
-- the clock tree is built from the floorplan: 425 hold buffers against 1,730, SRAM lead 0.61 ns;
-- every SRAM input is driven by a buffer beside its pin: worst slew 0.140 ns against 0.595;
-- the stricter antenna run marks two gate shapes at a ratio of 200.1, under the 220 that may stand;
-- the two control mutants that survived (108 and, in the ECO revision, 92) are killed by new test phases;
-- the search loop's clock: before the skew stage 327 of its 328 registers arrive within 68 ps at the slow corner
-  (`make loop-clock`, `runs/route9_loop_clock.txt`);
-- the shift mode's worst path (+1.633 ns) is the raw reset's recovery through the scan bypass, and it lost 0.76 ns
-  against route-8 to one fanout buffer in series; the flow's ECO count exceeds sign-off's by the 5 antenna diodes
-  that sign-off leaves out (`runs/route9.rst`).
+- builds repeat at 7 threads: route-10's second clean build gave the same databases through the final stage;
+- the clock tree is built from the floorplan: 394 hold buffers against 1,730, SRAM lead 0.61 ns;
+- every SRAM input is driven by a buffer beside its pin: worst slew 0.124 ns against 0.595;
+- the stricter antenna run marks no gate shape on route-10;
+- mutants 0 and 11 are proved equivalent (0 outright, 11 in functional mode) by `make prove-mutant0` and
+  `make prove-mutant11`, which run in CI; the two control mutants that survived earlier (108 and 92) are killed by
+  new test phases.
 
 Open:
-- mutants: three survivors are equivalent in functional mode and one is killed only in the ECO revision
-  (`runs/mutants.rst`);
+- mutants: 21 survives with its equivalence argued and its proof not closed, 25 is killed only in the ECO revision,
+  and in eco-10's run sign-off left 28 (`lu2_q` never reset), which it proved equivalent in every other run, as a
+  survivor (`runs/mutants.rst`);
 - the finish, close and ECO setup repairs run without buffer removal, and the ECO's may run a second time without
   rebuffering, because the resizer stopped on incremental global routes (GRT-0013, RSZ-0074); why its route of
   one ECO net misses a load was not traced;
-- one loop register, `u_wheel.occ_q[20]`, arrives 0.166 ns early, because the tree builder hung it on a level-4
-  clock net beside four leaf buffers; the flow leaves such sinks where the tree builder puts them;
-- why the close stage's hold repair reported an SRAM input mended that the next extraction missed was not traced;
-  the skew stage's hold step covers it.
+- three north-band registers more than 400 um from their leaves sit behind buffers one level deep and set the
+  register skew; the ECO's anchor synthesis once stopped in ABC and passed when run again, not traced.
 
 No item is pending as a fault of the sign-off command, and no limit misstates the requirements.
