@@ -129,5 +129,6 @@ Route-10 and eco-10
 The RTL change of fac8c08 left the draw as it was. Sign-off's run on route-10's base killed 26 of 30 with the
 same survivors (0, 11, 21 and 25) and proved mutant 28 (``u_wheel.lu2_q`` never reset) equivalent, as every earlier
 run did. In eco-10's run mutant 25 was caught and 28 was left as a survivor without that proof, so the ECO
-revision also reads 26 of 30. The proof's outcome there was not traced; the run shared the machine with a layout
-build, and no test can kill a mutant that sign-off proves equivalent elsewhere.
+revision also reads 26 of 30. The release build's ECO run gave the same outcome, so it does not depend on the
+machine's load. Why sign-off proves 28 on the base RTL and not on the ECO's was not traced; the mutant removes the
+reset of a register that the ECO patch does not touch.

@@ -2,33 +2,33 @@ name,figure,value
 shp,bench_decisions_per_kcycle,500
 shp,bench_workload_end_ns,1.91049e+06
 shp,bench_workload_start_ns,1.81619e+06
-shp,cell_area_um2,749647
+shp,cell_area_um2,749427
 shp,core_area_um2,6.56685e+06
 shp,die_area_um2,6.79032e+06
-shp,excepted_endpoints,2810
+shp,excepted_endpoints,2728
 shp,exceptions,16
-shp,hold_slack_ns,0.046267
+shp,hold_slack_ns,0.04853
 shp,max_delays_ns,29.43
 shp,period_ns,9.43
-shp,power_mw,68.0759
-shp,setup_slack_ns,0.037302
-shp,synth_cells,37915
-shp,timed_endpoints,23903
-shp,wire_length_um,2.78489e+06
+shp,power_mw,67.5634
+shp,setup_slack_ns,0.079144
+shp,synth_cells,37749
+shp,timed_endpoints,23912
+shp,wire_length_um,2.7782e+06
 shp_eco,bench_decisions_per_kcycle,500
 shp_eco,bench_workload_end_ns,1.91049e+06
 shp_eco,bench_workload_start_ns,1.81619e+06
-shp_eco,cell_area_um2,750048
+shp_eco,cell_area_um2,749677
 shp_eco,core_area_um2,6.56685e+06
 shp_eco,die_area_um2,6.79032e+06
-shp_eco,eco_cells_changed,148
-shp_eco,excepted_endpoints,2810
+shp_eco,eco_cells_changed,166
+shp_eco,excepted_endpoints,2728
 shp_eco,exceptions,16
-shp_eco,hold_slack_ns,0.046238
+shp_eco,hold_slack_ns,0.047871
 shp_eco,max_delays_ns,29.43
 shp_eco,period_ns,9.43
-shp_eco,power_mw,68.0713
-shp_eco,setup_slack_ns,0.058585
-shp_eco,synth_cells,37911
-shp_eco,timed_endpoints,23903
-shp_eco,wire_length_um,2.80095e+06
+shp_eco,power_mw,67.5573
+shp_eco,setup_slack_ns,0.080068
+shp_eco,synth_cells,37775
+shp_eco,timed_endpoints,23912
+shp_eco,wire_length_um,2.79328e+06
