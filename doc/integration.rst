@@ -217,8 +217,8 @@ ECO       ``make eco``, ``make eco-views``    ``build/shp_eco/views/``  +0.080 n
 ========  ==================================  ========================  =========================
 
 ``make eco`` takes the base's final database of the same build folder, and ``make eco-signoff`` judges the ECO.
-Route-10 and eco-10 pass sign-off, and release 1.2 (route-9) is the last release. Setup and hold are met at every
-corner in both modes. The base's worst setup endpoint, inside the wheel, has 79 ps at the slow corner, and the
+Both revisions are signed off at release 1.3 (route-10 and eco-10). Setup and hold are met at every corner in
+both modes. The base's worst setup endpoint, inside the wheel, has 79 ps at the slow corner, and the
 outputs keep 2.70 ns of setup slack at the slow corner under the budgets above (``gnt_data[10]``, sign-off).
 
 Estimates

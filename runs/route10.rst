@@ -154,6 +154,6 @@ The ECO's worst setup path runs from ``ins_d_offset[0]`` to ``u_wheel.link_rd_ad
 Not checked
 -----------
 
-The release build from one clean checkout of the current scripts had not finished when this record was written.
+The release build from a clean checkout is recorded in ``release13.rst`` (release 1.3).
 The loop's spread of 71 ps is above the 50 ps aimed at, and the stray buffers' depth was not changed. In eco-10's
 run mutant 28 stayed a survivor where every other run proved it equivalent (``mutants.rst``).

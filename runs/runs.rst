@@ -32,13 +32,15 @@ route-9r   867d4cc (flow 63e8ecf)   sign-off     +0.037     0.000        +0.046 
 eco-9r     ECO patch (63e8ecf)      sign-off     +0.059     0.000        +0.046        0         0      750,048
 route-10   fac8c08 (flow f0febd0)   sign-off     +0.079     0.000        +0.049        0         0      749,427
 eco-10     ECO patch (03a55b9)      sign-off     +0.080     0.000        +0.048        0         0      749,677
+route-10r  fac8c08 (flow f0febd0)   sign-off     +0.079     0.000        +0.049        0         0      749,427
+eco-10r    ECO patch (03a55b9)      sign-off     +0.080     0.000        +0.048        0         0      749,677
 =========  =======================  ===========  =========  ===========  ============  ========  =====  ==============
 
 Records: ``synth_size.rst`` (synth-256, synth-128), ``place_first.rst`` (place-1, and place-2 with its fix),
 ``signoff_first.rst`` (route-2 and route-3), ``signoff_route4.rst`` (route-4), ``signoff_route5.rst``
 (route-5), ``route6.rst`` (route-6a and route-6), ``route7.rst`` (route-7 and eco-7), ``route8.rst`` (the release 1.0 run, route-8 and eco-8), ``route9.rst``
 (clock gate copies, the release 1.1 run, route-9 and eco-9), ``release12.rst`` (route-9r and eco-9r), ``route10.rst``
-(route-10 and eco-10), ``repeat.rst`` (repeatable builds), ``workload.rst``,
+(route-10 and eco-10), ``release13.rst`` (route-10r and eco-10r), ``repeat.rst`` (repeatable builds), ``workload.rst``,
 ``mutants.rst``, ``antenna_route5.rst``, ``views.rst``, ``eco.rst`` (the ECO revision), ``scan_flush.rst``.
 place-2 added ``repair_timing`` at both corners after detailed placement (commit a270d2a), which took the slow
 corner from -1.00 to -0.03 ns. cts-1 (commit 7ad6785) built both trees with the SRAM clock pins 0.63 ns ahead of
@@ -82,3 +84,5 @@ route-10 is the layout of RTL commit fac8c08, whose macro read pins come from co
 with registers on clock branch nets moved to leaves. It was built from a fresh clone with the skew stage's fix
 pulled in before that stage, and eco-10 in a copy of it with the patch builder's fix; both passed sign-off, and a
 second fresh clone gave the same databases through the final stage.
+route-10r and eco-10r are that second clean build, judged by ``make signoff`` and both ``--release`` runs at commit
+787165a; this is release 1.3.

@@ -17,14 +17,16 @@ the tests that cover them). `doc/integration.rst` is for the chip team that plac
 
 ## Targets and results
 
-The figures below are route-10's, the layout of the current RTL (commit fac8c08), and of eco-10, its ECO
-(`runs/route10.rst`). Route-10 was built from a fresh clone of fac8c08 with an empty `build/` at the pinned 7
-threads, with the skew stage's fix (f0febd0) pulled in before that stage, and eco-10 in a copy of that base with a
-clean checkout of 03a55b9. `signoff run signoff/shp.toml` gave SIGNOFF PASS (28 checks) and `signoff run
-signoff/shp_eco.toml` SIGNOFF PASS (29 checks), and every project check of `make signoff` passed on them. A second
-fresh clone of f0febd0 built the same databases, byte for byte, through the final stage. The last release is 1.2
-(commit 63e8ecf, route-9, `runs/release12.rst`), whose RTL still drove nine macros' read pins from reset flip-flops.
-The slow corner is 1.08 V and 125 C with maximum RC, the fast one 1.32 V and -40 C with minimum RC, with 5% derates.
+Release 1.3 is commit 787165a, route-10 and its ECO eco-10 (`runs/release13.rst`, `runs/route10.rst`). One `make
+signoff` in a fresh clone of f0febd0 with an empty `build/` at the pinned 7 threads, with only the ECO patch
+builder's fix (03a55b9) pulled in before the ECO step read it, gave SIGNOFF PASS for `signoff/shp.toml` (28 checks)
+and `signoff/shp_eco.toml` (29 checks) with every project check passing (`16 passed, 0 open, 0 failed`). The
+checkout was then brought to 787165a, which commits that run's sign-off record and changes no input of a stage or
+of sign-off, and `signoff run ... --release` on the same build gave SIGNOFF PASS for both (29 and 30 checks, record
+within 2%). The build's databases and sign-off figures equal those of route-10's first build. Release 1.2 (commit
+63e8ecf, route-9) had the same targets met with the RTL that drove nine macros' read pins from reset flip-flops.
+The slow corner is 1.08 V and 125 C with maximum RC, the fast one 1.32 V and -40 C with minimum RC, with 5%
+derates.
 
 | target | specification | base (route-10) | ECO (eco-10) | run |
 |---|---|---|---|---|
@@ -130,10 +132,10 @@ addresses began to come from copies of the wheel's pop without a reset, because 
 release 1.2's netlists (`runs/route10.rst`). A later change to the RTL needs a reason from a report, a review or a
 failing test, named in its commit. Coverage runs in CI.
 
-Route-10 and eco-10 pass sign-off, and `signoff/pending` is empty. They are not yet a release: their build took
-two script fixes during the run, and the release build from one clean checkout of the current scripts has not
-finished. Release 1.2 (commit 63e8ecf) was one `make signoff` from a clean checkout with both `--release` runs
-passing; release 1.1 (bd92ad9) and 1.0 (ffd3fef, route-8) stay as they were stated.
+Both revisions are signed off at release 1.3 (commit 787165a, `runs/release13.rst`), and `signoff/pending` is
+empty. Its build was one `make signoff` from a clean checkout with one script fix pulled in before the step that
+reads it; route-10's first build needed two. Release 1.2 (63e8ecf), 1.1 (bd92ad9) and 1.0 (ffd3fef) stay as they
+were stated.
 
 Closed (`runs/route10.rst`, `runs/release12.rst`, `runs/route9.rst`, `runs/route8.rst`, `runs/route7.rst`,
 `runs/repeat.rst`, `runs/workload.rst`, `runs/mutants.rst`, `runs/eco.rst`):
