@@ -119,9 +119,10 @@ On route-10 the patch has 45 gates on spares (MUX2, NAND2, NOR2 and inverters, t
 that it reaches). It reads an inverted control net from its strongest buffered copy, because a weak inverter would
 otherwise hang a long wire on one gate, and it copies the one shared `sg13g2_o21ai_1` as a NOR2, an inverter and a
 NAND2. The first round missed setup by 0.188 ns on the flow's extraction and the second met it, with 166 cells
-added, moved or resized by sign-off's count (174 by the flow's, which also counts antenna diodes). Where the resizer stops with RSZ-0074 on a net whose global route it cannot follow, the
-ECO's setup repair runs again without rebuffering. The patch builder runs with a fixed string hash seed, since it
-walks sets of names and its patch otherwise changed from run to run (`runs/repeat.rst`).
+added, moved or resized by sign-off's count (174 by the flow's, which also counts antenna diodes). Where the
+resizer stops with RSZ-0074 on a net whose global route it cannot follow, the ECO's setup repair runs again without
+rebuffering. The patch builder runs with a fixed string hash seed, since it walks sets of names and its patch
+otherwise changed from run to run (`runs/repeat.rst`).
 
 ## Status
 
