@@ -175,6 +175,6 @@ Open:
 - three north-band registers more than 400 um from their leaves sit behind buffers one level deep and set the
   register skew; the ECO's anchor synthesis once stopped in ABC and passed when run again, not traced.
 - once in four CI runs, the induction engine of a planted-difference run of `make prove-mutant11` kept running
-  after sby had reported the counterexample, and was ended by hand; not traced.
+  after sby had reported the counterexample and had to be ended; not traced.
 
 No item is pending as a fault of the sign-off command, and no limit misstates the requirements.
