@@ -86,7 +86,7 @@ $(BUILD_DIR)/final.gds: $(BUILD_DIR)/final.def $(BUILD_DIR)/final.odb
 	  || { tail -20 $(LOGS)/gds.log; exit 1; }
 	mv $(BUILD_DIR)/final.new.gds $@
 
-.PHONY: synth floorplan scan pdn gpl place cts grt route finish close skew gds image final-image ci-flow check-floorplan utilization views FORCE
+.PHONY: synth floorplan scan pdn gpl place cts grt route finish close skew gds image final-image ci-flow check-floorplan utilization views excerpts FORCE
 synth: $(BUILD_DIR)/synth.v
 floorplan: $(BUILD_DIR)/floorplan.odb
 scan: $(BUILD_DIR)/scan.odb
@@ -120,6 +120,12 @@ loop-clock: $(BUILD_DIR)/close.odb $(BUILD_DIR)/final.odb
 	    || { tail -20 $(LOGS)/loop_clock_$$stage.log; exit 1; }; \
 	  cat $(BUILD_DIR)/reports/$${stage}_loop_clock.txt; \
 	done
+
+# Report excerpts for runs/ from a build that make signoff has judged, for example
+# make excerpts EXCERPT_RUN=route-10r EXCERPT_PREFIX=runs/route10 EXCERPT_SOURCE="release build of 787165a"
+EXCERPT_BUILD ?= build
+excerpts:
+	python3 flow/excerpts.py --build $(EXCERPT_BUILD) --run "$(EXCERPT_RUN)" --source "$(EXCERPT_SOURCE)" --prefix $(EXCERPT_PREFIX)
 
 # CI: the flow through global placement, the early sign-off and the floorplan check
 ci-flow: $(BUILD_DIR)/gpl.odb

@@ -31,17 +31,11 @@ def worst_full_path(text, group):
     fail(f"no full path of group {group}")
 
 
-def main():
-    parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
-    parser.add_argument("--reports", required=True, help="folder with views_check_MODE_CORNER.txt")
-    parser.add_argument("--header", required=True, help="text file with the excerpt's opening lines")
-    parser.add_argument("--output", required=True)
-    arguments = parser.parse_args()
-
-    lines = [open(arguments.header).read().rstrip("\n"), ""]
+def excerpt(reports, header):
+    lines = [header.rstrip("\n"), ""]
     for mode in MODES:
         for corner in CORNERS:
-            path = f"{arguments.reports}/views_check_{mode}_{corner}.txt"
+            path = f"{reports}/views_check_{mode}_{corner}.txt"
             try:
                 text = open(path).read()
             except OSError as error:
@@ -56,8 +50,19 @@ def main():
             lines.append(group_table(text, "min_delay/hold", "clk"))
             if (mode, corner) == ("func", "slow"):
                 lines += ["Worst setup path of clk", "", worst_full_path(text, "clk")]
+    return "\n".join(lines)
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
+    parser.add_argument("--reports", required=True, help="folder with views_check_MODE_CORNER.txt")
+    parser.add_argument("--header", required=True, help="text file with the excerpt's opening lines")
+    parser.add_argument("--output", required=True)
+    arguments = parser.parse_args()
+
+    text = excerpt(arguments.reports, open(arguments.header).read())
     with open(arguments.output, "w") as handle:
-        handle.write("\n".join(lines))
+        handle.write(text)
 
 
 if __name__ == "__main__":

@@ -39,8 +39,8 @@ The two builds agree stage by stage:
   time;
 - the stricter antenna run marks the same two gate shapes at a ratio of 200.1;
 - the hand-off views' checks and Liberty comparisons (``views_check_*`` and ``views_compare_*`` of both
-  revisions) and the utilization report are identical, so the committed excerpts (``handoff_base_timing.txt``,
-  ``handoff_eco_timing.txt``, ``utilization.txt``, ``route9_clock.txt``) and the layout picture stand as made
+  revisions) and the utilization report are identical, so the committed excerpts (``route9_handoff_base_timing.txt``,
+  ``route9_handoff_eco_timing.txt``, ``route9_utilization.txt``, ``route9_clock.txt``) and the layout picture stand as made
   from the first build.
 
 The figures of route-9 and eco-9 (``route9.rst``, the README's targets table) therefore stand for release 1.2

@@ -47,6 +47,16 @@ No endpoint has negative slack, so TNS is 0 in every mode and corner. The ``--re
 (which changes no input of a stage or of sign-off), and ``signoff run signoff/shp.toml --release`` and
 ``signoff run signoff/shp_eco.toml --release`` ran on the same build (7 cores each).
 
+Report excerpts
+---------------
+
+``make excerpts`` (``flow/excerpts.py``) later wrote the committed excerpts from this build's folder, with no stage
+or check run again: ``route10_flow.txt`` (slack by stage, clock arrival at the tree and after routing, the search
+loop's clock at the close and final stages, congestion before repair, utilization), ``route10_signoff_paths.txt``
+(the worst path of each group for every mode, corner and check of both sign-off runs, and the full worst setup and
+hold paths) and ``route10_handoff_base_timing.txt`` and ``route10_handoff_eco_timing.txt`` (the hand-off views'
+own checks).
+
 Not checked here
 ----------------
 

@@ -76,7 +76,7 @@ The base's new worst endpoint is ``u_wheel.en_a[3]`` in the same search loop (``
 ``u_wheel.en_a[3]_reg/D``), which route-6 already had at +0.001 ns. Its margin is 0.6 ps: the layout passes, and
 the loop has no slack to give. The skew stage only takes endpoints that fail, so it left it alone; a later layout
 of this loop should start the stage at a small positive margin. The next endpoints lie at +0.043 ns and more
-(``handoff_base_timing.txt``).
+(route-7's hand-off excerpt, which later runs' excerpts replaced).
 
 ECO
 ---

@@ -47,8 +47,8 @@ corner from -1.00 to -0.03 ns. cts-1 (commit 7ad6785) built both trees with the 
 the registers at the slow corner (0.21 ns at fast), and met setup and hold at both corners with 874 hold buffers;
 its skew over the clk registers is 1.33 ns at the slow corner, and sign-off's clock check did not run on it.
 route-1 (flow commit 2589006) is the first routed layout: no overflow, no router markers, no antenna violations,
-about 1,840 hold buffers. Its timing is the flow's own extraction; the excerpts are in ``route_timing.txt``,
-``cts_skew.txt`` and ``grt_congestion.txt``. One clock buffer pushed to a macro edge makes a branch 1.1 ns late,
+about 1,840 hold buffers. Its timing is the flow's own extraction; the excerpts are in ``route1_timing.txt``,
+``route1_place_timing.txt`` and ``route1_cts_clock.txt``. One clock buffer pushed to a macro edge makes a branch 1.1 ns late,
 which drives most of the hold buffers, and slew and fanout limits are still broken on a few nets. Sign-off has not
 run on it.
 

@@ -39,4 +39,4 @@ IR drop                        0.09% (VDD 1.11 mV, VSS 1.08 mV)
 
 The worst path starts at ``u_wheel.t_q[5]`` (clock at 2.83 ns) and ends at ``u_wheel.slot_rd_addr_q[2]`` (clock
 at 2.60 ns), so 0.23 ns of the miss is clock skew. All 8 failing endpoints are address and enable registers of the
-slot and link memories, fed by the one-cycle find-first. The per-corner worst paths are in ``signoff_paths.txt``.
+slot and link memories, fed by the one-cycle find-first. Its global-route congestion is in ``route4_congestion.txt``.

@@ -54,5 +54,5 @@ power                          81.5 mW over the workload window
 
 Sign-off passed 27 checks; slack and electrical stay open. The worst path runs from ``u_wheel.t_q[2]`` (clock at
 2.86 ns) to ``u_wheel.slot_rd_addr_q[2]`` (clock at 2.61 ns). The per-corner worst paths are in
-``signoff_paths.txt``. Scan flush, utilization (55.1%), floorplan check and reset fan-out check pass on this
+``route5_signoff_paths.txt``, and the clock arrival in ``route5_clock.txt``. Scan flush, utilization (55.1%), floorplan check and reset fan-out check pass on this
 layout; the SRAM clock lead came out 0.52 ns at the slow corner.

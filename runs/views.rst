@@ -139,7 +139,8 @@ Release build (route-9)
 
 In the release run, ``make views`` and ``make eco-views`` wrote every view of both revisions from route-9's final
 databases with no stage rebuilt, and every SDC passed its plain-STA check in both modes at both corners
-(``handoff_base_timing.txt``, ``handoff_eco_timing.txt``). The model arcs against the layout's own timing, from
+(``route9_handoff_base_timing.txt``, ``route9_handoff_eco_timing.txt``; route-10's are
+``route10_handoff_base_timing.txt`` and ``route10_handoff_eco_timing.txt``). The model arcs against the layout's own timing, from
 ``reports/views_compare_CORNER.txt`` of each build (ns; "bare" is the layout with ideal port edges, "sdc" with
 the SDC's drivers and loads). The setup and hold arcs equal the bare layout's figures, and the output arcs
 are 3 to 11 ps under them.

@@ -26,7 +26,10 @@ of sign-off, and `signoff run ... --release` on the same build gave SIGNOFF PASS
 within 2%). The build's databases and sign-off figures equal those of route-10's first build. Release 1.2 (commit
 63e8ecf, route-9) had the same targets met with the RTL that drove nine macros' read pins from reset flip-flops.
 The slow corner is 1.08 V and 125 C with maximum RC, the fast one 1.32 V and -40 C with minimum RC, with 5%
-derates.
+derates. Excerpts of that build's reports are in `runs/`: flow figures by stage, clock arrival at the tree and after
+routing, congestion and utilization (`route10_flow.txt`), sign-off's worst paths of every mode, corner and group
+(`route10_signoff_paths.txt`) and the hand-off views' timing (`route10_handoff_base_timing.txt`,
+`route10_handoff_eco_timing.txt`), all written by `make excerpts`.
 
 | target | specification | base (route-10) | ECO (eco-10) | run |
 |---|---|---|---|---|
@@ -34,9 +37,9 @@ derates.
 | hold, func | 50 ps uncertainty, every corner | +0.170 ns slow, +0.105 typical, +0.049 fast | +0.174, +0.104, +0.048 | sign-off, slack |
 | scan shift, 25 MHz | setup and hold, every corner | setup +1.930 ns slow, hold +0.049 ns fast | +1.956, +0.048 | sign-off, slack |
 | port budgets | enqueue 3.8 ns, grants 5.0 ns, head lengths 4.7 ns, ring 8 ns | met; port skew 0.075 ns | met; 0.077 ns | sign-off, sdc, slack, clocks |
-| clock tree | fanout 8, clock-pin slew 150 ps typical, port registers near the mean | clock slew 73 ps, skew 0.456 ns, mean insertion 2.085 ns slow; register skew 0.479 ns on the flow's extraction (aimed at 0.5) | skew 0.450 ns (tree frozen) | sign-off, clocks; flow's `final_clock.txt` |
+| clock tree | fanout 8, clock-pin slew 150 ps typical, port registers near the mean | clock slew 73 ps, skew 0.456 ns, mean insertion 2.085 ns slow; register skew 0.479 ns on the flow's extraction (aimed at 0.5) | skew 0.450 ns (tree frozen) | sign-off, clocks; `runs/route10_flow.txt` |
 | search loop clock | launch and capture within about 50 ps | 328 registers within 71 ps at the close stage, none over 50 ps from the mean | unchanged | `make loop-clock` |
-| SRAM clock lead (R11) | about 0.6 ns | 0.61 ns slow, 0.24 ns fast | unchanged | flow's `final_clock.txt` |
+| SRAM clock lead (R11) | about 0.6 ns | 0.61 ns slow, 0.24 ns fast | unchanged | `runs/route10_flow.txt` |
 | hold buffers | (half of route-5's 1,730) | 394 | | `make utilization` |
 | slew, capacitance, fanout | Liberty's and the SDC's | met; worst SRAM input slew 0.124 ns against 0.595 (flow) | met | sign-off, electrical; flow's `final_slack.txt` |
 | SRAM inputs | no flip-flop with a reset in their fan-in | 435 flip-flops, none reset | same | `make check-sram-drivers` |
@@ -82,6 +85,7 @@ Other targets:
 | `make synth floorplan scan pdn gpl place cts grt route finish close skew gds` | the flow stages, each saving a database in `build/shp/`; a stage reruns when the content of its inputs changes |
 | `make views`, `make eco-views` | hand-off views of each revision in its build folder's `views/`: GDS, abstract LEF, Liberty at the slow and fast corners (a session each), netlist, SPEF per corner, a stand-alone SDC per mode, each SDC checked in plain OpenSTA (`runs/views.rst`, `doc/integration.rst`) |
 | `make utilization` | utilization as the plan defines it, on the final layout |
+| `make excerpts` | report excerpts of a judged build for `runs/` (`flow/excerpts.py`) |
 | `make loop-clock` | clock arrival at the wheel's search-loop registers by group, before and after the skew stage |
 | `make scan-flush`, `make eco-scan-flush` | shift through every scan chain of the routed netlist of each revision |
 | `make xcheck` | four-state Icarus run: no control output unknown after reset |
