@@ -2,6 +2,7 @@
 # Equivalence proof of sign-off mutant 0 (post_queue inverted in shp_fsp)
 set -euo pipefail
 cd "$(dirname "$0")/../../.."
+source tests/formal/run_sby.sh
 
 usage() {
   echo "usage: $0 [-f reader|length] [OUT]" >&2
@@ -34,7 +35,7 @@ fail() {
 
 [ -n "${PDK_ROOT:-}" ] || fail "PDK_ROOT is not set"
 sram=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
-for tool in yosys sby yices-smt2 timeout; do
+for tool in yosys sby yices-smt2 timeout setsid pkill; do
   command -v $tool > /dev/null || fail "no $tool on the path"
 done
 
@@ -72,7 +73,7 @@ diff rtl/shp_fsp.sv "$out/shp_fsp_mutant.sv" || true
 # Proof
 export MUTANT0_WORK=$out
 start=$(date +%s)
-timeout 3600 sby -f -d "$out/sby" tests/formal/mutant0/mutant0.sby > "$out/sby.log" 2>&1 || true
+run_sby 3600 "$out/sby.log" -f -d "$out/sby" tests/formal/mutant0/mutant0.sby
 echo "sby took $(($(date +%s) - start)) s"
 grep "summary:\|DONE" "$out/sby.log" | sed 's/^SBY *[0-9:]* \[[^]]*\] //'
 

@@ -2,6 +2,7 @@
 # Equivalence proof of sign-off mutant 11 (clock of slot 110's head gate inverted in shp_wheel)
 set -euo pipefail
 cd "$(dirname "$0")/../../.."
+source tests/formal/run_sby.sh
 
 usage() {
   echo "usage: $0 [-f occupied|scan|clock] [OUT]" >&2
@@ -35,7 +36,7 @@ fail() {
 
 [ -n "${PDK_ROOT:-}" ] || fail "PDK_ROOT is not set"
 sram=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
-for tool in yosys sby yices-smt2 timeout; do
+for tool in yosys sby yices-smt2 timeout setsid pkill; do
   command -v $tool > /dev/null || fail "no $tool on the path"
 done
 
@@ -96,7 +97,7 @@ for task in $tasks; do
     sby_task=$task
   fi
   start=$(date +%s)
-  timeout 3600 sby -f -d "$out/sby_$task" $sby_file $sby_task > "$out/$task.log" 2>&1 || true
+  run_sby 3600 "$out/$task.log" -f -d "$out/sby_$task" $sby_file $sby_task
   echo "$task: sby took $(($(date +%s) - start)) s"
   grep "summary:\|DONE" "$out/$task.log" | sed 's/^SBY *[0-9:]* \[[^]]*\] /  /'
   if grep -q "DONE (PASS" "$out/$task.log" && grep -q "successful proof by k-induction" "$out/$task.log"; then
