@@ -107,6 +107,18 @@ def signoff_excerpt(build, header):
     return "\n".join(lines)
 
 
+def model_arcs(reports):
+    """The table at the head of each views_compare_CORNER.txt: Liberty arcs against the layout."""
+    lines = ["", "=== Liberty model arcs against the layout's own timing (flow/views_compare.tcl; ns, \"bare\" with",
+             "ideal port edges, \"sdc\" with the SDC's drivers and loads)"]
+    for corner in ["slow", "fast"]:
+        table = read(f"{reports}/views_compare_{corner}.txt").split("\n\n")[0]
+        if not table.startswith("# ") or "model" not in table:
+            fail(f"{reports}/views_compare_{corner}.txt has no arc table")
+        lines += ["", table]
+    return "\n".join(lines) + "\n"
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
     parser.add_argument("--build", required=True, help="build folder of a make signoff run (shp/, shp_eco/, signoff/)")
@@ -127,7 +139,8 @@ def main():
         header = (f"Hand-off timing of {arguments.run}, {revision} revision, from {folder}/reports/views_check_MODE_CORNER.txt.\n"
                   f"{made}\nEach report comes from flow/views_check.tcl in plain OpenSTA, which reads the kit's Liberty "
                   "of the corner and the views\nshp_top.v, shp_top_MODE.sdc and shp_top_CORNER.spef, nothing else. Times in ns.")
-        outputs[f"handoff_{revision}_timing.txt"] = handoff_timing.excerpt(f"{arguments.build}/{folder}/reports", header)
+        text = handoff_timing.excerpt(f"{arguments.build}/{folder}/reports", header)
+        outputs[f"handoff_{revision}_timing.txt"] = text + model_arcs(f"{arguments.build}/{folder}/reports")
 
     for name, text in outputs.items():
         with open(f"{arguments.prefix}_{name}", "w") as handle:

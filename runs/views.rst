@@ -143,7 +143,8 @@ databases with no stage rebuilt, and every SDC passed its plain-STA check in bot
 ``route10_handoff_base_timing.txt`` and ``route10_handoff_eco_timing.txt``). The model arcs against the layout's own timing, from
 ``reports/views_compare_CORNER.txt`` of each build (ns; "bare" is the layout with ideal port edges, "sdc" with
 the SDC's drivers and loads). The setup and hold arcs equal the bare layout's figures, and the output arcs
-are 3 to 11 ps under them.
+are 3 to 11 ps under them. Route-10's tables, at the end of its two hand-off excerpts, show the same pattern: setup and
+hold arcs equal to the bare layout's and output arcs 3 to 12 ps under them.
 
 ::
 
