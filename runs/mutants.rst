@@ -130,5 +130,14 @@ The RTL change of fac8c08 left the draw as it was. Sign-off's run on route-10's 
 same survivors (0, 11, 21 and 25) and proved mutant 28 (``u_wheel.lu2_q`` never reset) equivalent, as every earlier
 run did. In eco-10's run mutant 25 was caught and 28 was left as a survivor without that proof, so the ECO
 revision also reads 26 of 30. The release build's ECO run gave the same outcome, so it does not depend on the
-machine's load. Why sign-off proves 28 on the base RTL and not on the ECO's was not traced; the mutant removes the
-reset of a register that the ECO patch does not touch.
+machine's load. Sign-off's proof of 28 on the ECO RTL stopped at its CPU limit (the ABC proof's log is empty), where the same
+proof on the base RTL finished, so the mutant was left as a survivor.
+
+Mutant 28 is proved equivalent on both revisions by ``make prove-mutant28`` (``tests/formal/mutant28``, run in
+CI). In sign-off's mutated netlists only the flop of ``lu2_q.data`` loses its reset, and it still loads
+``lu1_q.data`` at every edge. Every reader of that data also needs ``lu2_q.en``, which keeps its reset, and the next
+edge reloads the data from ``lu1_q``, which is reset too. The proof is a miter of ``shp_wheel`` and its mutant
+(``REINSERT_TAIL`` 0 and 1) with the two macros and every register but ``lu2_q`` cut, and it closes by
+k-induction in about 5 s per revision. Two planted differences (``lu2_q.en`` reset to 1, and all of ``lu2_q`` held
+through reset) give counterexamples at the first step. Scan mode, where ``rst_n`` reaches the core reset directly,
+is not covered, and the reading of the mutant as all of ``lu2_q`` without reset is not proved.

@@ -20,7 +20,7 @@ signoff-function:
 ci:
 	bash tests/ci_steps.sh
 
-.PHONY: xcheck check-reset-fanout check-sram-drivers prove-mutant0 prove-mutant11
+.PHONY: xcheck check-reset-fanout check-sram-drivers prove-mutant0 prove-mutant11 prove-mutant28
 
 xcheck:
 	bash tests/xcheck/run_xcheck.sh
@@ -39,6 +39,11 @@ prove-mutant11:
 	bash tests/formal/mutant11/run_mutant11.sh -f occupied | grep "counterexample from the start state"
 	bash tests/formal/mutant11/run_mutant11.sh -f scan | grep "counterexample from the start state"
 	bash tests/formal/mutant11/run_mutant11.sh -f clock | grep "counterexample from the start state"
+
+prove-mutant28: eco-src
+	bash tests/formal/mutant28/run_mutant28.sh
+	bash tests/formal/mutant28/run_mutant28.sh -r eco -f enable | grep "counterexample from the start state"
+	bash tests/formal/mutant28/run_mutant28.sh -r eco -f hold | grep "counterexample from the start state"
 
 # The netlist may also be a final one (views/shp_top.v of either revision)
 SRAM_NETLIST ?= build/shp/synth.v

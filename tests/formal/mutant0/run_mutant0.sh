@@ -75,7 +75,7 @@ export MUTANT0_WORK=$out
 start=$(date +%s)
 run_sby 3600 "$out/sby.log" -f -d "$out/sby" tests/formal/mutant0/mutant0.sby
 echo "sby took $(($(date +%s) - start)) s"
-grep "summary:\|DONE" "$out/sby.log" | sed 's/^SBY *[0-9:]* \[[^]]*\] //'
+sed -n 's/^SBY *[0-9:]* \[[^]]*\] \(summary:.*\|DONE.*\)$/\1/p' "$out/sby.log"
 
 if grep -q "DONE (PASS" "$out/sby.log" && grep -q "successful proof by k-induction" "$out/sby.log"; then
   echo "MUTANT0 PROOF PASS"

@@ -99,7 +99,7 @@ for task in $tasks; do
   start=$(date +%s)
   run_sby 3600 "$out/$task.log" -f -d "$out/sby_$task" $sby_file $sby_task
   echo "$task: sby took $(($(date +%s) - start)) s"
-  grep "summary:\|DONE" "$out/$task.log" | sed 's/^SBY *[0-9:]* \[[^]]*\] /  /'
+  sed -n 's/^SBY *[0-9:]* \[[^]]*\] \(summary:.*\|DONE.*\)$/  \1/p' "$out/$task.log"
   if grep -q "DONE (PASS" "$out/$task.log" && grep -q "successful proof by k-induction" "$out/$task.log"; then
     continue
   fi
