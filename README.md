@@ -73,7 +73,7 @@ The test command, which CI runs through `.ci/run`, is:
 
 It checks that the committed traces equal the reference model's, runs the unit testbenches, runs
 `signoff run signoff/shp.toml --only lock,design,bench,coverage,mutants` (the top-level testbench on the RTL
-against the model's traces, line and branch coverage, and mutants), runs the two mutant proofs, runs the flow
+against the model's traces, line and branch coverage, and mutants), runs the three mutant proofs, runs the flow
 through global placement with `signoff run --early` and the floorplan and scan check (`flow/check_floorplan.tcl`),
 and checks the SRAM inputs' drivers on the synthesis. It ends with a line `N passed, N failed`.
 
@@ -92,7 +92,7 @@ Other targets:
 | `make check-floorplan` | floorplan and scan targets on the placed database (also in CI) |
 | `make check-reset-fanout` | no SRAM pin and no register but the synchronizers and two handshake flops on a raw reset |
 | `make check-sram-drivers` | no flip-flop with an asynchronous reset in the fan-in of any SRAM input (`SRAM_NETLIST` names another netlist; also in CI) |
-| `make prove-mutant0`, `make prove-mutant11` | equivalence proofs of two surviving mutants, each with planted differences that must fail (also in CI) |
+| `make prove-mutant0`, `make prove-mutant11`, `make prove-mutant28` | equivalence proofs of three surviving mutants, each with planted differences that must fail (also in CI) |
 | `make eco`, `make eco-signoff` | the ECO revision on the routed base in `build/shp_eco/`, and its sign-off |
 | `make check-eco` | the 11 macros of the ECO layout in the base's places, and added + moved + resized cells within 200 |
 | `make antenna` | the kit's antenna deck read strictly (no credit for a diode that only a higher metal joins) on the final GDS; fails above a ratio of 220 |
@@ -165,20 +165,21 @@ Closed (`runs/route10.rst`, `runs/release12.rst`, `runs/route9.rst`, `runs/route
 - the clock tree is built from the floorplan: 394 hold buffers against 1,730, SRAM lead 0.61 ns;
 - every SRAM input is driven by a buffer beside its pin: worst slew 0.124 ns against 0.595;
 - the stricter antenna run marks no gate shape on route-10;
-- mutants 0 and 11 are proved equivalent (0 outright, 11 in functional mode) by `make prove-mutant0` and
-  `make prove-mutant11`, which run in CI; the two control mutants that survived earlier (108 and 92) are killed by
-  new test phases.
+- mutants 0, 11 and 28 are proved equivalent (0 outright, 11 and 28 in functional mode, 28 on both revisions) by
+  `make prove-mutant0`, `make prove-mutant11` and `make prove-mutant28`, which run in CI; sign-off's own proof of
+  28 ran out of time on the ECO RTL; the two control mutants that survived earlier (108 and 92) are killed by new
+  test phases;
+- the proof scripts end every process of their sby session when sby returns, since a yosys-smtbmc induction
+  process once outlived a planted-difference run (why sby left it running was not traced).
 
 Open:
-- mutants: 21 survives with its equivalence argued and its proof not closed, 25 is killed only in the ECO revision,
-  and in eco-10's run sign-off left 28 (`lu2_q` never reset), which it proved equivalent in every other run, as a
-  survivor (`runs/mutants.rst`);
+- mutants: 21 survives with its equivalence argued and its proof not closed, and 25 is killed only in the ECO
+  revision, so each revision's draw reads 26 of 30 at sign-off (`runs/mutants.rst`);
 - the finish, close and ECO setup repairs run without buffer removal, and the ECO's may run a second time without
-  rebuffering, because the resizer stopped on incremental global routes (GRT-0013, RSZ-0074); why its route of
-  one ECO net misses a load was not traced;
+  rebuffering, because the resizer stopped on incremental global routes (GRT-0013, RSZ-0074); RSZ-0074 came up on route-9's
+  trial database only, not in any build since, and why the resizer's route of that net missed a load was not
+  traced;
 - three north-band registers more than 400 um from their leaves sit behind buffers one level deep and set the
   register skew; the ECO's anchor synthesis once stopped in ABC and passed when run again, not traced.
-- once in four CI runs, the induction engine of a planted-difference run of `make prove-mutant11` kept running
-  after sby had reported the counterexample and had to be ended; not traced.
 
 No item is pending as a fault of the sign-off command, and no limit misstates the requirements.
