@@ -148,9 +148,8 @@ Closed (`runs/route10.rst`, `runs/release12.rst`, `runs/route9.rst`, `runs/route
   final netlists in `make signoff`;
 - register skew: 0.479 ns at the slow corner after routing (0.729 ns in release 1.0), by a copy of a clock gate for
   each distant group of its registers;
-- the search loop's clock: its 328 registers arrive within 71 ps at the close stage, none more than 50 ps from
-  their mean, since registers that the tree builder hangs on branch nets now go to leaves (route-9's
-  `u_wheel.occ_q[20]` was 0.166 ns early);
+- registers that the tree builder hangs on branch nets now go to leaves, so no search-loop register is more than
+  50 ps from the loop's mean at the close stage (route-9's `u_wheel.occ_q[20]` was 0.166 ns early);
 - setup on the wheel's search loop, which five layouts missed, by delay gates on the clock pins of the loop's
   registers under 0.05 ns of slack after the last repair (the skew stage), where their hold and launched paths had
   room; hold endpoints that the close stage leaves under 0.02 ns take a delay cell in the same stage;
