@@ -1,5 +1,5 @@
-Search loop clock: buffer sizing at the tree, dropped
-=====================================================
+Search loop clock: buffer sizing, dropped
+========================================
 
 Route-10's search loop registers arrive within 71 ps of each other at the close stage, against about 50 ps aimed
 at. Almost all of the spread lies between leaves, not within them: on route-10's close database the registers of
@@ -28,6 +28,14 @@ setup WNS / TNS, global route                       -0.032 /      -0.032 /
 The stage's own timing saw the spread fall to 63 ps, but the same database read back in a fresh session reads
 84 ps, and its loop registers 0.35 ns later on average than the stage had timed them. The sizes were therefore
 chosen on a timing that the later stages do not see, and global routing made the loop worse than route-10's.
-Why the in-session estimate after the tree builder differs from a fresh one was not traced. The step was
-dropped, and the flow is unchanged. A balance of the loop's branches would have to be timed the way global
-routing times them, after it, and that was not tried.
+Why the in-session estimate after the tree builder differs from a fresh one was not traced.
+
+A second trial moved the same step into the global route stage, after the first global route, timed on
+global-route parasitics inside an incremental routing session, on the rebuilt route-10 tree. There the spread
+went from 57 ps before the step to 70 ps after it, and the stage then stopped with ``[ERROR EST-0104]
+inconsistent parasitics state``. Timing every buffer at one shared size changes every parent's load at once, so
+the arrival that a buffer shows at a size is not the one that it has once its siblings take other sizes. Timing
+each size of each buffer on its own needs a fresh estimate of the whole design each time (about 7 s here, or
+about 45 minutes for 64 leaves, three sizes and two rounds), which was not run.
+
+Both steps were dropped, and the flow is unchanged.
