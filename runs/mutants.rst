@@ -15,10 +15,10 @@ mutant  change                            fate               reason
 11      clock of slot 110's head clock    survives (proved   The head register loads half a cycle early. It
         gate inverted                     equivalent in      loads only while slot 110 is empty, and the find
                                           functional mode)   reads only the heads of occupied slots.
-21      ``B_CLK`` of ``u_occ_l``          survives (not      The write happens half a cycle early with the same
-        inverted                          proved)            pins. Only a port A read of the same word at that
-                                                             edge could tell. Lane E's forwarding replaces such
-                                                             read data, and a decision reads a flow at the edge
+21      ``B_CLK`` of ``u_occ_l``          survives (proved   The write happens half a cycle early with the same
+        inverted                          under an open      pins. Only a port A read of the same word at that
+                                          assumption on      edge could tell. Lane E's forwarding replaces such
+                                          the wheel)         read data, and a decision reads a flow at the edge
                                                              of its own earlier write only if the wheel pops it
                                                              again four cycles after its last pop, which the
                                                              reinsertion at c6 rules out.
@@ -55,12 +55,24 @@ outputs, macro pins and next register values agree. Three planted differences mu
 gate also opening for an insertion into the occupied slot, ``test_en`` left free (scan capture, where the copies
 do differ) and the cell on the true clock. The other clock gates are ideal enables in this model.
 
-A proof of mutant 21 was attempted and did not close. With the write of ``u_occ_l`` modelled half a cycle early
-(the read returns the written word when port B writes the read address at that edge), the miter of ``shp_fsp``
-needs the wheel's guarantee that a flow popped in one cycle is not popped four cycles later, which was argued
-and not proved at the boundary. PDR proved 15 helper invariants and timed out on the output equality after
-15 minutes, and k-induction at depth 4 did not finish. Mutant 21 stays a survivor whose equivalence rests on
-that reasoning.
+Mutant 21's proof is closed on the side of ``shp_fsp`` and open on the side of ``shp_wheel``. ``make
+prove-mutant21`` (``tests/formal/mutant21``, run in CI) models the inverted write clock as a write done at the
+falling edge before its rising edge, with a read of the same word at that edge returning the new word under the
+mask, and builds a miter of ``shp_fsp`` and its mutant with the other eight macros cut. Under the environment of
+``shp_top`` it closes by k-induction at depth 2 (3 s) and by PDR (10 s), with 24 invariants on lane E's phases,
+the decision's history and the words that are equal in both copies. A first attempt had stalled because it kept
+two copies of the control and of the PI multiplier, and because lane E's phase invariants were missing. Three
+planted differences (the early write reaching a read of another word, a repeated pop four cycles later, and
+lane E ignoring its forwarding) give counterexamples.
+
+Two of the assumptions on the pop (only after a search, and the pin copies equal to the pop) are proved on
+``shp_wheel`` for both revisions. The third, that the wheel never pops a flow in cycle q + 4 after popping it in
+cycle q, is not proved. With the macros cut it is false, since the free read data of ``u_link`` can name the
+flow just popped. With the two macros modelled as plain memories, and with lane E appending only idle flows as a
+further assumption, a bounded run found no counterexample in 14 cycles from reset, and induction needs a
+uniqueness invariant over the 128 head registers, both entries and both memories' lists, which was not written.
+The script therefore prints ``MUTANT21 CONDITIONAL PROOF PASS`` with that assumption, and mutant 21 stays a
+survivor.
 
 Control mutants 108 and 92
 --------------------------

@@ -25,6 +25,7 @@ step unit make test-unit
 step function make signoff-function
 step mutant0 make prove-mutant0
 step mutant11 make prove-mutant11
+step mutant21 make prove-mutant21
 step mutant28 make prove-mutant28
 step flow make ci-flow
 step sram-drivers make check-sram-drivers

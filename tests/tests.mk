@@ -20,7 +20,7 @@ signoff-function:
 ci:
 	bash tests/ci_steps.sh
 
-.PHONY: xcheck check-reset-fanout check-sram-drivers prove-mutant0 prove-mutant11 prove-mutant28
+.PHONY: xcheck check-reset-fanout check-sram-drivers prove-mutant0 prove-mutant11 prove-mutant21 prove-mutant28
 
 xcheck:
 	bash tests/xcheck/run_xcheck.sh
@@ -39,6 +39,13 @@ prove-mutant11:
 	bash tests/formal/mutant11/run_mutant11.sh -f occupied | grep "counterexample from the start state"
 	bash tests/formal/mutant11/run_mutant11.sh -f scan | grep "counterexample from the start state"
 	bash tests/formal/mutant11/run_mutant11.sh -f clock | grep "counterexample from the start state"
+
+# The shp_fsp side of mutant 21, under the wheel's repeat-pop assumption, which is open
+prove-mutant21:
+	bash tests/formal/mutant21/run_mutant21.sh
+	bash tests/formal/mutant21/run_mutant21.sh -f address | grep "counterexample from a running start state"
+	bash tests/formal/mutant21/run_mutant21.sh -f pop | grep "counterexample from a running start state"
+	bash tests/formal/mutant21/run_mutant21.sh -f forward | grep "counterexample from a running start state"
 
 prove-mutant28: eco-src
 	bash tests/formal/mutant28/run_mutant28.sh

@@ -73,7 +73,7 @@ The test command, which CI runs through `.ci/run`, is:
 
 It checks that the committed traces equal the reference model's, runs the unit testbenches, runs
 `signoff run signoff/shp.toml --only lock,design,bench,coverage,mutants` (the top-level testbench on the RTL
-against the model's traces, line and branch coverage, and mutants), runs the three mutant proofs, runs the flow
+against the model's traces, line and branch coverage, and mutants), runs the four mutant proofs (one of them conditional), runs the flow
 through global placement with `signoff run --early` and the floorplan and scan check (`flow/check_floorplan.tcl`),
 and checks the SRAM inputs' drivers on the synthesis. It ends with a line `N passed, N failed`.
 
@@ -92,7 +92,7 @@ Other targets:
 | `make check-floorplan` | floorplan and scan targets on the placed database (also in CI) |
 | `make check-reset-fanout` | no SRAM pin and no register but the synchronizers and two handshake flops on a raw reset |
 | `make check-sram-drivers` | no flip-flop with an asynchronous reset in the fan-in of any SRAM input (`SRAM_NETLIST` names another netlist; also in CI) |
-| `make prove-mutant0`, `make prove-mutant11`, `make prove-mutant28` | equivalence proofs of three surviving mutants, each with planted differences that must fail (also in CI) |
+| `make prove-mutant0`, `make prove-mutant11`, `make prove-mutant21`, `make prove-mutant28` | equivalence proofs of surviving mutants (21 only on the side of `shp_fsp`, under an open assumption on the wheel), each with planted differences that must fail (also in CI) |
 | `make eco`, `make eco-signoff` | the ECO revision on the routed base in `build/shp_eco/`, and its sign-off |
 | `make check-eco` | the 11 macros of the ECO layout in the base's places, and added + moved + resized cells within 200 |
 | `make antenna` | the kit's antenna deck read strictly (no credit for a diode that only a higher metal joins) on the final GDS; fails above a ratio of 220 |
@@ -172,8 +172,10 @@ Closed (`runs/route10.rst`, `runs/release12.rst`, `runs/route9.rst`, `runs/route
   process once outlived a planted-difference run (why sby left it running was not traced).
 
 Open:
-- mutants: 21 survives with its equivalence argued and its proof not closed, and 25 is killed only in the ECO
-  revision, so each revision's draw reads 26 of 30 at sign-off (`runs/mutants.rst`);
+- mutants: 21 survives, with its proof closed on the side of `shp_fsp` (`make prove-mutant21`) under the
+  wheel's guarantee that a flow popped in one cycle is not popped four cycles later, which is checked only to 14
+  cycles from reset; 25 is killed only in the ECO revision, so each revision's draw reads 26 of 30 at sign-off
+  (`runs/mutants.rst`);
 - the finish, close and ECO setup repairs run without buffer removal, and the ECO's may run a second time without
   rebuffering, because the resizer stopped on incremental global routes (GRT-0013, RSZ-0074); RSZ-0074 came up on route-9's
   trial database only, not in any build since, and why the resizer's route of that net missed a load was not
