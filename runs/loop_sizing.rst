@@ -1,5 +1,5 @@
 Search loop clock: buffer sizing, dropped
-========================================
+=========================================
 
 Route-10's search loop registers arrive within 71 ps of each other at the close stage, against about 50 ps aimed
 at. Almost all of the spread lies between leaves, not within them: on route-10's close database the registers of
