@@ -72,7 +72,10 @@ flow just popped. With the two macros modelled as plain memories, and with lane 
 further assumption, a bounded run found no counterexample in 14 cycles from reset, and induction needs a
 uniqueness invariant over the 128 head registers, both entries and both memories' lists, which was not written.
 The script therefore prints ``MUTANT21 CONDITIONAL PROOF PASS`` with that assumption, and mutant 21 stays a
-survivor.
+survivor. The same target also watches the guarantee over the top-level bench: a monitor bound into
+``shp_wheel`` saw 45,402 pops in the 24 runs of both revisions with no flow popped again four cycles later and no
+lane E append of a flow popped in the last four cycles, and it fails on 22 runs when it looks six cycles back,
+where reinsertions into slot T are popped again.
 
 Control mutants 108 and 92
 --------------------------

@@ -40,12 +40,15 @@ prove-mutant11:
 	bash tests/formal/mutant11/run_mutant11.sh -f scan | grep "counterexample from the start state"
 	bash tests/formal/mutant11/run_mutant11.sh -f clock | grep "counterexample from the start state"
 
-# The shp_fsp side of mutant 21, under the wheel's repeat-pop assumption, which is open
-prove-mutant21:
+# The shp_fsp side of mutant 21, under the wheel's repeat-pop assumption, which is open and
+# is watched over every bench run of both revisions
+prove-mutant21: eco-src
 	bash tests/formal/mutant21/run_mutant21.sh
 	bash tests/formal/mutant21/run_mutant21.sh -f address | grep "counterexample from a running start state"
 	bash tests/formal/mutant21/run_mutant21.sh -f pop | grep "counterexample from a running start state"
 	bash tests/formal/mutant21/run_mutant21.sh -f forward | grep "counterexample from a running start state"
+	bash tests/formal/mutant21/run_repop_bench.sh
+	bash tests/formal/mutant21/run_repop_bench.sh -g 6 | grep "popped again 6 cycles after its pop"
 
 prove-mutant28: eco-src
 	bash tests/formal/mutant28/run_mutant28.sh

@@ -174,7 +174,7 @@ Closed (`runs/route10.rst`, `runs/release12.rst`, `runs/route9.rst`, `runs/route
 Open:
 - mutants: 21 survives, with its proof closed on the side of `shp_fsp` (`make prove-mutant21`) under the
   wheel's guarantee that a flow popped in one cycle is not popped four cycles later, which is checked only to 14
-  cycles from reset; 25 is killed only in the ECO revision, so each revision's draw reads 26 of 30 at sign-off
+  cycles from reset and over the bench's 45,402 pops; 25 is killed only in the ECO revision, so each revision's draw reads 26 of 30 at sign-off
   (`runs/mutants.rst`);
 - the finish, close and ECO setup repairs run without buffer removal, and the ECO's may run a second time without
   rebuffering, because the resizer stopped on incremental global routes (GRT-0013, RSZ-0074); RSZ-0074 came up on route-9's

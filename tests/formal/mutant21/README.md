@@ -205,6 +205,15 @@ So we replaced the PI product by its multiplicand as described above.
 | flip-flops | 96 | 57 |
 | induction | no result, stopped after 6 minutes | pass in 3 s |
 
+## The guarantee on the bench
+
+`run_repop_bench.sh` builds the top-level testbench of each revision with `repop_monitor.sv` bound into
+`shp_wheel`, runs every bench run of `design.json` (the ECO's from `build/eco/src`), and fails if a flow is popped
+again four cycles after its pop or if lane E appends a flow popped in the last four cycles. Those are the two
+assumptions of the bounded wheel runs. Over the 24 runs it watched 45,402 pops and found neither. With `-g 6` it
+looks six cycles back instead, where a flow reinserted into slot T is popped again, and it fails on 22 of the 24
+runs, so the monitor does see repeats. This is evidence over the bench's traffic, not a proof.
+
 ## Limits
 
 The repeat-pop guarantee of `shp_wheel` is assumed. It is only checked for 14 cycles from reset, with modelled
