@@ -38,4 +38,21 @@ the arrival that a buffer shows at a size is not the one that it has once its si
 each size of each buffer on its own needs a fresh estimate of the whole design each time (about 7 s here, or
 about 45 minutes for 64 leaves, three sizes and two rounds), which was not run.
 
-Both steps were dropped, and the flow is unchanged.
+A third trial did that at global route, within the time of one stage: each buffer more than 10 ps from the
+loop's mean tried the next smaller size if early, or the next larger if late, each on a fresh estimate, two rounds
+for the parents and two for the leaves (93 sizes timed, about 20 minutes at 4 threads). It resized 31 buffers, and
+after the moved cells were routed again the spread was 50 ps against 57 ps before. The parents' worst deviation
+from the mean stayed at 25 ps, since no size of a level-4 buffer moves its group by the 30 ps that separates the
+early and late groups. The stage's repair then stopped on EST-0104 again.
+
+==================================================  ============  ============
+loop registers, slow corner, global route           before step   after step
+==================================================  ============  ============
+spread                                              0.057 ns      0.050 ns
+mean arrival                                        2.272 ns      2.291 ns
+==================================================  ============  ============
+
+The gain of 7 ps at global route is small against the 21 ps between route-10's close stage and the aim, and the
+step breaks the stage's repair, so none of the three steps was kept and the flow is unchanged. The spread comes
+from the tree's level-4 groups, so a next attempt would act on the builder's topology for the wheel's sub-root
+rather than on buffer sizes.

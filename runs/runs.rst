@@ -41,7 +41,7 @@ Records: ``synth_size.rst`` (synth-256, synth-128), ``place_first.rst`` (place-1
 (route-5), ``route6.rst`` (route-6a and route-6), ``route7.rst`` (route-7 and eco-7), ``route8.rst`` (the release 1.0 run, route-8 and eco-8), ``route9.rst``
 (clock gate copies, the release 1.1 run, route-9 and eco-9), ``release12.rst`` (route-9r and eco-9r), ``route10.rst``
 (route-10 and eco-10), ``release13.rst`` (route-10r and eco-10r), ``repeat.rst`` (repeatable builds), ``workload.rst``,
-``mutants.rst``, ``loop_sizing.rst`` (two trials of loop buffer sizing, dropped), ``antenna_route5.rst``, ``views.rst``, ``eco.rst`` (the ECO revision), ``scan_flush.rst``.
+``mutants.rst``, ``loop_sizing.rst`` (three trials of loop buffer sizing, dropped), ``antenna_route5.rst``, ``views.rst``, ``eco.rst`` (the ECO revision), ``scan_flush.rst``.
 place-2 added ``repair_timing`` at both corners after detailed placement (commit a270d2a), which took the slow
 corner from -1.00 to -0.03 ns. cts-1 (commit 7ad6785) built both trees with the SRAM clock pins 0.63 ns ahead of
 the registers at the slow corner (0.21 ns at fast), and met setup and hold at both corners with 874 hold buffers;

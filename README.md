@@ -180,9 +180,8 @@ Open:
   rebuffering, because the resizer stopped on incremental global routes (GRT-0013, RSZ-0074); RSZ-0074 came up on route-9's
   trial database only, not in any build since, and why the resizer's route of that net missed a load was not
   traced;
-- the search loop's 71 ps spread is above the 50 ps aimed at; two trials of buffer sizing on the loop's branches, at
-  the tree stage and at global route, made it worse (59 to 76 ps and 57 to 70 ps after global routing) and were
-  dropped (`runs/loop_sizing.rst`);
+- the search loop's 71 ps spread is above the 50 ps aimed at; three trials of buffer sizing on the loop's branches
+  gained at most 7 ps at global route (57 to 50 ps) or made it worse, and were dropped (`runs/loop_sizing.rst`);
 - three north-band registers more than 400 um from their leaves sit behind buffers one level deep and set the
   register skew; the ECO's anchor synthesis once stopped in ABC and passed when run again, not traced.
 
