@@ -57,6 +57,17 @@ loop's clock at the close and final stages, congestion before repair, utilizatio
 hold paths) and ``route10_handoff_base_timing.txt`` and ``route10_handoff_eco_timing.txt`` (the hand-off views'
 own checks).
 
+A third clean build
+-------------------
+
+``make signoff`` ran once more in a fresh clone of commit 0b20c1c with an empty ``build/`` at 7 threads (10:20 to
+13:53). Since 787165a that commit had added the report excerpts, two mutant proofs and records, and changed no
+input of a stage or of sign-off. It gave ``16 passed, 0 open, 0 failed``, SIGNOFF PASS for ``signoff/shp.toml``
+(28 checks) and ``signoff/shp_eco.toml`` (29 checks), and a ``runs/signoff.csv`` identical to the committed one.
+The synthesis netlist and the databases through the clock tree stage are byte-identical to this release's build,
+and so are the final DEFs of both revisions, the ECO patch and the final clock report. The GDS files differ only
+in their header's time stamp. The ``--release`` runs were not repeated on this build.
+
 Not checked here
 ----------------
 

@@ -34,6 +34,8 @@ route-10   fac8c08 (flow f0febd0)   sign-off     +0.079     0.000        +0.049 
 eco-10     ECO patch (03a55b9)      sign-off     +0.080     0.000        +0.048        0         0      749,677
 route-10r  fac8c08 (flow f0febd0)   sign-off     +0.079     0.000        +0.049        0         0      749,427
 eco-10r    ECO patch (03a55b9)      sign-off     +0.080     0.000        +0.048        0         0      749,677
+route-10c  fac8c08 (flow 0b20c1c)   sign-off     +0.079     0.000        +0.049        0         0      749,427
+eco-10c    ECO patch (0b20c1c)      sign-off     +0.080     0.000        +0.048        0         0      749,677
 =========  =======================  ===========  =========  ===========  ============  ========  =====  ==============
 
 Records: ``synth_size.rst`` (synth-256, synth-128), ``place_first.rst`` (place-1, and place-2 with its fix),
@@ -86,3 +88,5 @@ pulled in before that stage, and eco-10 in a copy of it with the patch builder's
 second fresh clone gave the same databases through the final stage.
 route-10r and eco-10r are that second clean build, judged by ``make signoff`` and both ``--release`` runs at commit
 787165a; this is release 1.3.
+route-10c and eco-10c are a third clean build by ``make signoff``, at commit 0b20c1c, which changed no input of a
+stage or of sign-off; its final DEFs and sign-off record equal release 1.3's (``release13.rst``).

@@ -23,7 +23,9 @@ builder's fix (03a55b9) pulled in before the ECO step read it, gave SIGNOFF PASS
 and `signoff/shp_eco.toml` (29 checks) with every project check passing (`16 passed, 0 open, 0 failed`). The
 checkout was then brought to 787165a, which commits that run's sign-off record and changes no input of a stage or
 of sign-off, and `signoff run ... --release` on the same build gave SIGNOFF PASS for both (29 and 30 checks, record
-within 2%). The build's databases and sign-off figures equal those of route-10's first build. Release 1.2 (commit
+within 2%). The build's databases and sign-off figures equal those of route-10's first build, and a third clean `make signoff`
+at commit 0b20c1c, after the later commits had added tests and records only, gave the same final DEFs, the same
+sign-off record and `16 passed, 0 open, 0 failed` again. Release 1.2 (commit
 63e8ecf, route-9) had the same targets met with the RTL that drove nine macros' read pins from reset flip-flops.
 The slow corner is 1.08 V and 125 C with maximum RC, the fast one 1.32 V and -40 C with minimum RC, with 5%
 derates. Excerpts of that build's reports are in `runs/`: flow figures by stage, clock arrival at the tree and after
