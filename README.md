@@ -162,7 +162,8 @@ Closed (`runs/route10.rst`, `runs/release12.rst`, `runs/route9.rst`, `runs/route
 - the outline is held as fixed figures and meets the die-area goal;
 - the sustained workload is fixed before it runs and gives 500 grants per 1,000 cycles, with power measured on its
   window;
-- builds repeat at 7 threads: route-10's second clean build gave the same databases through the final stage;
+- builds repeat at 7 threads: route-10's second and third clean builds gave the same final databases and sign-off
+  figures;
 - the clock tree is built from the floorplan: 394 hold buffers against 1,730, SRAM lead 0.61 ns;
 - every SRAM input is driven by a buffer beside its pin: worst slew 0.124 ns against 0.595;
 - the stricter antenna run marks no gate shape on route-10;
@@ -174,14 +175,14 @@ Closed (`runs/route10.rst`, `runs/release12.rst`, `runs/route9.rst`, `runs/route
   process once outlived a planted-difference run (why sby left it running was not traced).
 
 Open:
-- mutants: 21 survives, with its proof closed on the side of `shp_fsp` (`make prove-mutant21`) under the
-  wheel's guarantee that a flow popped in one cycle is not popped four cycles later, which is checked only to 14
-  cycles from reset and over the bench's 45,402 pops; 25 is killed only in the ECO revision, so each revision's draw reads 26 of 30 at sign-off
-  (`runs/mutants.rst`);
+- mutants: 21 survives, with its proof closed on the side of `shp_fsp` (`make prove-mutant21`) under the wheel's
+  guarantee that a flow popped in one cycle is not popped four cycles later, which is checked only to 14 cycles
+  from reset and over the bench's 45,402 pops; 25 is killed only in the ECO revision, so each revision's draw
+  reads 26 of 30 at sign-off (`runs/mutants.rst`);
 - the finish, close and ECO setup repairs run without buffer removal, and the ECO's may run a second time without
-  rebuffering, because the resizer stopped on incremental global routes (GRT-0013, RSZ-0074); RSZ-0074 came up on route-9's
-  trial database only, not in any build since, and why the resizer's route of that net missed a load was not
-  traced;
+  rebuffering, because the resizer stopped on incremental global routes (GRT-0013, RSZ-0074); RSZ-0074 came up
+  on route-9's trial database only, not in any build since, and why the resizer's route of that net missed a load
+  was not traced;
 - the search loop's 71 ps spread is above the 50 ps aimed at; three trials of buffer sizing on the loop's branches
   gained at most 7 ps at global route (57 to 50 ps) or made it worse, and were dropped (`runs/loop_sizing.rst`);
 - three north-band registers more than 400 um from their leaves sit behind buffers one level deep and set the
