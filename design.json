@@ -71,7 +71,11 @@
       "+test=races",
       "+test=drr",
       "+test=idle_wrap",
-      "+test=review"
+      "+test=review",
+      "+test=drr_debt",
+      "+test=postponed_enqueue",
+      "+test=head_wait",
+      "+test=pi_visit"
     ]
   },
   "spec": "doc/plan.rst",

@@ -16,7 +16,7 @@ from shp_model import (Bench, ModelError, CLK_PS, RCLK_PS, ID_VALUE, NS, aqm_wor
 
 COMMAND = 'python3 model/gen_cases.py --out tests/cases'
 TESTS = ['workload', 'reset_core', 'reset_ring', 'reset_both', 'backpressure', 'ring', 'heavy', 'overload',
-         'races', 'drr', 'idle_wrap', 'review']
+         'races', 'drr', 'idle_wrap', 'review', 'drr_debt', 'postponed_enqueue', 'head_wait', 'pi_visit']
 
 
 class Run:
@@ -805,7 +805,8 @@ def test_overload(run):
         flows[flow] = flow_config(40 + 15 * i, depth=8192, aqm=aqm_word(alpha_shift=0, beta_shift=0, target=0,
                                                                        k_shift=1, ramp_min=0, ramp_shift=12))
     # a flow whose classic backlog drives p' past the coupling limit at its first visit, so that every
-    # later low-latency grant is marked
+    # later low-latency grant is marked. Its low-latency packets are queued ahead of the long classic
+    # ones, so that they hold the turn across the visit.
     coupled = 100
     flows[coupled] = flow_config(16, depth=65280, quantum_c=256, quantum_l=4096,
                                  aqm=aqm_word(alpha_shift=0, beta_shift=0, target=0, k_shift=3, ramp_min=255,
@@ -817,6 +818,8 @@ def test_overload(run):
     rng = random.Random(71)
     for i in range(16):
         run.send(coupled, 0, 64, 1)
+    for i in range(48):
+        run.send(coupled, 1, 64, 1)
     for i in range(66):
         run.send(coupled, 0, 16383, 1)
     for i in range(6000):
@@ -1247,6 +1250,20 @@ def test_review(run):
     # is taken in exactly that search cycle, where a pop would postpone it.
     deficits = (4315, 12406)
     lengths = [8000, 8000, 64]
+    slot_cycles = 1 << saturate(core.control & 15, 4, 11)
+
+    # The deficits hold only for a first grant searched four cycles before the wall clock steps, so that
+    # its reinsertion counts from the new slot. We wait for a start that gives this phase.
+    for attempt in range(2 * slot_cycles):
+        twin = b.fork()
+        twin.core.events = []
+        twin.classifier.queue.append({'word': 6 | lengths[0] << 11, 'line': 0, 'keep': True})
+        twin.run_until(lambda: decisions_on(twin.core.events, 6), 400, 'decision on flow 6')
+        if decisions_on(twin.core.events, 6)[0][1] % slot_cycles == slot_cycles - 4:
+            break
+        run.run(1)
+    else:
+        raise ModelError('no start for flow 6 at the planned slot phase')
     for i, deficit in enumerate(deficits):
         twin = b.fork()
         twin.core.events = []
@@ -1259,7 +1276,6 @@ def test_review(run):
     twin = b.fork()
     twin.core.events = []
     twin.run_until(lambda: len(decisions_on(twin.core.events, 6)) > 2, 6000, 'third decision on flow 6')
-    slot_cycles = 1 << saturate(core.control & 15, 4, 11)
     search = decisions_on(twin.core.events, 6)[2][1]
     check(search % slot_cycles == 0, 'flow 6 not popped at the slot boundary')
     trap = run.send(6, 0, 64, 0, line=b.line_of_edge(search - slot_cycles))
@@ -1271,6 +1287,131 @@ def test_review(run):
     run.run(100)
     run.finish()
 
+
+
+def decision_results(run, flow):
+    counts = collections.Counter(item[3] for item in decisions_on(run.b.core.events, flow))
+    return ' '.join('%s:%d' % item for item in sorted(counts.items()))
+
+
+def test_drr_debt(run):
+    flow = 12
+    run.setup({flow: (0x00FFF103FFC40FFF, aqm_word())})
+    b = run.b
+    core = b.core
+    core.events = []
+    b.bm.latency = lambda word: 1
+
+    # A long packet that empties its queue leaves the flow in debt on queue 0. The next packet of that
+    # queue must not pay the debt back over many decisions.
+    run.send(flow, 0, 16383, 0)
+    wait_quiet(run)
+    last = b.bm.taken[-1][0]
+    check(len(b.bm.taken) == 1, 'long packet not granted')
+    late = run.send(flow, 0, 64, 1, line=last + 200)
+    run.run_until(lambda: len(b.bm.taken) == 2, 6000, 'grant of the short packet')
+    wait = b.bm.taken[-1][0] - late['taken']
+    run.summary['short_packet_wait'] = wait
+    check(wait < 40, 'short packet granted %d cycles after its descriptor' % wait)
+    wait_quiet(run)
+
+    # Both queues backlogged with packets longer than either quantum. The quanta are equal, so the bytes
+    # of the two queues must stay within two packets and a quantum of each other.
+    mark = b.edge_of_next_line()
+    for i in range(24):
+        run.send(flow, 0, 1500, 0)
+        run.send(flow, 1, 1100 + 100 * (i % 3), 1)
+    run.run_until(lambda: run.backlog() == 0, 400, 'descriptors taken')
+    run.run_until(lambda: not b.bm.fifos[(flow, 0)] or not b.bm.fifos[(flow, 1)], 20000, 'one queue drained')
+    start = b.line_of_edge(mark)
+    total = [0, 0]
+    for line, word in b.bm.taken:
+        if line > start:
+            total[word >> 10 & 1] += word >> 11 & 0x3FFF
+    run.summary['shared_bytes'] = '%d:%d' % tuple(total)
+    apart = abs(total[0] - total[1])
+    check(apart <= 1500 + 1300 + 256, 'bytes of the two queues apart by %d' % apart)
+    wait_quiet(run)
+    run.summary['decisions'] = decision_results(run, flow)
+    run.finish()
+
+
+def test_postponed_enqueue(run):
+    other = 9
+    run.setup({0: flow_config(400, depth=30000), other: flow_config(400, depth=30000)})
+    b = run.b
+    core = b.core
+    core.events = []
+
+    # The second descriptor of the other flow is taken in the cycle of that flow's search and waits for
+    # period 520. The first visit, of flow 0 in service period 519, meets the decision on flow 0.
+    run.send(other, 0, 100, 0, line=b.line_of_edge(1030))
+    run.send(0, 1, 100, 0, line=b.line_of_edge(1032))
+    run.send(other, 0, 200, 1, line=b.line_of_edge(1036))
+    wait_quiet(run)
+    postponed = [item for item in events(run, 'postpone') if item[3] == other]
+    check(postponed and postponed[0][1] == 1037, 'descriptor of flow %d not postponed in cycle 1,037' % other)
+    check(1038 in pops_of(run, 0), 'flow 0 not popped in cycle 1,038')
+    check(events(run, 'visit')[0][1:3] == (1040, 0), 'first visit not of flow 0 at edge 1,040')
+    granted = [word >> 11 & 0x3FFF for line, word in b.bm.taken if word & 1023 == other]
+    check(granted == [100, 200], 'packets of flow %d granted: %s' % (other, granted))
+    run.summary['granted_%d' % other] = ' '.join(map(str, granted))
+    run.finish()
+
+
+def test_head_wait(run):
+    flow = 40
+    packets = 12
+    run.setup({flow: (0xFFFFF103FFCD26C8, aqm_word())}, control=11)
+    b = run.b
+    b.core.events = []
+    b.bm.latency = lambda word: 4
+
+    # Every decision after a grant finds the head still awaited. The flow must come back in the same
+    # slot, not one slot (2,048 cycles) later.
+    start = b.k
+    for i in range(packets):
+        run.send(flow, 0, 1500, 0)
+    wait_quiet(run)
+    check(len(b.bm.taken) == packets, 'grants %d of %d' % (len(b.bm.taken), packets))
+    span = b.bm.taken[-1][0] - start
+    run.summary['grant_span'] = span
+    check(span < packets * 300, 'grants of flow %d took %d cycles' % (flow, span))
+    run.summary['decisions'] = decision_results(run, flow)
+    run.finish()
+
+
+def test_pi_visit(run):
+    # Flow 163 is first visited at edge 1,040 + 16 x 163 = 3,648, a slot boundary at k = 6, with half of
+    # its classic backlog in place. Its decisions come every few cycles then, so the visit meets one.
+    flow = 163
+    run.setup({flow: (0xFFFFF103FFC41FFA, 0x03FF0000)})
+    b = run.b
+    core = b.core
+    core.events = []
+    b.bm.latency = lambda word: 4
+    visit = 1040 + 16 * flow
+
+    def keep_queued(bench, line):
+        if bench.classifier.queue:
+            return
+        if len(bench.bm.fifos[(flow, 1)]) < 8:
+            run.send(flow, 1, 64, 1)
+        elif len(bench.bm.fifos[(flow, 0)]) < 1000:
+            run.send(flow, 0, 4096, 1)
+    b.hooks.append(keep_queued)
+    run.run_to_cycle(visit + 8)
+    check([item[1] for item in events(run, 'met') if item[2] == flow] == [visit + 4],
+          'visit of flow %d did not meet a decision' % flow)
+    run.summary['probability'] = core.aqm_st[flow] & 0xFFFF
+    check(core.aqm_st[flow] & 0xFFFF, 'visit of flow %d left p\' at 0' % flow)
+    run.run_to_cycle(visit + 2000)
+    b.hooks.remove(keep_queued)
+    after = b.line_of_edge(visit + 8)
+    marks = [word >> 25 & 1 for line, word in b.bm.taken if word & 1023 == flow and word >> 10 & 1 and line > after]
+    run.summary['low_latency_marks'] = '%d of %d' % (sum(marks), len(marks))
+    check(sum(marks) >= 4, 'low-latency packets of flow %d seldom marked after its visit' % flow)
+    run.finish()
 
 def run_test(name, eco, debug=None):
     run = Run(name, eco, debug)

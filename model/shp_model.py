@@ -104,7 +104,7 @@ def head_field(length, ecn):
 
 
 class Op:
-    __slots__ = ('kind', 'flow', 'queue', 'length', 'ecn', 'select', 'read')
+    __slots__ = ('kind', 'flow', 'queue', 'length', 'ecn', 'select', 'read', 'occ')
 
     def __init__(self, kind, flow, select, queue=0, length=0, ecn=0):
         self.kind = kind
@@ -114,11 +114,12 @@ class Op:
         self.ecn = ecn
         self.select = select
         self.read = None
+        self.occ = None
 
 
 class Decision:
     __slots__ = ('flow', 'search', 'grant', 'queue', 'length', 'ecn_capable', 'prob', 'mark',
-                 'result', 'deficit_s', 'deficit_p', 'inv_s', 'inv_p', 'reinsert')
+                 'result', 'deficit_s', 'deficit_p', 'inv_s', 'inv_p', 'reinsert', 'met')
 
 
 class Core:
@@ -292,23 +293,28 @@ class Core:
             rec = self.decisions.pop(x - 5, None)
             if rec is not None:
                 self.emit(x, rec, gap, k)
-            flow = self.popped.get(x - 1)
-            if flow is not None:
-                self.decide(x - 1, flow)
 
-            # lane E compare and address
+            # Lane E compare and address, ahead of the decision below. A visit that meets the decision
+            # reads before that decision writes, so it keeps the classic count from before the dequeue.
             op = self.e_sel
             self.e_sel = None
+            popped = self.popped.get(x - 1)
             if op is not None:
-                if op.kind != 'ring' and op.flow == self.popped.get(x - 1):
+                if op.kind == 'enq' and op.flow == popped:
                     self.postponed = op
                     self.record('postpone', x, op.kind, op.flow)
                     self.note(x, 'lane E %s flow %d postponed' % (op.kind, op.flow))
                 else:
+                    if op.kind == 'visit' and op.flow == popped:
+                        op.occ = self.occ[0][op.flow]
+                        self.decisions[x - 1].met = True
                     self.e_read = op
                     if op.kind == 'ring':
                         self.cfg_pins = op
-                        self.ring_answer_edge = x + 2
+                        self.ring_answer_edge = x + 3
+
+            if popped is not None:
+                self.decide(x - 1, popped)
 
             # append from lane E
             flow = self.appends.pop(x, None)
@@ -327,12 +333,12 @@ class Core:
             # background visit write
             visit = self.visits.pop(x, None)
             if visit is not None:
-                flow, aqm, bkt_s, bkt_p, cancelled = visit
-                if cancelled:
-                    self.record('cancel', x, flow)
-                    self.note(x, 'visit flow %d cancelled' % flow)
+                flow, aqm, bkt_s, bkt_p, met = visit
+                self.aqm_st[flow] = aqm
+                if met:
+                    self.record('met', x, flow)
+                    self.note(x, 'visit flow %d met a decision, buckets left to it' % flow)
                 else:
-                    self.aqm_st[flow] = aqm
                     self.bkt_s[flow] = bkt_s
                     self.bkt_p[flow] = bkt_p
 
@@ -359,7 +365,7 @@ class Core:
             ins = self.insertion
             if ins is not None and ins[0] == x:
                 self.insertion = None
-                self.insert(x, ins[1], ins[2])
+                self.insert(x, ins[1], ins[2], ins[3])
             self.popped.pop(x - 6, None)
             pops = (self.popped.get(x - 2) is not None) + (self.popped.get(x - 4) is not None)
             if sched:
@@ -477,7 +483,8 @@ class Core:
             self.note(x, 'visit flow %d unconfigured, state undefined' % flow)
             return
         inv_s = cfg >> 11 & 0x7FF
-        d = delay_units(self.occ[0][flow] & 0x3FFFFF, inv_s)
+        occ = self.occ[0][flow] if op.occ is None else op.occ
+        d = delay_units(occ & 0x3FFFFF, inv_s)
         state = self.aqm_st[flow]
         prob = state & 0xFFFF
         d_prev = state >> 16
@@ -486,13 +493,13 @@ class Core:
         now = op.select >> 4 & 0x3FFF
         ts, ls = refill(self.bkt_s[flow], cfg & 0x7FF, (cfg >> 44 & 255) * 256, now, 4096)
         tp, lp = refill(self.bkt_p[flow], cfg >> 22 & 0x7FF, ((cfg >> 52 & 15) + 1) * 2048, now, 4096)
-        self.visits[x + 4] = [flow, prob | d << 16, pack_bucket(ts, ls), pack_bucket(tp, lp), False]
+        self.visits[x + 4] = [flow, prob | d << 16, pack_bucket(ts, ls), pack_bucket(tp, lp), op.occ is not None]
         self.record('visit', x, flow, prob)
         self.note(x, 'visit flow %d: delay %d p %d tokens %d %d' % (flow, d, prob, ts, tp))
 
-    def insert(self, x, flow, offset):
+    def insert(self, x, flow, offset, tail):
         slot = (self.t + offset) % NS
-        if offset == 0 and not self.eco:
+        if offset == 0 and not self.eco and not tail:
             self.slots[slot].insert(0, flow)
             where = 'head'
         else:
@@ -514,11 +521,13 @@ class Core:
                 rec = Decision()
                 rec.flow = flow
                 rec.search = x
+                rec.met = False
                 self.decisions[x] = rec
                 for edge in (x + 2, x + 4):
                     visit = self.visits.get(edge)
                     if visit is not None and visit[0] == flow:
                         visit[4] = True
+                        rec.met = True
                 self.note(x, 'search T %d W %d: pop flow %d slot %d' % (t, self.w, flow, slot))
                 return
         self.t = self.w
@@ -547,17 +556,16 @@ class Core:
         word = self.dfc[flow]
         dc = [sext(word, 15), sext(word >> 15, 15)]
         turn = word >> 30 & 1
-        if not backlog[turn] or dc[turn] <= 0:
-            if not backlog[turn]:
-                dc[turn] = 0
-            other = 1 - turn
-            if backlog[other]:
-                turn = other
-                dc[other] = dc[other] + quantum[other]
-            else:
-                dc[turn] = dc[turn] + quantum[turn]
-        offered = dc[turn] > 0
-        grant = offered and ready[turn] and eligible
+        if dc[1 - turn] > 0 or any(dc[q] != 0 and not backlog[q] for q in (0, 1)):
+            raise ModelError('flow %d deficits %d %d with turn %d and backlog %d%d'
+                             % (flow, dc[0], dc[1], turn, backlog[0], backlog[1]))
+
+        # whole rounds of quanta, all in this decision
+        while not (backlog[turn] and dc[turn] > 0):
+            if backlog[1 - turn]:
+                turn = 1 - turn
+            dc[turn] = dc[turn] + quantum[turn]
+        grant = ready[turn] and eligible
         rec.grant = grant
         rec.queue = turn
         rec.inv_s = inv_s
@@ -577,25 +585,27 @@ class Core:
                 rec.prob = min(65536, (prob << (aqm >> 16 & 3)) + ramp)
             ts -= length
             tp -= length
-            self.bkt_s[flow] = pack_bucket(ts, ls)
-            self.bkt_p[flow] = pack_bucket(tp, lp)
             packets = (occ[turn] >> 22) - 1
             nbytes = (occ[turn] & 0x3FFFFF) - length
             if nbytes < 0:
                 raise ModelError('flow %d queue %d byte count below zero' % (flow, turn))
             self.occ[turn][flow] = nbytes | packets << 22
-            dc[turn] = dc[turn] - length
+            dc[turn] = dc[turn] - length if packets else 0
             if packets == 0 and (self.occ[1 - turn][flow] >> 22) == 0:
                 rec.reinsert = False
             rec.result = 'grant'
         elif not eligible:
             rec.result = 'ineligible'
-        elif not offered:
-            rec.result = 'in debt'
         else:
             rec.result = 'awaited'
-        if not -16384 <= dc[0] <= 16383 or not -16384 <= dc[1] <= 16383:
-            raise ModelError('flow %d deficit out of its 15-bit field' % flow)
+
+        # A decision that met a visit writes its refill even without a grant, since the visit leaves the
+        # buckets alone.
+        if grant or rec.met:
+            self.bkt_s[flow] = pack_bucket(ts, ls)
+            self.bkt_p[flow] = pack_bucket(tp, lp)
+        if not -16382 <= dc[0] <= 4096 or not -16382 <= dc[1] <= 4096:
+            raise ModelError('flow %d deficits %d %d out of range' % (flow, dc[0], dc[1]))
         dfc = dc[0] & 0x7FFF | (dc[1] & 0x7FFF) << 15 | turn << 30
         if dfc != word:
             self.dfc[flow] = dfc
@@ -617,11 +627,8 @@ class Core:
             self.note(x, 'flow %d leaves the wheel' % rec.flow)
             return
         delay = max(slots_for(rec.deficit_s, rec.inv_s, k), slots_for(rec.deficit_p, rec.inv_p, k))
-        if rec.result in ('awaited', 'in debt'):
-            offset = min(max(gap + delay, 1), NS - 1)
-        else:
-            offset = min(gap + delay, NS - 1)
-        self.insertion = (x + 1, rec.flow, offset)
+        offset = min(gap + delay, NS - 1)
+        self.insertion = (x + 1, rec.flow, offset, not rec.grant)
 
 
 def grant_text(word):

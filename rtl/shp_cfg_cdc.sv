@@ -1,7 +1,8 @@
 // Core side of the ring crossing: takes a synchronized request, does or forwards the
 // access, and answers with ack. The request fields are copied once at the start and the
 // answer is loaded once at the end, both into registers without reset, so neither side
-// ever samples a changing bus. Only the handshake flops are reset.
+// ever samples a changing bus. Only the handshake flops are reset. ack rises at the edge
+// that loads the last of the answer, so a reset on any edge leaves no ack without it.
 module shp_cfg_cdc (
   input  logic        clk,
   input  logic        rst_n,
@@ -44,7 +45,9 @@ module shp_cfg_cdc (
     .q     (req_seen)
   );
 
-  assign capture = req_seen & ~busy & ~ack;
+  logic cfg_data_next;
+
+  assign capture = req_seen & ~busy & ~ack & ~cfg_data_next;
 
   // Held request, no reset
   logic        held_read;
@@ -101,7 +104,7 @@ module shp_cfg_cdc (
       end else if (answer) begin
         busy <= 1'b0;
       end
-      if (answer) begin
+      if ((answer && !(space_cfg && !refused)) || cfg_data_next) begin
         ack <= 1'b1;
       end else if (!req_seen) begin
         ack <= 1'b0;
@@ -111,10 +114,7 @@ module shp_cfg_cdc (
 
   // Answer, no reset; a refused read returns 0 and space 2 has no upper word.
   // Configuration read data comes from the capture registers beside the macros one
-  // edge after ack rises. The ring side copies it no sooner than two rclk edges
-  // after it sees ack, so the data path needs a max delay well inside that.
-  logic cfg_data_next;
-
+  // edge after the answer, and ack waits for it.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       cfg_data_next <= 1'b0;

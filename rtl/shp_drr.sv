@@ -1,9 +1,11 @@
 // Deficit round robin between the two queues of the popped flow.
-// Stage A brings the turn up to date from the backlog and deficits read for the
-// decision and tells whether the turn's queue is offered; stage B, one cycle
-// later, debits the granted length and forms the u_dfc word. The word is written
-// back after a grant, or when stage A changed it. Deficits stay within -16,383
-// and 4,096, since a quantum is only added to a deficit of 0 or less.
+// Stage A keeps the turn while its queue is backlogged with a deficit above 0, and
+// otherwise runs at once every round of quanta that the loop of the specification
+// would run until a backlogged queue is above 0. Rounds are counted in units of 256
+// bytes: a queue that owes x units and has quantum m + 1 units is above 0 after
+// x / (m + 1) + 1 rounds. Stage B, one cycle later, debits the granted length,
+// clears the deficit of a queue that the grant empties and forms the u_dfc word.
+// Only the turn's queue can be above 0, and a queue without backlog is at 0.
 module shp_drr (
   input  logic        clk,
   input  logic        test_en,
@@ -18,6 +20,7 @@ module shp_drr (
 
   input  logic        b_grant,
   input  logic [13:0] b_len,
+  input  logic        b_emptied,
   output logic        b_write,
   output logic [31:0] b_word
 );
@@ -25,61 +28,107 @@ module shp_drr (
   logic signed [14:0] dc_c;
   logic signed [14:0] dc_l;
   logic               turn;
-  logic [12:0]        quantum_c;
-  logic [12:0]        quantum_l;
+  logic [4:0]         units_c;
+  logic [4:0]         units_l;
 
-  assign dc_c      = a_word[14:0];
-  assign dc_l      = a_word[29:15];
-  assign turn      = a_word[30];
-  assign quantum_c = {a_quantum_c + 5'd1, 8'd0};
-  assign quantum_l = {a_quantum_l + 5'd1, 8'd0};
+  assign dc_c    = a_word[14:0];
+  assign dc_l    = a_word[29:15];
+  assign turn    = a_word[30];
+  assign units_c = {1'b0, a_quantum_c} + 5'd1;
+  assign units_l = {1'b0, a_quantum_l} + 5'd1;
 
-  // turn update
-  logic               backlog_turn;
-  logic               backlog_other;
-  logic signed [14:0] dc_turn;
-  logic signed [14:0] dc_other;
-  logic [12:0]        quantum_turn;
-  logic [12:0]        quantum_other;
-  logic               move;
-  logic signed [14:0] dc_turn_kept;
-  logic signed [14:0] dc_turn_next;
-  logic signed [14:0] dc_other_next;
-  logic signed [14:0] dc_served;
+  // debt of each queue in units and bytes
+  logic [13:0] debt_c;
+  logic [13:0] debt_l;
+  logic [5:0]  owed_c;
+  logic [5:0]  owed_l;
+  logic [7:0]  part_c;
+  logic [7:0]  part_l;
+
+  assign debt_c = (dc_c > 0) ? 14'd0 : 14'(-dc_c);
+  assign debt_l = (dc_l > 0) ? 14'd0 : 14'(-dc_l);
+  assign owed_c = debt_c[13:8];
+  assign owed_l = debt_l[13:8];
+  assign part_c = debt_c[7:0];
+  assign part_l = debt_l[7:0];
+
+  // rounds before each queue is above 0, less one, and the units left over
+  logic [5:0] rounds_c;
+  logic [5:0] rounds_l;
+  logic [4:0] rest_c;
+  logic [4:0] rest_l;
+
+  function automatic logic [10:0] divide(input logic [5:0] owed, input logic [4:0] units);
+    logic [5:0] quotient;
+    logic [5:0] rest;
+    logic [6:0] trial;
+    rest = '0;
+    for (int i = 5; i >= 0; i--) begin
+      trial = {rest, owed[i]} - {2'b00, units};
+      if (!trial[6]) begin
+        rest        = trial[5:0];
+        quotient[i] = 1'b1;
+      end else begin
+        rest        = {rest[4:0], owed[i]};
+        quotient[i] = 1'b0;
+      end
+    end
+    return {rest[4:0], quotient};
+  endfunction
+
+  assign {rest_c, rounds_c} = divide(owed_c, units_c);
+  assign {rest_l, rounds_l} = divide(owed_l, units_l);
+
+  // turn
+  logic backlog_turn;
+  logic dc_turn_above;
+  logic keep;
+  logic both;
+  logic win_l;
 
   assign backlog_turn  = turn ? a_backlog[1] : a_backlog[0];
-  assign backlog_other = turn ? a_backlog[0] : a_backlog[1];
-  assign dc_turn       = turn ? dc_l : dc_c;
-  assign dc_other      = turn ? dc_c : dc_l;
-  assign quantum_turn  = turn ? quantum_l : quantum_c;
-  assign quantum_other = turn ? quantum_c : quantum_l;
-  assign move          = !backlog_turn || dc_turn <= 0;
-  assign dc_turn_kept  = backlog_turn ? dc_turn : 15'sd0;
+  assign dc_turn_above = turn ? (dc_l > 0) : (dc_c > 0);
+  assign keep          = backlog_turn && dc_turn_above;
+  assign both          = a_backlog[0] && a_backlog[1];
 
   always_comb begin
-    a_turn        = turn;
-    dc_turn_next  = dc_turn;
-    dc_other_next = dc_other;
-    if (move) begin
-      dc_turn_next = dc_turn_kept;
-      if (backlog_other) begin
-        a_turn        = !turn;
-        dc_other_next = dc_other + $signed({2'b00, quantum_other});
-      end else begin
-        dc_turn_next = dc_turn_kept + $signed({2'b00, quantum_turn});
-      end
+    if (both) begin
+      win_l = turn ? (rounds_l < rounds_c) : (rounds_l <= rounds_c);
+    end else begin
+      win_l = a_backlog[1];
     end
   end
 
-  assign dc_served = (a_turn == turn) ? dc_turn_next : dc_other_next;
-  assign a_offered = dc_served > 0;
+  assign a_turn    = keep ? turn : win_l;
+  assign a_offered = a_backlog[0] || a_backlog[1];
+
+  // the winner ends above 0 by its quantum less what it owed past whole rounds
+  logic [4:0]         win_units;
+  logic [4:0]         win_rest;
+  logic [7:0]         win_part;
+  logic [5:0]         win_rounds;
+  logic signed [14:0] win_dc;
+  logic [5:0]         lose_rounds;
+
+  assign win_units   = win_l ? units_l : units_c;
+  assign win_rest    = win_l ? rest_l : rest_c;
+  assign win_part    = win_l ? part_l : part_c;
+  assign win_rounds  = win_l ? rounds_l : rounds_c;
+  assign win_dc      = $signed({2'b00, win_units - win_rest, 8'd0}) - $signed({7'd0, win_part});
+  assign lose_rounds = win_rounds + {5'd0, win_l == turn};
 
   // stage registers
   logic               gclk;
   logic               b_turn;
-  logic               b_moved;
+  logic               b_keep;
+  logic               b_both;
   logic signed [14:0] b_dc_c;
   logic signed [14:0] b_dc_l;
+  logic signed [14:0] b_win_dc;
+  logic [5:0]         b_lose_owed;
+  logic [7:0]         b_lose_part;
+  logic [4:0]         b_lose_units;
+  logic [5:0]         b_lose_rounds;
 
   shp_icg u_icg (
     .clk     (clk),
@@ -89,21 +138,57 @@ module shp_drr (
   );
 
   always_ff @(posedge gclk) begin
-    b_turn  <= a_turn;
-    b_moved <= move;
-    b_dc_c  <= turn ? dc_other_next : dc_turn_next;
-    b_dc_l  <= turn ? dc_turn_next : dc_other_next;
+    b_turn        <= a_turn;
+    b_keep        <= keep;
+    b_both        <= both;
+    b_dc_c        <= dc_c;
+    b_dc_l        <= dc_l;
+    b_win_dc      <= win_dc;
+    b_lose_owed   <= win_l ? owed_c : owed_l;
+    b_lose_part   <= win_l ? part_c : part_l;
+    b_lose_units  <= win_l ? units_c : units_l;
+    b_lose_rounds <= lose_rounds;
   end
 
-  // debit of the granted queue
+  // The loser takes as many rounds as it had before the winner's last one, which
+  // never brings it above 0, so its units stay within the 6 bits that it owed.
+  logic [5:0]         b_lose_added;
+  logic [5:0]         b_lose_left;
+  logic signed [14:0] b_lose_dc;
+
+  assign b_lose_added = 6'(b_lose_rounds * b_lose_units);
+  assign b_lose_left  = b_lose_owed - b_lose_added;
+  assign b_lose_dc    = -$signed({1'b0, b_lose_left, b_lose_part});
+
+  // deficits after the rounds
+  logic signed [14:0] b_round_c;
+  logic signed [14:0] b_round_l;
+
+  always_comb begin
+    b_round_c = b_dc_c;
+    b_round_l = b_dc_l;
+    if (!b_keep) begin
+      if (b_turn) begin
+        b_round_l = b_win_dc;
+        b_round_c = b_both ? b_lose_dc : b_dc_c;
+      end else begin
+        b_round_c = b_win_dc;
+        b_round_l = b_both ? b_lose_dc : b_dc_l;
+      end
+    end
+  end
+
+  // debit of the granted queue, cleared when the grant empties it
   logic signed [14:0] b_dc_left;
+  logic signed [14:0] b_dc_granted;
   logic signed [14:0] b_dc_c_next;
   logic signed [14:0] b_dc_l_next;
 
-  assign b_dc_left   = (b_turn ? b_dc_l : b_dc_c) - $signed({1'b0, b_len});
-  assign b_dc_c_next = (b_grant && !b_turn) ? b_dc_left : b_dc_c;
-  assign b_dc_l_next = (b_grant && b_turn) ? b_dc_left : b_dc_l;
-  assign b_write     = b_grant || b_moved;
-  assign b_word      = {1'b0, b_turn, b_dc_l_next, b_dc_c_next};
+  assign b_dc_left    = (b_turn ? b_round_l : b_round_c) - $signed({1'b0, b_len});
+  assign b_dc_granted = b_emptied ? 15'sd0 : b_dc_left;
+  assign b_dc_c_next  = (b_grant && !b_turn) ? b_dc_granted : b_round_c;
+  assign b_dc_l_next  = (b_grant && b_turn) ? b_dc_granted : b_round_l;
+  assign b_write      = b_grant || !b_keep;
+  assign b_word       = {1'b0, b_turn, b_dc_l_next, b_dc_c_next};
 
 endmodule

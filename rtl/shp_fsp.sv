@@ -4,9 +4,10 @@
 // D reads at odd edges and writes four edges later, lane E reads at even edges
 // and writes four edges later, and lane R writes u_hlen at odd edges. Operations
 // on the same flow see each other in the order of their read edges, by the
-// forwarding below; an enqueue or visit that would read while a decision on its
-// flow is between read and write waits for the next period that is not a
-// service period instead.
+// forwarding below; an enqueue that would read while a decision on its flow is
+// between read and write waits for the next period that is not a service period
+// instead. A visit that meets a decision on its flow writes only its PI update,
+// and that decision writes both buckets whether it grants or not.
 module shp_fsp #(
   parameter int NS = 256,
   localparam int AW = $clog2(NS)
@@ -30,6 +31,7 @@ module shp_fsp #(
   output logic          ins_d_valid,
   output logic [9:0]    ins_d_flow,
   output logic [AW-1:0] ins_d_offset,
+  output logic          ins_d_tail,
   output logic          ins_e_valid,
   output logic [9:0]    ins_e_flow,
 
@@ -138,6 +140,9 @@ module shp_fsp #(
   // Decision pipeline control
   logic       c2_valid;
   logic [9:0] c2_flow;
+  logic       c2_met;
+  logic       c3_met;
+  logic       c4_met;
   logic       c3_valid;
   logic [9:0] c3_flow;
   logic [1:0] c3_awaited;
@@ -228,12 +233,10 @@ module shp_fsp #(
   // Lane E: choice of the operation in the odd cycle of the period
 
   logic        post_valid;
-  logic [1:0]  post_kind;
   logic [9:0]  post_flow;
   logic        post_queue;
   logic [13:0] post_len;
   logic        post_ecn;
-  logic [13:0] post_now;
   logic        ring_busy;
   logic        ring_served_last;
   logic [9:0]  visit_pointer;
@@ -253,8 +256,8 @@ module shp_fsp #(
   logic        post_waits;
   logic        ring_allowed;
 
-  // a postponed operation skips service periods, which belong to the ring and
-  // the background engine
+  // a postponed enqueue skips service periods, which belong to the ring and the
+  // background engine
   assign ring_allowed = cfg_req_valid && !ring_busy && !(service && ring_served_last);
   assign pick_enq     = run && odd && desc_valid;
   assign pick_post    = run && odd && !desc_valid && post_valid && !service;
@@ -274,7 +277,7 @@ module shp_fsp #(
       op_len   = desc_len;
       op_ecn   = desc_ecn_capable;
     end else if (pick_post) begin
-      op_kind  = post_kind;
+      op_kind  = OP_ENQ;
       op_flow  = post_flow;
       op_queue = post_queue;
       op_len   = post_len;
@@ -286,8 +289,8 @@ module shp_fsp #(
   end
 
   assign op_meets_pop = pop_valid && (pop_flow == op_flow) && (op_kind != OP_RING);
-  assign postpone     = (pick_enq || pick_post || pick_visit) && op_meets_pop;
-  assign issue        = (pick_enq || pick_post || pick_ring || pick_visit) && !op_meets_pop;
+  assign postpone     = (pick_enq || pick_post) && op_meets_pop;
+  assign issue        = (pick_enq || pick_post || pick_ring || pick_visit) && !postpone;
   assign post_waits   = postpone || (post_valid && !pick_post);
 
   // enq_ready is a port flop: it falls at once with the pin, and its data is low
@@ -324,22 +327,20 @@ module shp_fsp #(
 
   always_ff @(posedge clk) begin
     if (postpone) begin
-      post_kind  <= op_kind;
       post_flow  <= op_flow;
       post_queue <= op_queue;
       post_len   <= op_len;
       post_ecn   <= op_ecn;
-      post_now   <= pick_post ? post_now : now_1;
     end
   end
 
-  // bucket time of a visit: its selection cycle, kept across a postponement; one
-  // register serves, since visits are at least seven periods apart
+  // bucket time of a visit: its selection cycle; one register serves, since
+  // visits are at least seven periods apart
   logic [13:0] visit_now;
 
   always_ff @(posedge clk) begin
-    if (issue && op_kind == OP_VISIT) begin
-      visit_now <= pick_post ? post_now : now_1;
+    if (pick_visit) begin
+      visit_now <= now_1;
     end
   end
 
@@ -366,10 +367,12 @@ module shp_fsp #(
   logic [13:0] e3_len;
   logic        e3_ecn;
   logic        e3_space_aqm;
-  logic        e3_cancel;
+  logic        e1_met;
+  logic        e2_met;
+  logic        e3_met;
   logic        e4_visit;
   logic [9:0]  e4_flow;
-  logic        e4_cancel;
+  logic        e4_met;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -409,16 +412,37 @@ module shp_fsp #(
 
   assign cfg_done = e2_valid && e2_kind == OP_RING;
 
-  // A visit is cancelled by a decision on its flow searched in the cycle of
-  // its read or two cycles later; both decisions read before the visit writes
+  // A visit meets a decision on its flow that reads in the cycle before the
+  // visit's read, or is searched in the cycle of that read or two cycles later.
+  // Each such decision reads the buckets before the visit would write them, so
+  // the visit leaves them to the decision and writes only u_aqm_st.
+  logic pick_met;
+  logic e2_meets_pop;
+  logic e4_meets_pop;
+
+  assign pick_met     = pick_visit && op_meets_pop;
+  assign e2_meets_pop = pop_valid && e2_valid && e2_kind == OP_VISIT && pop_flow == e2_flow;
+  assign e4_meets_pop = pop_valid && e4_visit && pop_flow == e4_flow;
+
   always_ff @(posedge clk) begin
-    e3_cancel <= pop_valid && pop_flow == e2_flow;
-    e4_cancel <= e3_cancel;
+    e1_met <= pick_met;
+    e2_met <= e1_met;
+    e3_met <= e2_met || e2_meets_pop;
+    e4_met <= e3_met;
   end
 
   logic visit_write;
+  logic visit_bkt_write;
 
-  assign visit_write = e4_visit && !e4_cancel && !(pop_valid && pop_flow == e4_flow);
+  assign visit_write     = e4_visit;
+  assign visit_bkt_write = e4_visit && !e4_met && !e4_meets_pop;
+
+  // the decision's side of the same meetings
+  always_ff @(posedge clk) begin
+    c2_met <= pick_met || e2_meets_pop || e4_meets_pop;
+    c3_met <= c2_met;
+    c4_met <= c3_met;
+  end
 
   // ---------------------------------------------------------------------------
   // Read ports: D reads at odd edges from the wheel's pop register, lane E at
@@ -873,6 +897,7 @@ module shp_fsp #(
 
   logic        c4_grant;
   logic [13:0] c4_len;
+  logic        c4_last;
   logic        c3_offered;
   logic        dfc_write;
   logic [31:0] wr_dfc_data_d;
@@ -889,6 +914,7 @@ module shp_fsp #(
     .a_offered   (c3_offered),
     .b_grant     (c4_grant),
     .b_len       (c4_len),
+    .b_emptied   (c4_last),
     .b_write     (dfc_write),
     .b_word      (wr_dfc_data_d)
   );
@@ -1000,7 +1026,8 @@ module shp_fsp #(
   assign c4_served      = c4_turn ? c4_occ_l : c4_occ_c;
   assign c4_other       = c4_turn ? c4_occ_c : c4_occ_l;
   assign c4_served_next = {c4_served[31:22] - 10'd1, c4_served[21:0] - {8'd0, c4_len}};
-  assign c4_emptied     = c4_served[31:22] == 10'd1 && c4_other[31:22] == 10'd0;
+  assign c4_last        = c4_served[31:22] == 10'd1;
+  assign c4_emptied     = c4_last && c4_other[31:22] == 10'd0;
 
   logic c5_mark;
 
@@ -1024,7 +1051,6 @@ module shp_fsp #(
   logic [13:0] c5_len;
   logic        c5_ecn;
   logic        c5_reinsert;
-  logic        c5_hold_one;
 
   shp_icg u_icg_c5 (.clk(clk), .en(c4_valid), .test_en(test_en), .gclk(gclk_c5));
 
@@ -1035,7 +1061,6 @@ module shp_fsp #(
     c5_len      <= c4_len;
     c5_ecn      <= c4_ecn;
     c5_reinsert <= !(c4_grant && c4_emptied);
-    c5_hold_one <= c4_eligible && !c4_grant;
   end
 
   // results kept for lane E
@@ -1062,11 +1087,9 @@ module shp_fsp #(
   // ---------------------------------------------------------------------------
   // D c5: eligible delay, target offset, grant and insertion request
 
-  logic [AW-1:0] c5_offset_max;
   logic [AW-1:0] c5_offset;
 
-  assign c5_offset_max = (offset_s > offset_p) ? offset_s : offset_p;
-  assign c5_offset     = (c5_hold_one && c5_offset_max == '0) ? AW'(1) : c5_offset_max;
+  assign c5_offset = (offset_s > offset_p) ? offset_s : offset_p;
   assign gnt_push      = c5_valid && c5_grant;
   assign gnt_word      = {5'd0, c5_ecn, c5_mark, c5_len, c5_queue, c5_flow};
 
@@ -1082,6 +1105,7 @@ module shp_fsp #(
     if (c5_valid) begin
       ins_d_flow   <= c5_flow;
       ins_d_offset <= c5_offset;
+      ins_d_tail   <= !c5_grant;
     end
   end
 
@@ -1217,12 +1241,14 @@ module shp_fsp #(
   // (decision, lane R), odd cycles load writes at even edges (lane E).
 
   logic d_wr;
+  logic d_wr_bkt;
   logic e_wr_occ;
 
   assign d_wr     = !odd && c4_grant;
+  assign d_wr_bkt = !odd && c4_valid && (c4_grant || c4_met);
   assign e_wr_occ = odd && hist_1_valid;
 
-  assign wr_bkt_s_req  = clearing || d_wr || (odd && visit_write);
+  assign wr_bkt_s_req  = clearing || d_wr_bkt || (odd && visit_bkt_write);
   assign wr_bkt_p_req  = wr_bkt_s_req;
   assign wr_bkt_addr   = clearing ? clear_addr : odd ? e4_flow : c4_flow;
   assign wr_bkt_s_data = clearing ? 32'd0 : bucket_s_word;
@@ -1273,7 +1299,7 @@ module shp_fsp #(
         else $error("fsp: lane E read at an odd edge");
       assert (run || !(pop_valid || issue || ret_pop))
         else $error("fsp: access during the memory clear");
-      assert ($onehot0({d_wr, odd && visit_write}))
+      assert ($onehot0({d_wr_bkt, odd && visit_bkt_write}))
         else $error("fsp: two writers on u_bkt_s/u_bkt_p");
       assert ($onehot0({d_wr && !c4_turn, e_wr_occ && !hist_1_queue}))
         else $error("fsp: two writers on u_occ_c");

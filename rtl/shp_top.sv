@@ -77,6 +77,7 @@ module shp_top #(
   logic          ins_d_valid;
   logic [9:0]    ins_d_flow;
   logic [AW-1:0] ins_d_offset;
+  logic          ins_d_tail;
   logic          ins_e_valid;
   logic [9:0]    ins_e_flow;
 
@@ -158,6 +159,7 @@ module shp_top #(
     .ins_d_valid      (ins_d_valid),
     .ins_d_flow       (ins_d_flow),
     .ins_d_offset     (ins_d_offset),
+    .ins_d_tail       (ins_d_tail),
     .ins_e_valid      (ins_e_valid),
     .ins_e_flow       (ins_e_flow),
     .slot_shift       (slot_shift),
@@ -213,6 +215,7 @@ module shp_top #(
     .ins_d_valid  (ins_d_valid),
     .ins_d_flow   (ins_d_flow),
     .ins_d_offset (ins_d_offset),
+    .ins_d_tail   (ins_d_tail),
     .ins_e_valid  (ins_e_valid),
     .ins_e_flow   (ins_e_flow)
   );

@@ -22,6 +22,7 @@ module shp_wheel #(
   input  logic          ins_d_valid,
   input  logic [9:0]    ins_d_flow,
   input  logic [AW-1:0] ins_d_offset,
+  input  logic          ins_d_tail,
   input  logic          ins_e_valid,
   input  logic [9:0]    ins_e_flow
 );
@@ -290,7 +291,7 @@ module shp_wheel #(
 
   // Search. The popped slot is T, the next occupied slot, or a slot that was empty and gets
   // the insertion of this cycle; no other slot can be the first due one.
-  assign bypass_zero = ins_zero & ~(REINSERT_TAIL & ent_t_q.ev);
+  assign bypass_zero = ins_zero & ~((REINSERT_TAIL | ins_d_tail) & ent_t_q.ev);
   assign t_has = ent_t_q.ev | ins_zero;
   assign t_pop = search_en & t_has;
   assign new_due = (ins_d_offset <= gap_q);

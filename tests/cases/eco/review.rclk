@@ -823,6 +823,7 @@
 1 0 00 0 00
 1 0 00 0 00
 1 0 00 0 00
+1 0 00 0 00
 1 0 00 1 40
 1 0 00 1 02
 1 0 00 1 00
@@ -848,6 +849,7 @@
 1 1 cb 0 00
 1 1 9f 0 00
 1 1 07 0 00
+1 0 00 0 00
 1 0 00 0 00
 1 0 00 0 00
 1 0 00 0 00
@@ -887,6 +889,7 @@
 1 0 00 0 00
 1 0 00 0 00
 1 0 00 0 00
+1 0 00 0 00
 1 0 00 1 40
 1 0 00 1 02
 1 0 00 1 00
@@ -899,7 +902,6 @@
 1 0 00 1 11
 1 0 00 1 01
 1 0 00 1 24
-1 0 00 0 00
 1 0 00 0 00
 1 0 00 0 00
 1 0 00 0 00
@@ -3049,6 +3051,7 @@
 1 0 00 1 00
 1 0 00 1 00
 1 0 00 1 02
+1 0 00 0 00
 1 0 00 0 00
 1 0 00 0 00
 1 0 00 0 00
