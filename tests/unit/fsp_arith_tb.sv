@@ -57,37 +57,37 @@ module fsp_arith_tb;
 
   task automatic drr_ref(
     input logic [1:0] backlog, input logic [31:0] word, input logic [3:0] qc, input logic [3:0] ql,
-    input logic grant, input logic [13:0] len,
-    output logic turn_out, output logic offered, output logic write, output logic [31:0] word_next);
+    input logic grant, input logic [13:0] len, input logic emptied,
+    output logic turn_out, output logic offered, output logic write, output logic [31:0] word_next,
+    output int rounds);
     longint dc[2];
     longint quantum[2];
     int t;
-    int o;
     dc[0] = longint'($signed(word[14:0]));
     dc[1] = longint'($signed(word[29:15]));
     t = int'(word[30]);
     quantum[0] = (longint'(qc) + 1) * 256;
     quantum[1] = (longint'(ql) + 1) * 256;
-    if (!backlog[t] || dc[t] <= 0) begin
-      if (!backlog[t]) dc[t] = 0;
-      o = 1 - t;
-      if (backlog[o]) begin
-        t = o;
-        dc[o] = dc[o] + quantum[o];
-      end else begin
-        dc[t] = dc[t] + quantum[t];
-      end
+
+    // rounds of quanta, all in this decision; the bound only stops a word that never gets there
+    rounds = 0;
+    while (!(backlog[t] && dc[t] > 0) && rounds < 256) begin
+      if (backlog[1 - t]) t = 1 - t;
+      dc[t] = dc[t] + quantum[t];
+      rounds++;
     end
     turn_out = t[0];
-    offered = dc[t] > 0;
+    offered = backlog[t] && dc[t] > 0;
+
+    // debit, or 0 when the grant takes the queue's last packet
     if (grant) begin
-      dc[t] = dc[t] - longint'(len);
+      dc[t] = emptied ? 0 : dc[t] - longint'(len);
     end
     word_next = {1'b0, t[0], dc[1][14:0], dc[0][14:0]};
     write = grant || word_next != word;
-    if (dc[0] < -16383 || dc[0] > 4096 || dc[1] < -16383 || dc[1] > 4096) begin
+    if (!offered || dc[0] < -16382 || dc[0] > 4096 || dc[1] < -16382 || dc[1] > 4096 || dc[1 - t] > 0) begin
       errors++;
-      $display("drr reference: deficit out of range from word %h", word);
+      $display("drr reference: backlog %b word %h gives turn %0d deficits %0d %0d", backlog, word, t, dc[0], dc[1]);
     end
   endtask
 
@@ -185,8 +185,8 @@ module fsp_arith_tb;
   logic        drr_a_offered;
   logic        drr_b_grant;
   logic [13:0] drr_b_len;
+  logic        drr_b_emptied;
   logic        drr_b_write;
-  logic        drr_b_backlog_any;
   logic [31:0] drr_b_word;
 
   shp_drr u_drr (
@@ -201,6 +201,7 @@ module fsp_arith_tb;
     .a_offered   (drr_a_offered),
     .b_grant     (drr_b_grant),
     .b_len       (drr_b_len),
+    .b_emptied   (drr_b_emptied),
     .b_write     (drr_b_write),
     .b_word      (drr_b_word)
   );
@@ -341,38 +342,53 @@ module fsp_arith_tb;
   endtask
 
   // deficit round robin
-  function automatic logic [14:0] random_deficit(input int high);
-    case ($urandom_range(0, 4))
-      0: return 15'(-16383);
+  function automatic logic [14:0] random_deficit(input int high, input int quantum);
+    int rounds;
+    case ($urandom_range(0, 5))
+      0: return 15'(-16382);
       1: return 15'(high);
       2: return 15'd0;
       3: return 15'($urandom_range(0, 2 + ((high > 0) ? 2 : 0))) - 15'd2;
-      default: return 15'($signed(32'($urandom_range(0, 16383 + high))) - 16383);
+      4: begin
+        rounds = $urandom_range(1, 16381 / quantum);
+        return 15'(-rounds * quantum + $urandom_range(0, 2) - 1);
+      end
+      default: return 15'($signed(32'($urandom_range(0, 16382 + high))) - 16382);
     endcase
   endfunction
 
-  // the turn's deficit is at most 4,096 and the other's at most 0
+  // Only words that the rule can leave are drawn: a queue without backlog is at 0, the
+  // other queue at most 0 and the turn's at most 4,096. A decision always finds a queue
+  // backlogged, so backlog 00 is not drawn.
   task automatic check_drr();
     logic        turn;
     logic        offered;
     logic        write;
     logic [31:0] word_next;
+    int          rounds;
+    int          several;
+    int          emptied;
+    several = 0;
+    emptied = 0;
     for (int n = 0; n < TRIALS; n++) begin
       @(negedge clk);
       drr_a_load    = 1'b1;
-      drr_a_backlog = ($urandom_range(0, 7) == 0) ? 2'b00 : 2'($urandom_range(1, 3));
-      drr_a_word[31] = 1'b0;
-      drr_a_word[30] = 1'($urandom);
-      drr_a_word[14:0]  = random_deficit(drr_a_word[30] ? 0 : 4096);
-      drr_a_word[29:15] = random_deficit(drr_a_word[30] ? 4096 : 0);
+      drr_a_backlog = 2'($urandom_range(1, 3));
       drr_a_qc      = 4'($urandom);
       drr_a_ql      = 4'($urandom);
+      drr_a_word[31] = 1'b0;
+      drr_a_word[30] = 1'($urandom);
+      drr_a_word[14:0]  = drr_a_backlog[0] ? random_deficit(drr_a_word[30] ? 0 : 4096, (int'(drr_a_qc) + 1) * 256) : 15'd0;
+      drr_a_word[29:15] = drr_a_backlog[1] ? random_deficit(drr_a_word[30] ? 4096 : 0, (int'(drr_a_ql) + 1) * 256) : 15'd0;
       drr_b_len     = 14'($urandom_range(1, 16383));
-      drr_b_backlog_any = drr_a_backlog != 2'b00;
       drr_b_grant   = 1'b0;
-      drr_ref(drr_a_backlog, drr_a_word, drr_a_qc, drr_a_ql, 1'b0, drr_b_len, turn, offered, write, word_next);
-      drr_b_grant   = offered && drr_a_backlog[turn] && 1'($urandom);
-      drr_ref(drr_a_backlog, drr_a_word, drr_a_qc, drr_a_ql, drr_b_grant, drr_b_len, turn, offered, write, word_next);
+      drr_b_emptied = 1'b0;
+      drr_ref(drr_a_backlog, drr_a_word, drr_a_qc, drr_a_ql, 1'b0, drr_b_len, 1'b0, turn, offered, write, word_next, rounds);
+      drr_b_grant   = offered && 1'($urandom);
+      drr_b_emptied = drr_b_grant && 1'($urandom);
+      drr_ref(drr_a_backlog, drr_a_word, drr_a_qc, drr_a_ql, drr_b_grant, drr_b_len, drr_b_emptied, turn, offered, write, word_next, rounds);
+      if (rounds > 1) several++;
+      if (drr_b_emptied) emptied++;
       #1;
       if (drr_a_turn !== turn || drr_a_offered !== offered) begin
         errors++;
@@ -381,13 +397,17 @@ module fsp_arith_tb;
       @(negedge clk);
       drr_a_load = 1'b0;
       #1;
-      if (drr_b_word !== word_next || (drr_b_backlog_any && drr_b_write !== write)) begin
+      if (drr_b_word !== word_next || drr_b_write !== write) begin
         errors++;
-        if (errors < 10) $display("drr B: backlog %b word %h q %h %h grant %b len %0d: got %h want %h",
-          drr_a_backlog, drr_a_word, drr_a_qc, drr_a_ql, drr_b_grant, drr_b_len, drr_b_word, word_next);
+        if (errors < 10) $display("drr B: backlog %b word %h q %h %h grant %b emptied %b len %0d: got %b %h want %b %h",
+          drr_a_backlog, drr_a_word, drr_a_qc, drr_a_ql, drr_b_grant, drr_b_emptied, drr_b_len, drr_b_write, drr_b_word, write, word_next);
       end
     end
-    $display("drr: %0d trials", TRIALS);
+    $display("drr: %0d trials, %0d with several rounds, %0d grants emptying the queue", TRIALS, several, emptied);
+    if (several == 0 || emptied == 0) begin
+      errors++;
+      $display("drr: several rounds or an emptying grant never drawn");
+    end
   endtask
 
   // marking

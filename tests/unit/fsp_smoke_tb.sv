@@ -35,6 +35,7 @@ module fsp_smoke_tb;
   logic          ins_d_valid;
   logic [9:0]    ins_d_flow;
   logic [AW-1:0] ins_d_offset;
+  logic          ins_d_tail;
   logic          ins_e_valid;
   logic [9:0]    ins_e_flow;
   logic          enq_ready;
@@ -81,13 +82,11 @@ module fsp_smoke_tb;
 
   // flows held off the wheel and popped by the search of a given cycle
   int held_cycle[1024];
-  int held_again[1024];
   int held_here[1024];
 
   initial begin
     for (int f = 0; f < 1024; f++) begin
       held_cycle[f] = -1;
-      held_again[f] = -1;
       held_here[f] = 0;
     end
   end
@@ -116,7 +115,7 @@ module fsp_smoke_tb;
       t_next = wheel_t;
       if (tcyc % 2 == 0) begin
         if (ins_d_valid) begin
-          wheel_add((wheel_t + int'(ins_d_offset)) % NS, int'(ins_d_flow), ins_d_offset == 0);
+          wheel_add((wheel_t + int'(ins_d_offset)) % NS, int'(ins_d_flow), ins_d_offset == 0 && !ins_d_tail);
         end
         found = -1;
         for (int f = 0; f < 1024; f++) begin
@@ -125,8 +124,7 @@ module fsp_smoke_tb;
               errors++;
               $display("%0d: held flow %0d is not on the wheel", tcyc, f);
             end
-            held_cycle[f] = held_again[f];
-            held_again[f] = -1;
+            held_cycle[f] = -1;
             held_here[f] = 0;
             pop_valid <= 1'b1;
             pop_flow <= 10'(f);
@@ -402,17 +400,19 @@ module fsp_smoke_tb;
   int window_grants = 0;
   int postponed = 0;
   int visits = 0;
-  int cancelled = 0;
+  int met = 0;
   int pi_peak = 0;
   int visit_written[1024];
-  int visit_cancelled[1024];
+  int visit_met[1024];
   int visit_postponed[1024];
+  int decision_met[1024];
 
   initial begin
     for (int f = 0; f < 1024; f++) begin
       visit_written[f] = 0;
-      visit_cancelled[f] = 0;
+      visit_met[f] = 0;
       visit_postponed[f] = 0;
+      decision_met[f] = 0;
     end
   end
 
@@ -422,10 +422,11 @@ module fsp_smoke_tb;
       if (enq_ready && ready_rise < 0) ready_rise = tcyc;
       if (u_fsp.postpone) postponed++;
       if (u_fsp.e4_visit) visits++;
-      if (u_fsp.e4_visit && !u_fsp.visit_write) cancelled++;
-      if (u_fsp.e4_visit && !u_fsp.visit_write) visit_cancelled[u_fsp.e4_flow]++;
+      if (u_fsp.e4_visit && !u_fsp.visit_bkt_write) met++;
+      if (u_fsp.e4_visit && !u_fsp.visit_bkt_write) visit_met[u_fsp.e4_flow]++;
       if (u_fsp.e4_visit && u_fsp.visit_write) visit_written[u_fsp.e4_flow]++;
       if (u_fsp.postpone && u_fsp.op_kind == 1) visit_postponed[u_fsp.op_flow]++;
+      if (u_fsp.c4_met && u_fsp.d_wr_bkt) decision_met[u_fsp.c4_flow]++;
       if (u_fsp.pin_state_en && u_fsp.pin_state_addr == PI_FLOW && int'(u_fsp.pin_state_data[15:0]) > pi_peak) pi_peak = int'(u_fsp.pin_state_data[15:0]);
       if (tcyc == 0 && u_fsp.random !== 32'd1) begin
         errors++;
@@ -515,7 +516,7 @@ module fsp_smoke_tb;
     t0 = tcyc;
     while (tcyc - t0 < 150000 && grants < enqueued) @(posedge clk);
     repeat (200) @(posedge clk);
-    $display("%0d: %0d descriptors, %0d grants, %0d postponed, %0d visits (%0d cancelled)", tcyc, enqueued, grants, postponed, visits, cancelled);
+    $display("%0d: %0d descriptors, %0d grants, %0d postponed, %0d visits (%0d met a decision)", tcyc, enqueued, grants, postponed, visits, met);
     if (grants != enqueued) begin
       errors++;
       $display("%0d packets never granted", enqueued - grants);
@@ -558,8 +559,8 @@ module fsp_smoke_tb;
 
     // decisions that meet visits: flows p, p+1 and p+2 of the visit pointer are
     // popped in the cycle of their visit's read, two cycles after it, and in the
-    // cycle of their visit's choice; the last is then kept off the wheel until
-    // its postponed visit has written
+    // cycle of their visit's choice. Each visit writes its PI update and leaves
+    // the buckets to the decision, and none is postponed.
     wait (u_fsp.pick_visit);
     n = int'(u_fsp.visit_pointer);
     t0 = tcyc;
@@ -571,29 +572,32 @@ module fsp_smoke_tb;
     t0 = tcyc;
     for (int f = 0; f < 1024; f++) begin
       visit_written[f] = 0;
-      visit_cancelled[f] = 0;
+      visit_met[f] = 0;
       visit_postponed[f] = 0;
+      decision_met[f] = 0;
     end
     for (int i = 0; i < 3; i++) begin
       held_cycle[(n + 16 + i) % 1024] = t0 + 17 + 16 * i + ((i == 0) ? 0 : (i == 1) ? 2 : -2);
-      if (i == 2) held_again[(n + 18) % 1024] = t0 + 77;
       offered.push_back('{(n + 16 + i) % 1024, 0, 100, 0});
       offered.push_back('{(n + 16 + i) % 1024, 0, 100, 0});
     end
     repeat (200) @(posedge clk);
-    $display("visits meeting decisions on flows %0d to %0d: cancelled %0d %0d %0d, postponed %0d %0d %0d, written %0d %0d %0d",
+    $display("visits meeting decisions on flows %0d to %0d: met %0d %0d %0d, postponed %0d %0d %0d, written %0d %0d %0d, decisions writing the buckets %0d %0d %0d",
       (n + 16) % 1024, (n + 18) % 1024,
-      visit_cancelled[(n + 16) % 1024], visit_cancelled[(n + 17) % 1024], visit_cancelled[(n + 18) % 1024],
+      visit_met[(n + 16) % 1024], visit_met[(n + 17) % 1024], visit_met[(n + 18) % 1024],
       visit_postponed[(n + 16) % 1024], visit_postponed[(n + 17) % 1024], visit_postponed[(n + 18) % 1024],
-      visit_written[(n + 16) % 1024], visit_written[(n + 17) % 1024], visit_written[(n + 18) % 1024]);
-    if (visit_cancelled[(n + 16) % 1024] != 1 || visit_cancelled[(n + 17) % 1024] != 1 || visit_postponed[(n + 18) % 1024] != 1
-        || visit_written[(n + 16) % 1024] != 0 || visit_written[(n + 17) % 1024] != 0 || visit_written[(n + 18) % 1024] != 1) begin
-      errors++;
-      $display("visits not cancelled or postponed as specified");
-    end
-    if (u_fsp.u_aqm_st.u_macro.i_SRAM_2P_behavioral_bm_bist.mem_arr[(n + 18) % 1024][15:0] == 0) begin
-      errors++;
-      $display("postponed visit left p' at 0");
+      visit_written[(n + 16) % 1024], visit_written[(n + 17) % 1024], visit_written[(n + 18) % 1024],
+      decision_met[(n + 16) % 1024], decision_met[(n + 17) % 1024], decision_met[(n + 18) % 1024]);
+    for (int i = 0; i < 3; i++) begin
+      if (visit_met[(n + 16 + i) % 1024] != 1 || visit_postponed[(n + 16 + i) % 1024] != 0
+          || visit_written[(n + 16 + i) % 1024] != 1 || decision_met[(n + 16 + i) % 1024] != 1) begin
+        errors++;
+        $display("visit of flow %0d did not meet its decision as specified", (n + 16 + i) % 1024);
+      end
+      if (u_fsp.u_aqm_st.u_macro.i_SRAM_2P_behavioral_bm_bist.mem_arr[(n + 16 + i) % 1024][15:0] == 0) begin
+        errors++;
+        $display("visit of flow %0d left p' at 0", (n + 16 + i) % 1024);
+      end
     end
     if (grants != enqueued) begin
       errors++;

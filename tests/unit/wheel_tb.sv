@@ -15,6 +15,7 @@ module wheel_tb;
   logic          ins_d_valid = 1'b0;
   logic [9:0]    ins_d_flow = '0;
   logic [AW-1:0] ins_d_offset = '0;
+  logic          ins_d_tail = 1'b0;
   logic          ins_e_valid = 1'b0;
   logic [9:0]    ins_e_flow = '0;
   logic          pop_valid;
@@ -41,6 +42,7 @@ module wheel_tb;
     .ins_d_valid  (ins_d_valid),
     .ins_d_flow   (ins_d_flow),
     .ins_d_offset (ins_d_offset),
+    .ins_d_tail   (ins_d_tail),
     .ins_e_valid  (ins_e_valid),
     .ins_e_flow   (ins_e_flow)
   );
@@ -86,6 +88,8 @@ module wheel_tb;
   int inserts_far;
   int inserts_next;
   int inserts_zero;
+  int inserts_zero_head;
+  int inserts_zero_tail;
   int inserts_empty;
   int inserts_repeat;
   int link_forwards;
@@ -242,7 +246,12 @@ module wheel_tb;
       if (ins_d_valid) begin
         if (ins_d_offset == 0) begin
           inserts_zero = inserts_zero + 1;
-          if (REINSERT_TAIL) begin
+          if (m_count[m_t] != 0 && ins_d_tail) begin
+            inserts_zero_tail = inserts_zero_tail + 1;
+          end else if (m_count[m_t] != 0) begin
+            inserts_zero_head = inserts_zero_head + 1;
+          end
+          if (REINSERT_TAIL || ins_d_tail) begin
             push_back(m_t, int'(ins_d_flow));
           end else begin
             push_front(m_t, int'(ins_d_flow));
@@ -341,6 +350,7 @@ module wheel_tb;
         ins_d_valid = 1'b1;
         ins_d_flow = 10'(flow);
         ins_d_offset = AW'(pick_offset());
+        ins_d_tail = chance(50);
       end
     end else if (chance(p_append)) begin
       flow = free_flow();
@@ -453,6 +463,14 @@ module wheel_tb;
              inserts_far, inserts_repeat);
     $display("  forwarded link reads %0d, slot reads %0d, wall held %0d", link_forwards, slot_forwards,
              wall_holds);
+    $display("  inserts zero into a busy slot T: %0d asking for the head, %0d for the tail", inserts_zero_head,
+             inserts_zero_tail);
+
+    // both kinds of insertion at offset 0 must have met flows already in T
+    if (inserts_zero_head == 0 || inserts_zero_tail == 0) begin
+      errors = errors + 1;
+      $display("insertions at offset 0 into a busy slot T not exercised with ins_d_tail low and high");
+    end
     if (errors == 0) begin
       $display("WHEEL PASS");
     end else begin
