@@ -90,3 +90,9 @@ min = 500
 [[goal]]
 figure = "die_area_um2"
 max = 6800000
+
+# Power of release 2.0 at the typical corner on the sustained workload's window: at most 60 mW per instance,
+# 11% below release 1.4's 67.6 mW (SRAM macros 31.5 of it, clock network about 31).
+[[goal]]
+figure = "power_mw"
+max = 60.0
