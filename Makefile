@@ -1,5 +1,4 @@
 include flow/flow.mk
 include tests/tests.mk
 include eco/eco.mk
-include eco/metal.mk
 include flow/views.mk

@@ -6,15 +6,12 @@ ECO_LOGS = $(ECO_DIR)/logs
 ECO_CONFIG = signoff/shp_eco.toml
 ECO_BASE ?= $(BUILD_DIR)/final.odb
 ECO_THREADS ?= 4
-ECO_PATCH_ENV = PYTHONHASHSEED=0
 ECO_PATCHES = eco/reinsert_tail.patch eco/eco_cases.patch
 ECO_INPUTS = $(sort $(wildcard rtl/*) $(wildcard tb/*) design.json $(shell find tests/cases -type f))
-ECO_SCRIPTS = flow/eco_dump.tcl flow/eco.tcl flow/eco_second.tcl flow/eco_hold.tcl flow/reroute.tcl flow/repair.tcl flow/extract.tcl flow/clock_report.tcl flow/shp_func.sdc \
-  eco/eco_diff.py eco/eco_patch.py $(SETUP)
+ECO_SCRIPTS = flow/eco_tail_plan.tcl flow/eco.tcl flow/eco_second.tcl flow/eco_hold.tcl flow/reroute.tcl flow/repair.tcl flow/extract.tcl \
+  flow/clock_report.tcl flow/shp_func.sdc $(SETUP)
 # The base database's extraction, beside it
 ECO_BASE_SPEF = $(ECO_BASE:.odb=_slow.spef) $(ECO_BASE:.odb=_fast.spef)
-# Wires of the wheel's control that the patch finds in the routed netlist by their function
-ECO_ANCHORS = ins_zero pop_t pre_t app_t_d search_en
 
 # Same content-hash stamps as the base flow, kept in the ECO's own folder
 define eco_stamp
@@ -26,8 +23,7 @@ endef
 
 $(eval $(call eco_stamp,src,$(ECO_INPUTS) $(ECO_PATCHES)))
 $(eval $(call eco_stamp,synth,$(ECO_DIR)/.src.hash flow/synth.tcl,CLK_PERIOD=$(CLK_PERIOD)))
-$(eval $(call eco_stamp,anchor,$(DESIGN_JSON) $(RTL_FILES) flow/synth.tcl,CLK_PERIOD=$(CLK_PERIOD) $(ECO_ANCHORS)))
-$(eval $(call eco_stamp,eco,$(ECO_BASE) $(ECO_BASE_SPEF) $(ECO_DIR)/synth.v $(ECO_DIR)/anchor/synth.v $(ECO_SCRIPTS),$(ECO_PATCH_ENV)))
+$(eval $(call eco_stamp,eco,$(ECO_BASE) $(ECO_BASE_SPEF) $(ECO_SCRIPTS)))
 
 # Patched copy of the sources. A patch that does not apply exactly stops the build.
 # The copy's design file names the copy's RTL, bench and traces.
@@ -50,28 +46,13 @@ $(ECO_DIR)/synth.v: $(ECO_DIR)/.synth.hash $(ECO_SRC)/design.json
 	  yosys -c flow/synth.tcl > $(ECO_LOGS)/synth.log 2>&1 || { tail -20 $(ECO_LOGS)/synth.log; exit 1; }
 	@cat $(ECO_DIR)/reports/synth_cells.txt
 
-# The base RTL synthesized as for the layout, with the anchor wires kept
-$(ECO_DIR)/anchor/synth.v: $(ECO_DIR)/.anchor.hash
-	@mkdir -p $(ECO_DIR)/anchor/logs
-	sed '/^yosys flatten$$/a setattr -set keep 1 $(ECO_ANCHORS:%=w:u_wheel.%)' flow/synth.tcl > $(ECO_DIR)/anchor/anchor_synth.tcl
-	BUILD_DIR=$(ECO_DIR)/anchor RTL_FILES="$(RTL_FILES)" CLK_PERIOD=$(CLK_PERIOD) TMPDIR=/tmp \
-	  yosys -c $(ECO_DIR)/anchor/anchor_synth.tcl > $(ECO_DIR)/anchor/logs/synth.log 2>&1 \
-	  || { tail -20 $(ECO_DIR)/anchor/logs/synth.log; exit 1; }
-
-# The ECO on the routed base database: the patch found with the anchors and checked
-# against the new netlist, bound to spare gates, routed again. The patch builder walks
-# sets of names, so without a fixed string hash seed (ECO_PATCH_ENV) its patch changes
-# from run to run.
-ECO_LIBERTY = $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+# The ECO on the routed base database: the readers of ins_d_tail moved to spare
+# tie-highs, the touched nets repaired and routed again
 ECO_OPENROAD = BUILD_DIR=$(ECO_DIR) BASE_ODB=$(ECO_BASE) THREADS=$(ECO_THREADS) \
   openroad -no_init -no_splash -exit -threads $(ECO_THREADS)
 $(ECO_DIR)/final.odb: $(ECO_DIR)/.eco.hash
 	@mkdir -p $(ECO_LOGS) $(ECO_DIR)/eco $(ECO_DIR)/reports
-	$(ECO_OPENROAD) flow/eco_dump.tcl > $(ECO_LOGS)/eco_dump.log 2>&1 || { tail -20 $(ECO_LOGS)/eco_dump.log; exit 1; }
-	$(ECO_PATCH_ENV) python3 eco/eco_patch.py --liberty $(ECO_LIBERTY) --base $(ECO_DIR)/eco/base_netlist.txt \
-	  --anchor $(ECO_DIR)/anchor/synth.v --new $(ECO_DIR)/synth.v --hold scan_en=0 --hold scan_mode=0 \
-	  --skip-port 'scan_out*' --plan $(ECO_DIR)/eco/plan.txt --report $(ECO_DIR)/reports/eco_patch.txt \
-	  > $(ECO_LOGS)/eco_patch.log 2>&1 || { tail -20 $(ECO_LOGS)/eco_patch.log; exit 1; }
+	$(ECO_OPENROAD) flow/eco_tail_plan.tcl > $(ECO_LOGS)/eco_plan.log 2>&1 || { tail -20 $(ECO_LOGS)/eco_plan.log; exit 1; }
 	$(ECO_OPENROAD) flow/eco.tcl > $(ECO_LOGS)/eco.log 2>&1 || { tail -20 $(ECO_LOGS)/eco.log; exit 1; }
 	$(ECO_OPENROAD) flow/eco_second.tcl > $(ECO_LOGS)/eco_second.log 2>&1 || { tail -20 $(ECO_LOGS)/eco_second.log; exit 1; }
 	@cat $(ECO_DIR)/reports/eco.txt

@@ -1,5 +1,5 @@
-# Functional ECO on the routed base database: the plan of eco/eco_patch.py on spare gates,
-# repair of what the patch slows, touched nets routed again, then the ECO's final database
+# Functional ECO on the routed base database: the plan of flow/eco_tail_plan.tcl, repair of
+# what it slows, touched nets routed again, then the ECO's first-round database
 source [file dirname [info script]]/setup.tcl
 source [file dirname [info script]]/extract.tcl
 source [file dirname [info script]]/reroute.tcl
@@ -99,8 +99,7 @@ dict for {corner scale} $corner_rc_scale {
   read_spef -corner $corner [file rootname $base_odb]_$corner.spef
 }
 
-# The spares are size-1 gates spread over the wheel, and the select of the patch drives
-# about 25 of them, so the patch is repaired like the finish stage's changes
+# The plan's nets are repaired like the finish stage's changes
 set held [hold_diode_fanout]
 repair_design
 release_nets $held

@@ -53,16 +53,13 @@ $(1)/reports/views_check_$(2)_$(3).txt: $(1)/views/shp_top.v $(1)/views/shp_top_
 	mv $$@.new $$@
 endef
 
-$(foreach folder,$(BUILD_DIR) $(ECO_DIR) $(METAL_DIR),$(eval $(call view_rules,$(folder))) \
+$(foreach folder,$(BUILD_DIR) $(ECO_DIR),$(eval $(call view_rules,$(folder))) \
   $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(eval $(call view_check,$(folder),$(mode),$(corner))))))
 
-.PHONY: views eco-views metal-views
+.PHONY: views eco-views
 views: $($(BUILD_DIR)_VIEWS) $($(BUILD_DIR)_VIEW_REPORTS)
 	@grep -h '^PASS' $(BUILD_DIR)/reports/views_check_*.txt
 	@ls $(BUILD_DIR)/views
 eco-views: $($(ECO_DIR)_VIEWS) $($(ECO_DIR)_VIEW_REPORTS)
 	@grep -h '^PASS' $(ECO_DIR)/reports/views_check_*.txt
 	@ls $(ECO_DIR)/views
-metal-views: $($(METAL_DIR)_VIEWS) $($(METAL_DIR)_VIEW_REPORTS)
-	@grep -h '^PASS' $(METAL_DIR)/reports/views_check_*.txt
-	@ls $(METAL_DIR)/views

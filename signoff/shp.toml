@@ -51,12 +51,12 @@ reason = "four-phase request (rclk to clk) and acknowledge (clk to rclk), each t
 [[crossing]]
 scheme = "qualified"
 from = ["u_ring.frame[*][*]_reg", "ring_req_read_reg"]
-reason = "the ring's held frame and read flag load only when a request starts and stay still until the acknowledge falls; the clk side copies them when the synchronized request rises"
+reason = "the ring's frame and read flag are complete before the request rises and change again only when the node copies the answer into the frame after the synchronized acknowledge, or takes a new frame, which it does only while the acknowledge is low; the clk side copies them once, when the synchronized request rises, before it answers"
 
 [[crossing]]
 scheme = "qualified"
 from = ["ring_ack_rdata[*]_reg", "ring_ack_error_reg"]
-reason = "read data and error flag load before the acknowledge rises and stay still until the request falls; the ring copies them when the synchronized acknowledge rises"
+reason = "the error flag loads at the answer and the read data at the same edge or, for the configuration memories, one edge later; the acknowledge rises at the edge that loads the read data, so neither changes after it, and both stay still until the next request is taken; the ring copies them when the synchronized acknowledge rises"
 
 [[crossing]]
 scheme = "other"

@@ -6,8 +6,8 @@
 cd "$(dirname "$0")/.."
 
 THREADS=7
-# Three sign-off runs go side by side
-SIGNOFF_THREADS=5
+# Two sign-off runs go side by side
+SIGNOFF_THREADS=6
 mkdir -p build
 results=build/signoff_steps.txt
 : > "$results"
@@ -48,16 +48,14 @@ signoff_step() {
   esac
 }
 
-# Layout and views, then the placement ECO and the metal-only respin side by side. Both
-# come from one make, since two makes in one tree race on the base's stage stamps.
+# Layout and views, then the ECO and its views
 step layout make gds views THREADS="$THREADS"
-step eco make -j 2 eco eco-views metal metal-views THREADS="$THREADS"
+step eco make eco eco-views THREADS="$THREADS"
 
-# The sign-off command on the three revisions side by side, and the own checks beside
-# them; each group logs to its own file
+# The sign-off command on both revisions side by side, and the own checks beside them;
+# each group logs to its own file
 signoff_step signoff-base signoff/shp.toml --record &
 signoff_step signoff-eco signoff/shp_eco.toml --record &
-signoff_step signoff-metal signoff/shp_metal.toml --record &
 (
   step scan-flush make scan-flush
   step eco-scan-flush make eco-scan-flush
@@ -72,13 +70,6 @@ signoff_step signoff-metal signoff/shp_metal.toml --record &
   step loop-clock make loop-clock THREADS="$THREADS"
   step antenna make antenna
   step eco-check make check-eco
-  step metal-scan-flush make metal-scan-flush
-  step metal-xcheck make metal-xcheck
-  step metal-sram-drivers make check-sram-drivers SRAM_NETLIST=build/shp_metal/views/shp_top.v
-  step metal-check make check-metal
-  step metal-layers make metal-layers
-  step metal-antenna make metal-antenna
-  step spare-reach make spare-reach THREADS="$THREADS"
 ) > build/own_checks.log 2>&1 &
 wait
 cat build/own_checks.log
