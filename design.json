@@ -71,11 +71,7 @@
       "+test=races",
       "+test=drr",
       "+test=idle_wrap",
-      "+test=review",
-      "+test=drr_debt",
-      "+test=postponed_enqueue",
-      "+test=head_wait",
-      "+test=pi_visit"
+      "+test=review"
     ]
   },
   "spec": "doc/plan.rst",

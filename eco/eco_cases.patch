@@ -1,6 +1,6 @@
 --- a/design.json
 +++ b/design.json
-@@ -60,22 +60,22 @@
+@@ -60,18 +60,18 @@
      ],
      "seconds": 40,
      "plusargs": [
@@ -15,11 +15,7 @@
 -      "+test=races",
 -      "+test=drr",
 -      "+test=idle_wrap",
--      "+test=review",
--      "+test=drr_debt",
--      "+test=postponed_enqueue",
--      "+test=head_wait",
--      "+test=pi_visit"
+-      "+test=review"
 +      "+test=workload +cases=tests/cases/eco",
 +      "+test=reset_core +cases=tests/cases/eco",
 +      "+test=reset_ring +cases=tests/cases/eco",
@@ -31,11 +27,7 @@
 +      "+test=races +cases=tests/cases/eco",
 +      "+test=drr +cases=tests/cases/eco",
 +      "+test=idle_wrap +cases=tests/cases/eco",
-+      "+test=review +cases=tests/cases/eco",
-+      "+test=drr_debt +cases=tests/cases/eco",
-+      "+test=postponed_enqueue +cases=tests/cases/eco",
-+      "+test=head_wait +cases=tests/cases/eco",
-+      "+test=pi_visit +cases=tests/cases/eco"
++      "+test=review +cases=tests/cases/eco"
      ]
    },
    "spec": "doc/plan.rst",

@@ -16,7 +16,7 @@ from shp_model import (Bench, ModelError, CLK_PS, RCLK_PS, ID_VALUE, NS, aqm_wor
 
 COMMAND = 'python3 model/gen_cases.py --out tests/cases'
 TESTS = ['workload', 'reset_core', 'reset_ring', 'reset_both', 'backpressure', 'ring', 'heavy', 'overload',
-         'races', 'drr', 'idle_wrap', 'review', 'drr_debt', 'postponed_enqueue', 'head_wait', 'pi_visit']
+         'races', 'drr', 'idle_wrap', 'review']
 
 
 class Run:
@@ -120,19 +120,26 @@ class Run:
         return int.from_bytes(bytes(shaper[4:12]), 'big'), int.from_bytes(bytes(aqm[8:12]), 'big')
 
     def setup(self, flows, control=None):
-        """Configure the flows, then reset the core so that no visit has seen them unconfigured."""
         self.power_up()
+        self.restart(flows, control)
+
+    def restart(self, flows, control=None):
+        """Configure the flows, then reset the core so that no visit has seen them unconfigured. A later
+        phase of a run starts this way too, from the cleared state whatever the phases before it left.
+        Returns the clk line at which rst_n falls."""
+        done = len(self.responses())
         for flow, (shaper, aqm) in sorted(flows.items()):
             self.write_flow(flow, shaper, aqm)
         self.ring_wait()
-        for entry, data in self.responses():
+        for entry, data in self.responses()[done:]:
             if data is None or data[0] & 0x20:
                 raise ModelError('configuration write failed')
-        self.core_reset()
+        start = self.core_reset()
         self.run(66)
         self.run_to_cycle(1024)
         if control is not None:
             self.reg_write(1, control)
+        return start
 
     # traffic
 
@@ -851,6 +858,31 @@ def test_overload(run):
     run.finish(4)
 
 
+def postponed_enqueue_phase(run):
+    other = 9
+    start = run.restart({0: flow_config(400, depth=30000), other: flow_config(400, depth=30000)})
+    run.summary['postponed_reset_line'] = start
+    b = run.b
+    core = b.core
+    core.events = []
+    b.bm.ready = lambda line: 1
+    b.bm.latency = lambda word: 4
+
+    # The second descriptor of the other flow is taken in the cycle of that flow's search and waits for
+    # period 520. The first visit, of flow 0 in service period 519, meets the decision on flow 0.
+    run.send(other, 0, 100, 0, line=b.line_of_edge(1030))
+    run.send(0, 1, 100, 0, line=b.line_of_edge(1032))
+    run.send(other, 0, 200, 1, line=b.line_of_edge(1036))
+    wait_quiet(run)
+    postponed = [item for item in events(run, 'postpone') if item[3] == other]
+    check(postponed and postponed[0][1] == 1037, 'descriptor of flow %d not postponed in cycle 1,037' % other)
+    check(1038 in pops_of(run, 0), 'flow 0 not popped in cycle 1,038')
+    check(events(run, 'visit')[0][1:3] == (1040, 0), 'first visit not of flow 0 at edge 1,040')
+    granted = [word >> 11 & 0x3FFF for line, word in b.bm.taken if word & 1023 == other and line > start]
+    check(granted == [100, 200], 'packets of flow %d granted: %s' % (other, granted))
+    run.summary['postponed_granted_%d' % other] = ' '.join(map(str, granted))
+
+
 def test_races(run):
     flows = {flow: flow_config(400, depth=256, peak=500, peak_depth=2048, quantum_c=2048, quantum_l=2048)
              for flow in (40, 41, 42)}
@@ -1014,6 +1046,9 @@ def test_races(run):
     wait_quiet(run, parked=parked)
     run.summary['lone_slot_lengths'] = lone_in_found_slot(run, lone, joiner)
     wait_quiet(run, parked=parked)
+
+    # postponed enqueue beside a visit, from a fresh core
+    postponed_enqueue_phase(run)
     run.finish()
 
 
@@ -1073,6 +1108,75 @@ def lone_in_found_slot(run, lone, joiner, target=10, start=1, first=5):
     return ' '.join('%d:%s' % (flow, ','.join(map(str, plan[flow]))) for flow in sorted(plan))
 
 
+def decision_results(run, flow):
+    counts = collections.Counter(item[3] for item in decisions_on(run.b.core.events, flow))
+    return ' '.join('%s:%d' % item for item in sorted(counts.items()))
+
+
+def drr_debt_phase(run):
+    flow = 12
+    run.summary['debt_reset_line'] = run.restart({flow: (0x00FFF103FFC40FFF, aqm_word())})
+    b = run.b
+    core = b.core
+    core.events = []
+    b.bm.latency = lambda word: 1
+    first = len(b.bm.taken)
+
+    # A long packet that empties its queue leaves the flow in debt on queue 0. The next packet of that
+    # queue must not pay the debt back over many decisions.
+    run.send(flow, 0, 16383, 0)
+    wait_quiet(run)
+    last = b.bm.taken[-1][0]
+    check(len(b.bm.taken) == first + 1, 'long packet not granted')
+    late = run.send(flow, 0, 64, 1, line=last + 200)
+    run.run_until(lambda: len(b.bm.taken) == first + 2, 6000, 'grant of the short packet')
+    wait = b.bm.taken[-1][0] - late['taken']
+    run.summary['debt_short_packet_wait'] = wait
+    check(wait < 40, 'short packet granted %d cycles after its descriptor' % wait)
+    wait_quiet(run)
+
+    # Both queues backlogged with packets longer than either quantum. The quanta are equal, so the bytes
+    # of the two queues must stay within two packets and a quantum of each other.
+    mark = b.edge_of_next_line()
+    for i in range(24):
+        run.send(flow, 0, 1500, 0)
+        run.send(flow, 1, 1100 + 100 * (i % 3), 1)
+    run.run_until(lambda: run.backlog() == 0, 400, 'descriptors taken')
+    run.run_until(lambda: not b.bm.fifos[(flow, 0)] or not b.bm.fifos[(flow, 1)], 20000, 'one queue drained')
+    start = b.line_of_edge(mark)
+    total = [0, 0]
+    for line, word in b.bm.taken:
+        if line > start:
+            total[word >> 10 & 1] += word >> 11 & 0x3FFF
+    run.summary['debt_shared_bytes'] = '%d:%d' % tuple(total)
+    apart = abs(total[0] - total[1])
+    check(apart <= 1500 + 1300 + 256, 'bytes of the two queues apart by %d' % apart)
+    wait_quiet(run)
+    run.summary['debt_decisions'] = decision_results(run, flow)
+
+
+def head_wait_phase(run):
+    flow = 40
+    packets = 12
+    run.summary['head_wait_reset_line'] = run.restart({flow: (0xFFFFF103FFCD26C8, aqm_word())}, control=11)
+    b = run.b
+    b.core.events = []
+    b.bm.latency = lambda word: 4
+    first = len(b.bm.taken)
+
+    # Every decision after a grant finds the head still awaited. The flow must come back in the same
+    # slot, not one slot (2,048 cycles) later.
+    start = b.k
+    for i in range(packets):
+        run.send(flow, 0, 1500, 0)
+    wait_quiet(run)
+    check(len(b.bm.taken) == first + packets, 'grants %d of %d' % (len(b.bm.taken) - first, packets))
+    span = b.bm.taken[-1][0] - start
+    run.summary['head_wait_grant_span'] = span
+    check(span < packets * 300, 'grants of flow %d took %d cycles' % (flow, span))
+    run.summary['head_wait_decisions'] = decision_results(run, flow)
+
+
 def test_drr(run):
     flows = {20: flow_config(400, depth=65280, quantum_c=3072, quantum_l=1024)}
     for flow in (21, 22):
@@ -1096,7 +1200,43 @@ def test_drr(run):
     ratio = total[0] / float(total[1])
     run.summary['flow20_ratio'] = '%.3f' % ratio
     check(abs(total[0] - 3 * total[1]) <= 3 * 1500 + 3072, 'classic to low-latency bytes not 3:1')
+
+    # queue debt and the awaited head, each from a fresh core
+    drr_debt_phase(run)
+    head_wait_phase(run)
     run.finish()
+
+
+def pi_visit_phase(run):
+    # Flow 163 is first visited at edge 1,040 + 16 x 163 = 3,648, a slot boundary at k = 6, with half of
+    # its classic backlog in place. Its decisions come every few cycles then, so the visit meets one.
+    flow = 163
+    run.summary['pi_visit_reset_line'] = run.restart({flow: (0xFFFFF103FFC41FFA, 0x03FF0000)})
+    b = run.b
+    core = b.core
+    core.events = []
+    b.bm.latency = lambda word: 4
+    visit = 1040 + 16 * flow
+
+    def keep_queued(bench, line):
+        if bench.classifier.queue:
+            return
+        if len(bench.bm.fifos[(flow, 1)]) < 8:
+            run.send(flow, 1, 64, 1)
+        elif len(bench.bm.fifos[(flow, 0)]) < 1000:
+            run.send(flow, 0, 4096, 1)
+    b.hooks.append(keep_queued)
+    run.run_to_cycle(visit + 8)
+    check([item[1] for item in events(run, 'met') if item[2] == flow] == [visit + 4],
+          'visit of flow %d did not meet a decision' % flow)
+    run.summary['pi_visit_probability'] = core.aqm_st[flow] & 0xFFFF
+    check(core.aqm_st[flow] & 0xFFFF, 'visit of flow %d left p\' at 0' % flow)
+    run.run_to_cycle(visit + 2000)
+    b.hooks.remove(keep_queued)
+    after = b.line_of_edge(visit + 8)
+    marks = [word >> 25 & 1 for line, word in b.bm.taken if word & 1023 == flow and word >> 10 & 1 and line > after]
+    run.summary['pi_visit_marks'] = '%d of %d' % (sum(marks), len(marks))
+    check(sum(marks) >= 4, 'low-latency packets of flow %d seldom marked after its visit' % flow)
 
 
 def test_idle_wrap(run):
@@ -1128,6 +1268,9 @@ def test_idle_wrap(run):
     after = events(run, 'decide')[-1]
     check(after[3] == 'grant' and after[1] > target - 8, 'flow not granted at once after the idle stretch')
     run.summary['decision_after_idle'] = '%s %d %d' % (after[3], after[5], after[6])
+
+    # PI update of a visit that meets a decision, from a fresh core
+    pi_visit_phase(run)
     run.finish()
 
 
@@ -1287,131 +1430,6 @@ def test_review(run):
     run.run(100)
     run.finish()
 
-
-
-def decision_results(run, flow):
-    counts = collections.Counter(item[3] for item in decisions_on(run.b.core.events, flow))
-    return ' '.join('%s:%d' % item for item in sorted(counts.items()))
-
-
-def test_drr_debt(run):
-    flow = 12
-    run.setup({flow: (0x00FFF103FFC40FFF, aqm_word())})
-    b = run.b
-    core = b.core
-    core.events = []
-    b.bm.latency = lambda word: 1
-
-    # A long packet that empties its queue leaves the flow in debt on queue 0. The next packet of that
-    # queue must not pay the debt back over many decisions.
-    run.send(flow, 0, 16383, 0)
-    wait_quiet(run)
-    last = b.bm.taken[-1][0]
-    check(len(b.bm.taken) == 1, 'long packet not granted')
-    late = run.send(flow, 0, 64, 1, line=last + 200)
-    run.run_until(lambda: len(b.bm.taken) == 2, 6000, 'grant of the short packet')
-    wait = b.bm.taken[-1][0] - late['taken']
-    run.summary['short_packet_wait'] = wait
-    check(wait < 40, 'short packet granted %d cycles after its descriptor' % wait)
-    wait_quiet(run)
-
-    # Both queues backlogged with packets longer than either quantum. The quanta are equal, so the bytes
-    # of the two queues must stay within two packets and a quantum of each other.
-    mark = b.edge_of_next_line()
-    for i in range(24):
-        run.send(flow, 0, 1500, 0)
-        run.send(flow, 1, 1100 + 100 * (i % 3), 1)
-    run.run_until(lambda: run.backlog() == 0, 400, 'descriptors taken')
-    run.run_until(lambda: not b.bm.fifos[(flow, 0)] or not b.bm.fifos[(flow, 1)], 20000, 'one queue drained')
-    start = b.line_of_edge(mark)
-    total = [0, 0]
-    for line, word in b.bm.taken:
-        if line > start:
-            total[word >> 10 & 1] += word >> 11 & 0x3FFF
-    run.summary['shared_bytes'] = '%d:%d' % tuple(total)
-    apart = abs(total[0] - total[1])
-    check(apart <= 1500 + 1300 + 256, 'bytes of the two queues apart by %d' % apart)
-    wait_quiet(run)
-    run.summary['decisions'] = decision_results(run, flow)
-    run.finish()
-
-
-def test_postponed_enqueue(run):
-    other = 9
-    run.setup({0: flow_config(400, depth=30000), other: flow_config(400, depth=30000)})
-    b = run.b
-    core = b.core
-    core.events = []
-
-    # The second descriptor of the other flow is taken in the cycle of that flow's search and waits for
-    # period 520. The first visit, of flow 0 in service period 519, meets the decision on flow 0.
-    run.send(other, 0, 100, 0, line=b.line_of_edge(1030))
-    run.send(0, 1, 100, 0, line=b.line_of_edge(1032))
-    run.send(other, 0, 200, 1, line=b.line_of_edge(1036))
-    wait_quiet(run)
-    postponed = [item for item in events(run, 'postpone') if item[3] == other]
-    check(postponed and postponed[0][1] == 1037, 'descriptor of flow %d not postponed in cycle 1,037' % other)
-    check(1038 in pops_of(run, 0), 'flow 0 not popped in cycle 1,038')
-    check(events(run, 'visit')[0][1:3] == (1040, 0), 'first visit not of flow 0 at edge 1,040')
-    granted = [word >> 11 & 0x3FFF for line, word in b.bm.taken if word & 1023 == other]
-    check(granted == [100, 200], 'packets of flow %d granted: %s' % (other, granted))
-    run.summary['granted_%d' % other] = ' '.join(map(str, granted))
-    run.finish()
-
-
-def test_head_wait(run):
-    flow = 40
-    packets = 12
-    run.setup({flow: (0xFFFFF103FFCD26C8, aqm_word())}, control=11)
-    b = run.b
-    b.core.events = []
-    b.bm.latency = lambda word: 4
-
-    # Every decision after a grant finds the head still awaited. The flow must come back in the same
-    # slot, not one slot (2,048 cycles) later.
-    start = b.k
-    for i in range(packets):
-        run.send(flow, 0, 1500, 0)
-    wait_quiet(run)
-    check(len(b.bm.taken) == packets, 'grants %d of %d' % (len(b.bm.taken), packets))
-    span = b.bm.taken[-1][0] - start
-    run.summary['grant_span'] = span
-    check(span < packets * 300, 'grants of flow %d took %d cycles' % (flow, span))
-    run.summary['decisions'] = decision_results(run, flow)
-    run.finish()
-
-
-def test_pi_visit(run):
-    # Flow 163 is first visited at edge 1,040 + 16 x 163 = 3,648, a slot boundary at k = 6, with half of
-    # its classic backlog in place. Its decisions come every few cycles then, so the visit meets one.
-    flow = 163
-    run.setup({flow: (0xFFFFF103FFC41FFA, 0x03FF0000)})
-    b = run.b
-    core = b.core
-    core.events = []
-    b.bm.latency = lambda word: 4
-    visit = 1040 + 16 * flow
-
-    def keep_queued(bench, line):
-        if bench.classifier.queue:
-            return
-        if len(bench.bm.fifos[(flow, 1)]) < 8:
-            run.send(flow, 1, 64, 1)
-        elif len(bench.bm.fifos[(flow, 0)]) < 1000:
-            run.send(flow, 0, 4096, 1)
-    b.hooks.append(keep_queued)
-    run.run_to_cycle(visit + 8)
-    check([item[1] for item in events(run, 'met') if item[2] == flow] == [visit + 4],
-          'visit of flow %d did not meet a decision' % flow)
-    run.summary['probability'] = core.aqm_st[flow] & 0xFFFF
-    check(core.aqm_st[flow] & 0xFFFF, 'visit of flow %d left p\' at 0' % flow)
-    run.run_to_cycle(visit + 2000)
-    b.hooks.remove(keep_queued)
-    after = b.line_of_edge(visit + 8)
-    marks = [word >> 25 & 1 for line, word in b.bm.taken if word & 1023 == flow and word >> 10 & 1 and line > after]
-    run.summary['low_latency_marks'] = '%d of %d' % (sum(marks), len(marks))
-    check(sum(marks) >= 4, 'low-latency packets of flow %d seldom marked after its visit' % flow)
-    run.finish()
 
 def run_test(name, eco, debug=None):
     run = Run(name, eco, debug)
