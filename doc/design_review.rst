@@ -2,7 +2,8 @@ Design review
 =============
 
 The plan was reviewed before design work against the requirements alone, by working concrete cases through it,
-and only faults with a failing case were kept. A second reading of the plan later added the cases S1 to S5. Each row below gives the failing case, its severity,
+and only faults with a failing case were kept. A second reading of the plan later added the cases S1 to S5, and cases found later at the ports of
+the finished block added S6 to S10. Each row below gives the failing case, its severity,
 what the specification now does about it, and the test or run that covers it. Test names are the runs of the
 top-level testbench (``+test=NAME``).
 
@@ -40,8 +41,8 @@ top-level testbench (``+test=NAME``).
      - A flow with quanta 3,000 and 1,000 is granted out of turn while the head length of its turn is awaited, so
        its queues share 1:1.
      - serious
-     - The queue of the DRR turn is offered, and a decision that cannot grant it writes nothing back, so the turn
-       waits for its return (plan, section Deficit round robin).
+     - The queue of the DRR turn is offered, and a decision that cannot grant it keeps the turn, so the turn waits
+       for its return (plan, section Deficit round robin).
      - ``drr`` (quanta 3,072 and 1,024, slow buffer manager)
    * - R5
      - With one update operation per period, returns and enqueues cap grants at 250 per 1,000 cycles, and the PI
@@ -110,7 +111,8 @@ top-level testbench (``+test=NAME``).
        eight cycles, and then at slot T instead of its eligible slot.
      - serious
      - Flows are never parked. Every popped flow with a packet left is back on the wheel six cycles after its pop,
-       at its eligible slot, and a flow whose turn awaits its return waits at least one slot (plan, section
+       at its eligible slot. A flow whose turn awaits its return joins the tail of that slot, which is slot T once
+       the wheel has caught up, so it waits behind the flows already due but never a whole slot (plan, section
        Decision pipeline).
      - ``races``, ``drr``
    * - S4
@@ -126,6 +128,39 @@ top-level testbench (``+test=NAME``).
      - A queue holds at most 1,023 packets and 4,194,303 bytes. The classifier must drop beyond that, and a
        descriptor past a bound is dropped and counted (interface, section Enqueue).
      - ``review``
+   * - S6
+     - A flow whose classic queue owes 16,127 bytes after a long packet empties and comes back with 64 bytes. One
+       quantum of 256 bytes is added per decision, so the flow is popped 62 times without a grant, one slot each.
+     - serious
+     - A decision runs every round of quanta that the turn needs at once, and the grant that empties a queue
+       clears its deficit (plan, section Deficit round robin).
+     - ``drr`` (its ``drr_debt`` phase); ``fsp_arith_tb`` against the loop of the plan
+   * - S7
+     - A descriptor is postponed by a decision on its flow to the period after a service period, and the visit of
+       that service period meets a decision too and is postponed into the same register. The descriptor is lost.
+     - serious
+     - Visits are never postponed, so only one enqueue can ever wait (plan, section Update lanes).
+     - ``races`` (its ``postponed_enqueue`` phase)
+   * - S8
+     - A lone flow whose turn's head length is awaited goes back one slot later, so at k = 11 it gets one packet
+       per 2,048 cycles although its return comes within 20.
+     - serious
+     - No minimum offset. A flow with nothing to grant joins the tail of its eligible slot, slot T once the wheel
+       has caught up (plan, section Decision pipeline; S3).
+     - ``drr`` (its ``head_wait`` phase); wheel unit test (head and tail joins of slot T)
+   * - S9
+     - A flow popped at every slot boundary meets every one of its visits, since visits of one flow are 16,384
+       cycles apart. Each visit is cancelled, so p' stays 0 and nothing is marked.
+     - serious
+     - A visit that meets a decision still writes its PI update and leaves the buckets to the decision, which
+       writes them also without a grant (plan, section Background engine).
+     - ``idle_wrap`` (its ``pi_visit`` phase); ``fsp_smoke_tb`` (meetings at V-1, V+1 and V+3)
+   * - S10
+     - A core reset asserts on the edge at which the crossing answers a configuration read. ``ack`` rises one
+       edge before the read data, so the ring side can catch a short pulse and send zero data with no error.
+     - serious
+     - ``ack`` rises at the edge that loads the read data (plan, section Ring node and crossing).
+     - ``cdc_reset_tb`` (core reset with a delayed reset net swept over the answer edge and the ``rclk`` phase)
 
 The removal of parking (S3) changes how the plan handles an awaited head length. Its consequences for R2 and R4
 are in their rows.

@@ -170,7 +170,7 @@ Enqueue
 
 The shaper takes at most one descriptor in every two cycles. ``enq_ready`` is high only in even cycles of the
 core's cycle count (see Reset), and low in every decision period p with p mod 8 = 7, in which the configuration ring
-and the background engine are served. It is also low in the period in which an update postponed by a decision on
+and the background engine are served. It is also low in the period in which a descriptor postponed by a decision on
 its flow is done (see Requests that meet, and the plan's section Update lanes). The classifier may hold
 ``enq_valid`` high for as long as it likes.
 
@@ -240,7 +240,11 @@ negative. After a grant the flow waits on the calendar wheel until the later of 
 back at zero. The arithmetic is given in the plan (section Token buckets).
 
 Between its two queues a flow uses deficit round robin with the quanta of its configuration, so that over many
-packets the bytes of the two queues follow the ratio of their quanta, within one packet.
+packets the bytes of the two queues follow the ratio of their quanta, within one packet. A queue that empties
+starts again with a deficit of 0, and a decision runs as many rounds of quanta as the turn needs, so no decision is
+lost to a deficit. An eligible flow that is popped while the head length of its turn is awaited is put back at the
+tail of its eligible slot, which is the slot being served once the wheel has caught up, and is tried again when
+the flows ahead of it have been served.
 
 Marking is at dequeue. The classic queue is marked with the probability p'^2 and the low-latency queue with
 min(1, k p' + ramp(delay)), where p' is the flow's base probability kept by a proportional-integral controller on
@@ -302,7 +306,7 @@ index  name              access  reset        contents
 =====  ================  ======  ===========  ===============================================
 
 Writes to read-only registers are ignored and answered without error. Counters wrap. ``ENQ_DROPS`` counts at the
-sixth edge after the descriptor is taken, ``RETURN_DROPS`` at the edge at which the return is found unmatched or
+sixth edge after the descriptor is taken (later when it was postponed), ``RETURN_DROPS`` at the edge at which the return is found unmatched or
 finds the buffer full, and ``GRANTS`` at the edge after the transfer. A read returns the value before its own edge.
 
 Per-flow configuration, space 1 (shaper, 64 bits) and space 2 (AQM, 32 bits), one word per flow. Neither is reset.
@@ -329,6 +333,9 @@ during a core reset, and an access to the core is answered with an error until c
 configuration keeps its contents.
 
 A ring reset drops the frame that the node holds or sends and clears the ring registers. The core keeps running.
+After the release the node takes no frame until it has sampled ``ring_in_valid`` low. Counting the rising ``rclk``
+edges at which ``rrst_n`` is sampled high, ``ring_in_valid`` must be low at the third, and the first byte of a frame
+can come at the fourth.
 An access to the core that a ring reset cuts is either done in full or not at all, and is never done at another
 address.
 
@@ -401,15 +408,21 @@ Several requests can meet on one flow, slot, memory word or resource. The outcom
    * - Two or three insertions into one wheel slot in consecutive periods
      - They join the slot's list in the order of their insertion cycles.
    * - Reinsertion into slot T, the slot being served
-     - The flow joins the head of slot T and can be popped in the very next search. (In the revision after the
-       functional change, it joins the tail.)
+     - After a grant the flow joins the head of slot T and can be popped in the very next search. (In the revision
+       after the functional change, it joins the tail.) After a decision that granted nothing it joins the tail.
    * - Ring write and a decision on the same flow
      - The decision uses the configuration word as it stands at its read, one cycle after its search.
    * - Background controller visit and a decision on the same flow
-     - A decision searched in the cycle of the visit's read or two cycles after it cancels the visit's writes. A
-       visit that would read two cycles after the decision's search is postponed like an enqueue.
+     - A visit is never postponed, and its PI update is always written. When the decision reads in the cycle
+       before the visit's read, or is searched in the cycle of that read or two cycles after it, the visit leaves
+       both buckets to the decision, which writes them refilled (and debited if it grants) also when it grants
+       nothing. The plan (section Background engine) gives the values that each side sees.
    * - Core reset in any cycle of a ring access
      - The access is done in full or not at all. It is answered with an error unless its acknowledge had reached
-       the ring side before the reset.
+       the ring side before the reset. The acknowledge rises only at the edge that loads the read data and error
+       flag, so an answer that is not an error carries the stored word.
+   * - Descriptor postponed while the background engine is served
+     - Only a descriptor is ever postponed, and ``enq_ready`` is low until it is done, so no two operations wait
+       for the same period.
    * - Ring reset in any cycle of a ring access
      - The access is done in full or not at all, and no response is sent.

@@ -99,8 +99,9 @@ bits     field        meaning
 63:60    quantum_l    low-latency quantum, (quantum_l + 1) x 256 bytes
 =======  ===========  =====================================================================
 
-A reciprocal covers 0.00098 to 63.75 time units per byte, so a rate from 0.0157 to 1,020 bytes per time unit
-(0.83 Mb/s to 54 Gb/s) can be matched. The rate field itself reaches down to 0.0078 bytes per time unit. Software
+The rate field reaches 510 bytes per time unit (27 Gb/s), and a reciprocal covers 0.00098 to 63.75 time units per
+byte, so every rate from 0.0157 to 510 bytes per time unit (0.83 Mb/s to 27 Gb/s) can be configured with a matching
+reciprocal. The rate field itself reaches down to 0.0078 bytes per time unit. Software
 writes each reciprocal to match its rate.
 
 AQM configuration word (``u_cfg_aqm``, space 2):
@@ -153,20 +154,23 @@ Deficit round robin
 -------------------
 
 A decision on flow f sees, for each queue q: ``backlog[q]`` (packets > 0), ``ready[q]`` (backlog, head known and no
-grant of (f, q) awaiting its return), the deficits ``dc[q]`` and the turn ``t``. The turn is first kept up to date::
+grant of (f, q) awaiting its return), the deficits ``dc[q]`` and the turn ``t``. At least one queue has a backlog.
+The decision first runs every round of quanta that the turn needs, all at once::
 
-    if not backlog[t] or dc[t] <= 0:
-        if not backlog[t]: dc[t] = 0
-        o = 1 - t
-        if backlog[o]: t = o;  dc[o] = dc[o] + quantum[o]
-        else:          dc[t] = dc[t] + quantum[t]
+    while not (backlog[t] and dc[t] > 0):
+        if backlog[1 - t]: t = 1 - t
+        dc[t] = dc[t] + quantum[t]
 
-The decision then offers queue ``t`` if ``dc[t]`` is now above 0. It grants when the queue is offered, ``ready[t]``
-holds and the flow is eligible, and the grant sets ``dc[t] = dc[t] - len``. A decision that grants nothing writes
-back only ``u_dfc``, and only when the turn maintenance changed it. The buckets and queues stay as they were. A turn
-whose head length is awaited is therefore not served out of turn, and a queue that is still in debt after its
-quantum hands the turn back at the next decision. Deficits stay within -16,383 and 4,096, so the 15-bit fields never
-overflow.
+so rounds cost no decision. For example, a lone classic queue with quantum 256 that owes 16,127 bytes after a long
+packet is above 0 again after 63 rounds, within the same decision. With both queues in debt the turn alternates
+between them round by round, and the queue that first gets above 0 keeps the turn. The RTL runs the loop in closed
+form: a queue that owes x units of 256 bytes with quantum m + 1 units is above 0 after x / (m + 1) + 1 rounds.
+
+The decision then offers queue ``t``. It grants when ``ready[t]`` holds and the flow is eligible, and the grant sets
+``dc[t] = dc[t] - len``, or ``dc[t] = 0`` when it takes the queue's last packet. A queue without backlog therefore
+always has a deficit of 0, and only the turn's queue can be above 0. A decision writes ``u_dfc`` when it grants or
+when it ran a round. A turn whose head length is awaited is not served out of turn (R4): the flow is put back with
+nothing granted and the turn is kept. Deficits stay within -16,382 and 4,096, so the 15-bit fields never overflow.
 
 Marking
 -------
@@ -187,7 +191,8 @@ Background engine
 -----------------
 
 The engine visits flows 0, 1, ..., 1,023, 0, ... in turn, one visit in every service period that the ring does not
-take, so its cadence does not depend on load. A visit of flow f reads ``u_cfg_shp``, ``u_cfg_aqm``, ``u_occ_c``, ``u_aqm_st``, ``u_bkt_s`` and ``u_bkt_p``, and
+take, so its cadence does not depend on load. After a core reset it starts at flow 0, in the first such service
+period from cycle 1,024, and it makes no visit during the clear. A visit of flow f reads ``u_cfg_shp``, ``u_cfg_aqm``, ``u_occ_c``, ``u_aqm_st``, ``u_bkt_s`` and ``u_bkt_p``, and
 writes back::
 
     d   = delay estimate of the classic queue (section Marking)
@@ -195,9 +200,14 @@ writes back::
     d_prev = d
     each bucket refilled to ``now`` of the visit's selection cycle 2p, if its elapsed time is 4,096 or more
 
-Shifts of signed values are arithmetic (they round toward minus infinity). A visit that reads at edge e is cancelled
-when a decision on the same flow is searched in cycle e or e+2: it writes nothing, the decision does not forward
-from it, and the pointer moves on. A postponed visit keeps the ``now`` of its original selection cycle.
+Shifts of signed values are arithmetic (they round toward minus infinity).
+
+A visit is never postponed, and its PI update is always written. A visit that reads at edge e meets a decision on
+the same flow that reads at edge e-1, e+1 or e+3. Such a decision reads the buckets before the visit could write
+them, so the visit writes only ``u_aqm_st`` and the decision writes both buckets, refilled to its own ``now`` and
+debited if it grants, also when it grants nothing. The bucket refresh of R7 therefore still happens at every visit.
+The visit's delay estimate uses the classic bytes as stored at edge e, which for a decision that read at e-1 are the
+bytes before its grant, and the decisions that read at e+1 and e+3 mark with p' from before the visit.
 
 Decision pipeline
 -----------------
@@ -223,17 +233,22 @@ c6     wheel        insertion, merged into the search of cycle s+6
 =====  ===========  ===========================================================================================
 
 A decision that grants writes ``u_bkt_s``, ``u_bkt_p``, the granted queue's ``u_occ_*`` (bytes less ``len``,
-packets less one) and ``u_dfc``. The grant enters the FIFO at edge s+5. If the FIFO was empty, ``gnt_valid`` and
-``gnt_data`` show it in cycle s+6. The FIFO's 4 places include the output register. It never writes ``u_hlen`` or ``u_aqm_st``. The grant carries flow, queue, the head
+packets less one) and ``u_dfc``. A decision that meets a visit writes both buckets also without a grant (section
+Background engine). The grant enters the FIFO at edge s+5. It shows on ``gnt_valid`` and ``gnt_data`` in cycle s+6
+if no earlier grant is left in the FIFO after edge s+5, and otherwise in the cycle after the grant ahead of it is
+taken. The FIFO's 4 places include the output register. It never writes ``u_hlen`` or ``u_aqm_st``. The grant carries flow, queue, the head
 length, the mark and the head's ECN-capable bit.
 
 The decision puts the flow back on the wheel unless the grant emptied both queues. The target offset from T is::
 
-    offset = min(gap + delay, NS - 1)            after a grant, or when not eligible
-    offset = min(max(gap + delay, 1), NS - 1)    otherwise (no grant although eligible)
+    offset = min(gap + delay, NS - 1)
 
-where ``gap`` is (W - T) mod NS and ``delay`` uses k, both as in cycle c5. A flow that is popped with nothing to grant
-therefore costs one decision and goes back. When gap is 0 it goes back to slot T + 1, not to the head of T.
+where ``gap`` is (W - T) mod NS and ``delay`` uses k, both as in cycle c5. An eligible flow has a delay of 0 and an
+ineligible one a delay of at least 1. After a grant, offset 0 puts the flow at the head of slot T (at its tail in the
+revision after the functional change). A flow that is popped eligible but with nothing to grant, because the head
+length of its turn is awaited, goes to the tail of slot T when its offset is 0. It costs one decision, waits behind
+the flows already due, and is popped again as soon as they have been served, so its return has usually arrived by
+then. With slot T otherwise empty it is popped every period until its return arrives.
 
 Credits. The search in cycle s runs only when both hold: free grant-table entries in cycle s are at least 1 + n,
 and free grant FIFO places (of 4) in cycle s are at least 1 + n, where n is the number of searches in cycles s-2
@@ -253,7 +268,7 @@ lane R's work of periods up to s/2, by forwarding for the write at edge s+1.
 Lane E takes one operation per period, chosen in cycle 2p:
 
 1. a descriptor taken at edge 2p (``enq_ready`` was high in cycle 2p);
-2. else a postponed operation, which waits for the next period that is not a service period;
+2. else a postponed enqueue, which waits for the next period that is not a service period;
 3. else a ring access, when one is pending in cycle 2p, except in a service period whose previous service period
    served the ring;
 4. else, in a service period, a visit of the background engine;
@@ -261,10 +276,11 @@ Lane E takes one operation per period, chosen in cycle 2p:
 
 A ring access is pending in cycle 2p when its request was captured at edge 2p-1 or earlier and it has not been done.
 ``enq_ready`` is high in cycle 2p exactly when ``run`` is high, period p is not a service period, and no postponed
-operation waits for period p. An operation of lane E in period p reads at edge 2p+2, computes in cycle
+enqueue waits for period p. An operation of lane E in period p reads at edge 2p+2, computes in cycle
 2p+4 and writes at edge 2p+6. Its flow is compared in cycle 2p+1 with the flow popped by the search of cycle 2p;
-when they match, an enqueue or a visit is postponed to the next period p' that is not a service period (p+1, or
-p+2 when p+1 is a service period) and then reads at edge 2p'+2. An enqueue of a flow with both queues empty asks the
+when they match, an enqueue is postponed to the next period p' that is not a service period (p+1, or p+2 when p+1
+is a service period) and then reads at edge 2p'+2. A visit is not postponed (section Background engine), and
+``enq_ready`` stays low while an enqueue waits, so at most one operation ever waits. An enqueue of a flow with both queues empty asks the
 wheel to append the flow to slot T. The append is done in cycle 2p'+5, where p' is the period in which the operation
 read, and is seen by the search of the next cycle.
 
@@ -277,7 +293,8 @@ read edges. D forwards from lane E operations that read at edges s-2 and s, and 
 Lane E forwards from lane E operations that read at edges e-4 and e-2 and from a decision that read at edge e-3.
 An enqueue forwards its ``u_occ_c`` result into a later visit's delay estimate. A visit writes only fields that
 enqueues never read, so nothing flows the other way.
-The postponement above removes the one case in which forwarding would come too late.
+The postponement above and the rule for a visit that meets a decision cover the cases in which forwarding would
+come too late.
 
 Memory access table
 -------------------
@@ -312,8 +329,8 @@ both starting at 0 in cycle 1,024, and ``gap`` is (W - T) mod NS. A slot at offs
 
 In an even cycle s, in this order:
 
-1. the insertion of the decision searched in cycle s-6 is applied: offset 0 joins the head of slot T, any other
-   offset joins the tail of slot T + offset;
+1. the insertion of the decision searched in cycle s-6 is applied: offset 0 joins the head of slot T after a grant
+   and its tail after a decision that granted nothing, and any other offset joins the tail of slot T + offset;
 2. if the search runs (Credits), it finds the smallest due offset j whose slot is not empty. If there is one, the
    head flow of slot T + j is popped and T becomes T + j. If there is none, T becomes W.
 
@@ -373,7 +390,7 @@ sampled at the same edge, so a passing byte takes one ``rclk`` cycle. A frame st
 idle cycle, and the node counts its bytes 0 to 11. Byte 0 decides at once, from the byte on the input, whether the
 frame passes (response bit set, or hop count not zero, with the hop count then less one) or is for this node.
 
-After a ring reset the node ignores its input until it has seen one idle cycle. A frame for this node is stored in
+After a ring reset the node ignores its input until it has sampled its input idle after the internal release. A frame for this node is stored in
 a 12-byte buffer that has no reset, and is discarded unless it is exactly 12 bytes long. At the edge after its last byte is stored,
 the node raises ``req``. The clk side synchronizes ``req`` through ``shp_sync`` and, at the first edge at which the
 synchronized request is high while it is idle, copies operation, space, address and data into ``clk`` registers.
@@ -382,12 +399,13 @@ From there:
 * while ``run`` is low, or for a bad space, address or register index, it answers with an error at the next edge;
 * a register access (space 0) is done and answered at the next edge;
 * a configuration access (spaces 1 and 2) waits for lane E, which reads or writes at edge 2p+2 of its period. It is
-  answered at edge 2p+3. The read data reaches the crossing's data register at edge 2p+4, which the ring side
-  samples no sooner than two ``rclk`` edges after it sees the answer.
+  answered at edge 2p+3, and the read data reaches the crossing's data register at edge 2p+4.
 
-Answering sets ``ack`` and loads the read data (0 with an error, and 0 in bits 63:32 for spaces 0 and 2) and error
-flag into registers with no reset. ``ack`` falls at the
-first edge at which the synchronized request is low. On the ring side ``ack`` is synchronized through
+The answer loads the read data (0 with an error, and 0 in bits 63:32 for spaces 0 and 2) and the error flag into
+registers with no reset, and ``ack`` rises at the edge that loads the read data: the answer's edge for a register
+access or an error, edge 2p+4 for a configuration access. A core reset at any edge therefore leaves either no
+``ack`` or an ``ack`` with its data and flag already loaded. ``ack`` falls at the first edge at which the
+synchronized request is low. On the ring side ``ack`` is synchronized through
 ``shp_sync``. At the first edge at which it is seen high, the node copies read data and error flag into the
 buffer and drops ``req``. It then sends the response, byte i at edge r+1+i, where edge r is the first edge at or
 after that copy at which ``ring_in_valid`` was sampled low and no passing byte is being sent. The node takes a new
@@ -533,49 +551,11 @@ and an inverter of size 2, and a BUF4) sit at the centres of the registers that 
 reaches: ``ins_d_offset``, ``ins_e_valid``, ``ins_e_flow``, ``u_wheel.link_rd_addr_q``, ``u_wheel.lu1_q`` and
 ``u_wheel.ent_t_q``. With their ties that is 565 cells.
 
-The functional change is taken on the routed database with these spares. With ``REINSERT_TAIL`` set, only an
-insertion with offset 0 into a slot T that holds flows (X = ins_zero and T's valid bit) behaves differently: T's
-head is popped if the search runs, and the flow is appended at T's tail instead of passing the head. Synthesis of
-the base folded the wheel's control, so the patch finds its signals (``ins_zero``, ``pop_t``, ``pre_t``,
-``app_t_d``, ``search_en``) in the routed netlist by their functions, using a second synthesis of the base RTL
-that keeps them as named wires. The patch then takes ``pop_t`` from ``search_en`` under X, ties ``pre_t`` low,
-sets ``app_t_d`` for the link update, lets T's entry logic see the insertion as a lane E append (valid or X, flow
-from lane D unless lane E is valid), and gives the link update register its enable and T's tail as address under X.
-The base synthesis may also fold the head insertion into the selects of T's entry fields, nets that no load of
-``pre_t`` feeds, so T's entry logic reads ``ins_zero & ~ev`` in place of ``ins_zero`` (an insertion at offset 0 into a
-valid slot T is no head insertion there); a gate whose output that changes is rewired where it feeds only T's
-entry, and copied where it also feeds other registers.
-On route-5's netlist that was 33 gates. On route-7's to route-9's it is 46, because the entry logic there shares
-more gates with the link write port (12 copies), and the entry's view of ``ins_zero`` takes a MUX2 and four copied
-gates. On route-10's it is 45. A shared gate of a kind that the spares lack is copied as a small tree of spare
-functions, as route-10's one shared ``sg13g2_o21ai_1`` is (NOR2, inverter and NAND2).
-``eco/eco_patch.py`` checks the patched netlist against a synthesis of the new RTL at every register, macro and
-output before it binds the gates to the nearest free spares.
-
-The same change can also be made on metal alone, so that a respin of the base reuses every base-layer mask. The
-placement ECO above needs its repair tools (14 buffers, 17 resized gates and 135 cells moved), so the metal
-revision is built differently. ``flow/metal.tcl`` only connects placed spares, keeps every gate that the patch
-leaves without loads, and routes the touched nets again on Metal1 to Metal5. Three things replace the repair.
-A patch net with more than eight loads is split onto copies of its gate on further spares, each copy taking the
-loads nearest to it. A gate whose net spans more than 150 um moves onto a strong spare, X's chain first, when that
-spare is no further from the net's centre. And the patch takes ``ins_zero`` last: T's entry sees lane E's valid bit
-as ``ev_e`` or ``ev_e | ev_t`` and each flow bit as ``e`` or ``(ev_t & ~ev_e) ? d : e``, chosen by ``ins_zero``
-through a tree of BUF4s, so that the late compare of ``ins_d_offset`` passes a buffer and one multiplexer on its
-way to the entry's logic. On route-10's netlist that patch has 66 gates, and it meets setup and hold in both modes
-at every corner. It is not signed off, because one net breaks the antenna rule: T's pop select runs 400 um on
-Metal3 from its strong spare beside ``ins_d_offset`` to its three loads, and its driver joins that wire only through
-Metal4 (a Metal3 ratio of about 451 against 200). No diode may be added, and neither jumpers nor a global route
-held to Metal2 and Metal3 mended it (``runs/metal.rst``), so the placement ECO stays the handed-over revision. With the
-pop select bound beside its loads, X's NAND2 broke the rule on another long net instead. For the metal revision to
-pass, a later base needs a few antenna diodes (``sg13g2_antennanp``) in every spare group, unconnected, so that a
-metal change can hang one on a long net beside its gate.
-
-Every spare group lies over the wheel, so a metal-only change elsewhere finds its spares far away. On route-10's
-layout (``make spare-reach``, ``runs/route10_spare_reach.txt``) the registers of the buckets are a median 0.29 mm
-from the nearest free spare gate, the grant FIFO's 0.52 mm, the head-length returns' 0.62 mm, the ring's 0.71 mm,
-the DRR's 0.86 mm and the AQM and PI engine's 1.16 mm, and none of these units has a free spare within 200 um of
-its registers' centre. Only the enqueue registers, beside the wheel, have spares near them (13 to 17 of each kind).
-A size-1 gate at that distance is slow (in the first metal binding a NAND2 took 1.45 ns at the slow corner to
-drive 0.174 pF over about 0.55 mm), so a later base that wants metal-only changes in
-those units needs spare groups spread over each unit, and strong groups (BUF4, size-2 gates) where a unit's late
-control signals start.
+The functional change is taken on the routed database. The base already joins the tail of slot T for an insertion
+at offset 0 that follows a decision with nothing to grant (``ins_d_tail``, section Wheel), and the revision after
+the change, ``REINSERT_TAIL`` set, takes that path for every insertion at offset 0. On the routed netlist the change
+is therefore ``ins_d_tail`` held at 1. ``flow/eco_tail_plan.tcl`` moves every functional reader of
+``ins_d_tail_reg`` to the tie-high of the nearest spare group. The register keeps its clock, its data input and its
+place in its scan chain, so the clock tree and the chains are untouched and no cell is added. The touched nets are
+then repaired and routed again as in the close stage. The spare gates stay free for a later change. They all lie
+over the wheel, so a change in another unit would need a placement ECO.
