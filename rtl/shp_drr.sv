@@ -1,11 +1,11 @@
 // Deficit round robin between the two queues of the popped flow.
 // Stage A keeps the turn while its queue is backlogged with a deficit above 0, and
-// otherwise runs at once every round of quanta that the loop of the specification
-// would run until a backlogged queue is above 0. Rounds are counted in units of 256
-// bytes: a queue that owes x units and has quantum m + 1 units is above 0 after
-// x / (m + 1) + 1 rounds. Stage B, one cycle later, debits the granted length,
-// clears the deficit of a queue that the grant empties and forms the u_dfc word.
-// Only the turn's queue can be above 0, and a queue without backlog is at 0.
+// otherwise finds the queue that gets above 0 first when rounds of quanta are added
+// in turn: a queue that owes x units of 256 bytes with a quantum of m + 1 units is
+// above 0 after x / (m + 1) + 1 rounds. Stage B, one cycle later, forms both deficits
+// after those rounds, debits the granted length, clears the deficit of a queue that
+// the grant empties and forms the u_dfc word. Only the turn's queue can be above 0,
+// and a queue without backlog is at 0.
 module shp_drr (
   input  logic        clk,
   input  logic        test_en,
@@ -37,47 +37,39 @@ module shp_drr (
   assign units_c = {1'b0, a_quantum_c} + 5'd1;
   assign units_l = {1'b0, a_quantum_l} + 5'd1;
 
-  // debt of each queue in units and bytes
-  logic [13:0] debt_c;
-  logic [13:0] debt_l;
-  logic [5:0]  owed_c;
-  logic [5:0]  owed_l;
-  logic [7:0]  part_c;
-  logic [7:0]  part_l;
+  // Debt of each queue in units of 256 bytes and the bytes below, for a deficit of 0 or
+  // less: with dc = 256 h + l, the debt -dc is 256 (~h + (l == 0)) + (-l mod 256).
+  logic [5:0] owed_c;
+  logic [5:0] owed_l;
+  logic [7:0] part_c;
+  logic [7:0] part_l;
 
-  assign debt_c = (dc_c > 0) ? 14'd0 : 14'(-dc_c);
-  assign debt_l = (dc_l > 0) ? 14'd0 : 14'(-dc_l);
-  assign owed_c = debt_c[13:8];
-  assign owed_l = debt_l[13:8];
-  assign part_c = debt_c[7:0];
-  assign part_l = debt_l[7:0];
+  assign owed_c = ~dc_c[13:8] + {5'd0, dc_c[7:0] == 8'd0};
+  assign owed_l = ~dc_l[13:8] + {5'd0, dc_l[7:0] == 8'd0};
+  assign part_c = -dc_c[7:0];
+  assign part_l = -dc_l[7:0];
 
-  // rounds before each queue is above 0, less one, and the units left over
-  logic [5:0] rounds_c;
-  logic [5:0] rounds_l;
-  logic [4:0] rest_c;
-  logic [4:0] rest_l;
-
-  function automatic logic [10:0] divide(input logic [5:0] owed, input logic [4:0] units);
-    logic [5:0] quotient;
-    logic [5:0] rest;
-    logic [6:0] trial;
-    rest = '0;
-    for (int i = 5; i >= 0; i--) begin
-      trial = {rest, owed[i]} - {2'b00, units};
-      if (!trial[6]) begin
-        rest        = trial[5:0];
-        quotient[i] = 1'b1;
-      end else begin
-        rest        = {rest[4:0], owed[i]};
-        quotient[i] = 1'b0;
+  // Rounds before each queue is above 0, less one, and the units left over, from a
+  // table of owed / units: a lookup is far shallower than a divider.
+  function automatic logic [10239:0] division_table();
+    logic [10239:0] entries;
+    for (int units = 1; units <= 16; units++) begin
+      for (int owed = 0; owed < 64; owed++) begin
+        entries[((units - 1) * 64 + owed) * 10 +: 10] = {4'(owed % units), 6'(owed / units)};
       end
     end
-    return {rest[4:0], quotient};
+    return entries;
   endfunction
 
-  assign {rest_c, rounds_c} = divide(owed_c, units_c);
-  assign {rest_l, rounds_l} = divide(owed_l, units_l);
+  localparam logic [10239:0] DIVISION = division_table();
+
+  logic [5:0] rounds_c;
+  logic [5:0] rounds_l;
+  logic [3:0] rest_c;
+  logic [3:0] rest_l;
+
+  assign {rest_c, rounds_c} = DIVISION[{a_quantum_c, owed_c} * 10 +: 10];
+  assign {rest_l, rounds_l} = DIVISION[{a_quantum_l, owed_l} * 10 +: 10];
 
   // turn
   logic backlog_turn;
@@ -102,33 +94,21 @@ module shp_drr (
   assign a_turn    = keep ? turn : win_l;
   assign a_offered = a_backlog[0] || a_backlog[1];
 
-  // the winner ends above 0 by its quantum less what it owed past whole rounds
-  logic [4:0]         win_units;
-  logic [4:0]         win_rest;
-  logic [7:0]         win_part;
-  logic [5:0]         win_rounds;
-  logic signed [14:0] win_dc;
-  logic [5:0]         lose_rounds;
-
-  assign win_units   = win_l ? units_l : units_c;
-  assign win_rest    = win_l ? rest_l : rest_c;
-  assign win_part    = win_l ? part_l : part_c;
-  assign win_rounds  = win_l ? rounds_l : rounds_c;
-  assign win_dc      = $signed({2'b00, win_units - win_rest, 8'd0}) - $signed({7'd0, win_part});
-  assign lose_rounds = win_rounds + {5'd0, win_l == turn};
-
   // stage registers
   logic               gclk;
   logic               b_turn;
   logic               b_keep;
   logic               b_both;
+  logic               b_win_is_turn;
   logic signed [14:0] b_dc_c;
   logic signed [14:0] b_dc_l;
-  logic signed [14:0] b_win_dc;
+  logic [4:0]         b_win_units;
+  logic [3:0]         b_win_rest;
+  logic [7:0]         b_win_part;
+  logic [5:0]         b_win_rounds;
   logic [5:0]         b_lose_owed;
   logic [7:0]         b_lose_part;
   logic [4:0]         b_lose_units;
-  logic [5:0]         b_lose_rounds;
 
   shp_icg u_icg (
     .clk     (clk),
@@ -141,24 +121,34 @@ module shp_drr (
     b_turn        <= a_turn;
     b_keep        <= keep;
     b_both        <= both;
+    b_win_is_turn <= win_l == turn;
     b_dc_c        <= dc_c;
     b_dc_l        <= dc_l;
-    b_win_dc      <= win_dc;
+    b_win_units   <= win_l ? units_l : units_c;
+    b_win_rest    <= win_l ? rest_l : rest_c;
+    b_win_part    <= win_l ? part_l : part_c;
+    b_win_rounds  <= win_l ? rounds_l : rounds_c;
     b_lose_owed   <= win_l ? owed_c : owed_l;
     b_lose_part   <= win_l ? part_c : part_l;
     b_lose_units  <= win_l ? units_c : units_l;
-    b_lose_rounds <= lose_rounds;
   end
+
+  // The winner ends above 0 by its quantum less what it owed past whole rounds.
+  logic signed [14:0] b_win_dc;
+
+  assign b_win_dc = $signed({2'b00, b_win_units - {1'b0, b_win_rest}, 8'd0}) - $signed({7'd0, b_win_part});
 
   // The loser takes as many rounds as it had before the winner's last one, which
   // never brings it above 0, so its units stay within the 6 bits that it owed.
+  logic [5:0]         b_lose_rounds;
   logic [5:0]         b_lose_added;
   logic [5:0]         b_lose_left;
   logic signed [14:0] b_lose_dc;
 
-  assign b_lose_added = 6'(b_lose_rounds * b_lose_units);
-  assign b_lose_left  = b_lose_owed - b_lose_added;
-  assign b_lose_dc    = -$signed({1'b0, b_lose_left, b_lose_part});
+  assign b_lose_rounds = b_win_rounds + {5'd0, b_win_is_turn};
+  assign b_lose_added  = 6'(b_lose_rounds * b_lose_units);
+  assign b_lose_left   = b_lose_owed - b_lose_added;
+  assign b_lose_dc     = -$signed({1'b0, b_lose_left, b_lose_part});
 
   // deficits after the rounds
   logic signed [14:0] b_round_c;

@@ -10,7 +10,7 @@ Mutant 28 of sign-off's draw is listed as "`u_wheel.lu2_q` is never reset". In t
 select into the reset of the 10-bit flop of `lu2_q.data` only. The flops of `lu2_q.en` and `lu2_q.addr` keep their
 reset. The data flop keeps its D input, so it loads `lu1_q.data` at every rising edge, also while the reset is
 asserted. We read this from the base and ECO netlists of one sign-off build of the present RTL, where both draws
-name line 517 of `shp_wheel.sv`.
+name line 518 of `shp_wheel.sv`.
 
 ## Why the mutant changes no output
 
