@@ -49,27 +49,32 @@ module shp_drr (
   assign part_c = -dc_c[7:0];
   assign part_l = -dc_l[7:0];
 
-  // Rounds before each queue is above 0, less one, and the units left over, from a
-  // table of owed / units: a lookup is far shallower than a divider.
-  function automatic logic [10239:0] division_table();
-    logic [10239:0] entries;
-    for (int units = 1; units <= 16; units++) begin
-      for (int owed = 0; owed < 64; owed++) begin
-        entries[((units - 1) * 64 + owed) * 10 +: 10] = {4'(owed % units), 6'(owed / units)};
-      end
-    end
-    return entries;
-  endfunction
-
-  localparam logic [10239:0] DIVISION = division_table();
-
+  // rounds before each queue is above 0, less one, and the units left over
   logic [5:0] rounds_c;
   logic [5:0] rounds_l;
   logic [3:0] rest_c;
   logic [3:0] rest_l;
 
-  assign {rest_c, rounds_c} = DIVISION[{a_quantum_c, owed_c} * 10 +: 10];
-  assign {rest_l, rounds_l} = DIVISION[{a_quantum_l, owed_l} * 10 +: 10];
+  function automatic logic [9:0] divide(input logic [5:0] owed, input logic [4:0] units);
+    logic [5:0] quotient;
+    logic [5:0] rest;
+    logic [6:0] trial;
+    rest = '0;
+    for (int i = 5; i >= 0; i--) begin
+      trial = {rest, owed[i]} - {2'b00, units};
+      if (!trial[6]) begin
+        rest        = trial[5:0];
+        quotient[i] = 1'b1;
+      end else begin
+        rest        = {rest[4:0], owed[i]};
+        quotient[i] = 1'b0;
+      end
+    end
+    return {rest[3:0], quotient};
+  endfunction
+
+  assign {rest_c, rounds_c} = divide(owed_c, units_c);
+  assign {rest_l, rounds_l} = divide(owed_l, units_l);
 
   // turn
   logic backlog_turn;
