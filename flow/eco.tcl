@@ -101,13 +101,13 @@ dict for {corner scale} $corner_rc_scale {
 
 # The plan's nets are repaired like the finish stage's changes
 set held [hold_diode_fanout]
-repair_design
+set design_stops [repair_design_without_broken_routes]
 release_nets $held
 # No buffer removal, as in the finish stage (GRT-0013)
 set setup_retried_first [repair_setup_without_broken_routes -setup_margin 0.05 -repair_tns 100 -skip_buffer_removal]
 repair_timing -hold -hold_margin 0.05
 set held [hold_diode_fanout]
-repair_design
+incr design_stops [repair_design_without_broken_routes]
 release_nets $held
 legalize_holding_clock_cells
 lassign [drop_touched_wires $cells_before $nets_before] changed_cells rerouted
@@ -124,6 +124,7 @@ puts $handle [list set nets_removed $nets_removed]
 puts $handle [list set rerouted $rerouted]
 puts $handle [list set markers $markers]
 puts $handle [list set round $round]
+puts $handle [list set design_stops $design_stops]
 close $handle
 write_db $build/eco_first.odb
 extract_corners eco_first

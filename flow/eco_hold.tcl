@@ -37,3 +37,17 @@ proc repair_setup_without_broken_routes {args} {
   repair_timing -setup {*}$args -skip_buffering
   return 1
 }
+
+# Design repair can stop with the same RSZ-0074 after the hold repair has split nets
+# inside the incremental global route (seen on route-11's ECO). What it did is kept, the
+# stop is counted, and the electrical report after routing judges the nets it left.
+proc repair_design_without_broken_routes {} {
+  if {![catch {tee -variable output repair_design} message]} {
+    return 0
+  }
+  if {![string match {*RSZ-0074*Failed to build tree from global routes*} $output]} {
+    error $message
+  }
+  puts "design repair stopped on RSZ-0074: left as it stands"
+  return 1
+}

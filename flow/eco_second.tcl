@@ -78,6 +78,7 @@ puts $figures "antenna_rounds $round"
 puts $figures [format "first_round_setup_wns_ns %.3f" $first_wns]
 puts $figures [format "first_round_hold_wns_ns %.3f" $first_hold]
 puts $figures "second_round_cells_changed $changed_second"
+puts $figures "design_repair_stops $design_stops"
 close $figures
 report_design_area
 

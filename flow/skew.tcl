@@ -201,10 +201,27 @@ if {[llength $misses] || [dict size $hold_misses]} {
     incr count
   }
 
-  # Only the new cells move in legalization
+  # Setup misses that no delay cell could take are sized on the same extraction. Sizing
+  # keeps every wire, and the weak drivers that such paths can start from (route-11: a
+  # size-1 flop on 0.222 pF, then a size-1 buffer on 0.236 pF) are what the close stage's
+  # placement estimates hid.
+  if {[llength $inserted] < [llength $misses]} {
+    puts $log "sizing on the close extraction"
+    flush $log
+    repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -skip_buffering -skip_buffer_removal \
+      -skip_pin_swap -skip_gate_cloning
+    foreach reg $misses {
+      lassign [register_slacks $reg] capture hold launch
+      puts $log [format "  %s: setup %.3f, hold %.3f, launch %.3f" $reg $capture $hold $launch]
+    }
+  }
+
+  # Only the new and the resized cells move in legalization
   set locked {}
   foreach inst [$block getInsts] {
-    if {[$inst getPlacementStatus] eq "PLACED" && ![regexp {^(skew_delay|hold_fix)_} [$inst getName]]} {
+    set name [$inst getName]
+    set resized [expr {[dict exists $cells_before $name] && [lindex [dict get $cells_before $name] 0] ne [[$inst getMaster] getName]}]
+    if {[$inst getPlacementStatus] eq "PLACED" && ![regexp {^(skew_delay|hold_fix)_} $name] && !$resized} {
       $inst setPlacementStatus LOCKED
       lappend locked $inst
     }
