@@ -11,8 +11,8 @@ of the shaper.
 Views
 -----
 
-``make views`` writes the views of the base revision into the build folder's ``views/``, ``make eco-views`` those
-of the ECO revision, and ``make metal-views`` those of the metal-only form of the ECO, which is not signed off. Each Liberty model is written in a session of its own, and each SDC is read back in
+``make views`` writes the views of the base revision into the build folder's ``views/``, and ``make eco-views``
+those of the ECO revision. Each Liberty model is written in a session of its own, and each SDC is read back in
 plain OpenSTA with nothing but the kit's Liberty, the netlist and the SPEF before the target completes.
 
 =====================  ======================================================================================
@@ -207,34 +207,24 @@ Revisions
 
 The revisions have the same outline, pins and supply straps, and their abstracts are identical. The ECO makes a
 flow reinserted into the slot being served join its tail instead of its head (Interface of the shaper, section
-Requests that meet). It is handed over as the placement ECO revision, a 45-gate patch on the spare cells of the
-routed base with 14 cells added, 135 moved and 17 resized by its repair, so a respin of it needs new base masks.
-
-The same change was also built on metal alone (``make metal``), with every cell, filler and antenna diode of the
-base in place, so that a respin would reuse the front-end masks and those of TopVia1, TopMetal1, TopVia2 and
-TopMetal2, with Metal1 to Metal5 and Via1 to Via4 new (``make metal-layers``). That revision meets timing in both
-modes at every corner, but one of its nets breaks the antenna rule, so it is not signed off and is not handed
-over (``runs/metal.rst``, ``signoff/pending``).
+Requests that meet). The base already takes that path for a flow that is put back with nothing granted, so on the
+routed base the change is one control register, ``ins_d_tail_reg``, whose readers are moved to a spare tie-high.
+The register, the clock tree and the scan chains stay as they are, and the repair that follows may size or move a
+few cells, within the 200 that the ECO may change.
 
 ========  ======================================  ==========================  =========================
 revision  rebuild                                 views                       setup at the slow corner
 ========  ======================================  ==========================  =========================
-base      ``make gds``, ``make views``            ``build/shp/views/``        +0.079 ns
-ECO       ``make eco``, ``make eco-views``        ``build/shp_eco/views/``    +0.080 ns
-metal     ``make metal``, ``make metal-views``    ``build/shp_metal/views/``  +0.043 ns (not signed off)
+base      ``make gds``, ``make views``            ``build/shp/views/``        not met
+ECO       ``make eco``, ``make eco-views``        ``build/shp_eco/views/``    not judged
 ========  ======================================  ==========================  =========================
 
-``make eco`` and ``make metal`` take the base's final database of the same build folder, and ``make eco-signoff``
-and ``make metal-signoff`` judge them. The base and the ECO revision are signed off at release 1.4 (route-10d and eco-10d, equal to release
-1.3's route-10 and eco-10), and the metal revision is open on its antenna item. Setup and hold are met at every corner in both modes. The
-base's worst setup endpoint, inside the wheel, has 79 ps at the slow corner, and the outputs keep 2.70 ns of setup
-slack at the slow corner under the budgets above (``gnt_data[10]``, sign-off).
+``make eco`` takes the base's final database of the same build folder, and ``make eco-signoff`` judges it.
+Neither revision of the present RTL is signed off yet (README, Status). The figures on this page are route-10's,
+the signed-off layout of release 1.4, and change with the present layout.
 
-Every spare cell lies over the wheel. A later metal-only change in any other unit finds no free spare within 200 um
-of the registers of the buckets, the DRR, the AQM and PI engine, the grant FIFO, the head-length returns or the
-ring; their registers are a median 0.29 mm (buckets) to 1.16 mm (AQM and PI engine) from the nearest one
-(``make spare-reach``, ``runs/route10_spare_reach.txt``). Only the enqueue registers beside the wheel have spares
-near them. Such a change needs a placement ECO, or a base with spares spread over those units.
+Every spare cell lies over the wheel, so a later change in another unit needs a placement ECO, or a base with spares
+spread over that unit.
 
 Estimates
 ---------

@@ -556,6 +556,6 @@ at offset 0 that follows a decision with nothing to grant (``ins_d_tail``, secti
 the change, ``REINSERT_TAIL`` set, takes that path for every insertion at offset 0. On the routed netlist the change
 is therefore ``ins_d_tail`` held at 1. ``flow/eco_tail_plan.tcl`` moves every functional reader of
 ``ins_d_tail_reg`` to the tie-high of the nearest spare group. The register keeps its clock, its data input and its
-place in its scan chain, so the clock tree and the chains are untouched and no cell is added. The touched nets are
-then repaired and routed again as in the close stage. The spare gates stay free for a later change. They all lie
+place in its scan chain, so the clock tree and the chains are untouched and the plan adds no cell. The touched
+nets are then repaired and routed again as in the close stage. The spare gates stay free for a later change. They all lie
 over the wheel, so a change in another unit would need a placement ECO.
