@@ -2,8 +2,9 @@ Route-11: the layout of the mended RTL
 ======================================
 
 Route-11 is the layout of RTL commit 6bfe14b, the RTL with the five port defects mended (``port_defects.rst``), built
-with the flow of that commit from synthesis at 7 threads in the working build folder. Its base misses setup at the
-slow corner by 0.063 ns on two endpoints, so it is not signed off.
+with the flow of 0249c0e from synthesis at 7 threads in the working build folder. Its final stage missed setup at
+the slow corner by 0.063 ns on two endpoints, and the skew stage of 020dfad, run again on its close database, met
+setup with +0.059 ns (route-11s).
 
 Two earlier starts
 ------------------
@@ -66,5 +67,20 @@ on the clock pin. ``c4_len[0]`` and ``c4_len[2]`` took none, because the bucket 
       sg13g2_dlygate4sd1_1: setup 0.117, hold 0.140, launch 0.018
       no delay cell fits: left
 
-Not done in this build: a repair of the final extraction that sizes the weak launch flop and its buffer, which the
-path's slews leave plenty of room for; it would be a scripted stage after the skew stage.
+Sizing in the skew stage
+------------------------
+
+A sizing-only repair (``repair_timing -setup`` without buffering, pin swaps or cloning) of route-11's final database
+on its own extraction sized one cell up and read +0.059 ns, with hold at +0.039 ns. Sizing keeps every wire, so the
+extraction still holds. The skew stage now runs that sizing on the close extraction for the misses that no delay
+cell can take, and legalizes the resized cells with its delay cells (020dfad). From route-11's close database it
+left every ``c4_len`` endpoint at +0.200 ns or more on the close extraction, and 8 cells changed:
+
+::
+
+    sizing on the close extraction
+      u_fsp.c4_len[0]_reg: setup 0.226, hold 0.173, launch 0.180
+      u_fsp.c4_len[2]_reg: setup 0.200, hold 0.227, launch 0.229
+
+On the new final extraction (route-11s) setup and hold are met at both corners: the worst slow setup path is the
+wheel's search loop, ``u_wheel.t_q[5]`` to ``u_wheel.n_slot_q[1]``, at +0.059 ns.

@@ -45,6 +45,10 @@ metal-5    ECO patch (b441e96)      routed       +0.027     0.000        +0.045 
 route-10d  fac8c08 (flow 02e4ee1)   sign-off     +0.079     0.000        +0.049        0         0      749,427
 eco-10d    ECO patch (02e4ee1)      sign-off     +0.080     0.000        +0.048        0         0      749,677
 metal-3r   ECO patch (02e4ee1)      sign-off     +0.043     0.000        +0.048        0         0      749,427
+route-11a  e305f9d (flow 0249c0e)   grt          -0.267     -164.6       not reached   n/a       n/a    stopped
+route-11b  b9f6060 (flow 0249c0e)   route        +0.002     n/a          not reached   0         n/a    stopped
+route-11   6bfe14b (flow 0249c0e)   final        -0.063     -0.099       0.000         0         0      52.0% util
+route-11s  6bfe14b (flow 020dfad)   final        +0.059     0.000        0.000         0         0      8 cells sized
 =========  =======================  ===========  =========  ===========  ============  ========  =====  ==============
 
 Records: ``synth_size.rst`` (synth-256, synth-128), ``place_first.rst`` (place-1, and place-2 with its fix),
@@ -103,3 +107,7 @@ stage or of sign-off; its final DEFs and sign-off record equal release 1.3's (``
 route-10d, eco-10d and metal-3r are the release 1.4 build (``release14.rst``): a fresh clone's ``make signoff``,
 started at 3bf4673 and run again at 02e4ee1, whose base and ECO records equal release 1.3's; metal-3r is attempt 3's
 binding with the released antenna stage, open on one antenna violation.
+route-11a, route-11b and route-11 are the layouts of the mended RTL (``route11.rst``): the first two were stopped
+when the deficit round robin's stage A missed at global route and when its division table stalled a proof, and
+route-11 ends 0.063 ns short at two ``c4_len`` endpoints. route-11s is route-11's close database through the skew
+stage of 020dfad, which sizes the misses that no delay cell can take.
