@@ -215,13 +215,13 @@ few cells, within the 200 that the ECO may change.
 ========  ======================================  ==========================  =========================
 revision  rebuild                                 views                       setup at the slow corner
 ========  ======================================  ==========================  =========================
-base      ``make gds``, ``make views``            ``build/shp/views/``        not met
-ECO       ``make eco``, ``make eco-views``        ``build/shp_eco/views/``    not judged
+base      ``make gds``, ``make views``            ``build/shp/views/``        +0.059 ns (flow)
+ECO       ``make eco``, ``make eco-views``        ``build/shp_eco/views/``    +0.059 ns (flow)
 ========  ======================================  ==========================  =========================
 
 ``make eco`` takes the base's final database of the same build folder, and ``make eco-signoff`` judges it.
-Neither revision of the present RTL is signed off yet (README, Status). The figures on this page are route-10's,
-the signed-off layout of release 1.4, and change with the present layout.
+The present layouts (route-11s and its ECO) are not released yet (README, Status). The other figures on this page
+are route-10's, the layout of release 1.4, and were not measured again.
 
 Every spare cell lies over the wheel, so a later change in another unit needs a placement ECO, or a base with spares
 spread over that unit.

@@ -21,35 +21,38 @@ The present RTL (commit 6bfe14b) mends five defects that legal inputs showed at 
 round-robin debt lost a wheel slot per round of quanta, a postponed descriptor could be lost, a lone flow waiting
 for its head length got one packet per slot, the PI updates of some flows were cancelled at every visit, and a core
 reset on the crossing's answer edge could send zero data with no error bit (`runs/port_defects.rst`). Plan,
-interface, reference model and traces changed with it. Its layout, route-11 (`runs/route11.rst`), misses setup at
-the slow corner by 0.063 ns on two endpoints, so the present design is **not signed off**. Release 1.4 (commit
-950f1ec, `runs/release14.rst`) is the last signed-off release, of the RTL before these mends; its figures are in
-that record.
+interface, reference model and traces changed with it. Its layout is route-11s and its ECO eco-11s
+(`runs/route11.rst`): route-11 built from synthesis at the pinned 7 threads, whose final stage missed setup by
+0.063 ns, then its close database through the skew stage of 020dfad, which sizes what no delay cell can take.
 
-The table gives the present figures. Those marked "flow" are the flow's own reports of route-11, built from
-synthesis at the pinned 7 threads in the working build folder; the function figures are sign-off's
-(`signoff run signoff/shp.toml --only lock,design,bench,coverage,mutants` on 6bfe14b). The slow corner is 1.08 V
-and 125 C with maximum RC, the fast one 1.32 V and -40 C with minimum RC, with 5% derates.
+That build was judged in the working build folder at commit a359a14, not by a clean `make signoff`. There,
+`signoff run signoff/shp.toml --record` and `signoff run signoff/shp_eco.toml --record` passed every check that had
+finished when this was written (26 checks passed on the base and 27 on the ECO, among them slack, clocks, electrical, equiv, rtl, gatesim, crossings, power, mutants, lvs and, for the ECO, frozen; drc, ir, goals, levels, faults and record were still running), and the project's own checks that were run passed: scan flush of
+both revisions, the four-state run, the floorplan check, the SRAM drivers on the base's netlist, the utilization and
+`check-eco`. So the present design is **not released**: the clean `make signoff` and the `--release` runs are the
+next step. Release 1.4 (commit 950f1ec, `runs/release14.rst`) is the last release, of the RTL before the mends.
 
-| target | specification | base (route-11) | run |
-|---|---|---|---|
-| core clock, setup, func | 9.43 ns, 280 ps uncertainty, every corner | **-0.063 ns slow** (TNS -0.099, `u_fsp.c3_new_hit_reg` to `u_fsp.c4_len[2]_reg`) | flow, final stage |
-| hold, func | 50 ps uncertainty, every corner | met at slow and fast | flow, final stage |
-| clock tree | fanout 8, clock-pin slew 150 ps typical | register skew 0.359 ns slow after routing (aimed at 0.5) | flow, `final_clock.txt` |
-| SRAM clock lead (R11) | about 0.6 ns | 0.58 ns slow, 0.22 ns fast | flow, `final_clock.txt` |
-| hold buffers | (half of route-5's 1,730) | 351 (300 at the tree, 47 at global route, 4 at close) | flow |
-| decisions | 500 grants per 1,000 cycles, sustained | 500 on the fixed 10,000-cycle window | sign-off, bench |
-| cells | about 30,000 (NS 128 to 512) | 37,731 at synthesis (31,732 logic, 5,180 flops), NS = 128 | `make synth` |
-| SRAM macros | 11 | 11 | `make synth` |
-| outline | 1.2:1, keep-out NE 1/5 x 1/3, die at most 6,800,000 um2 | die 2,846.88 x 2,385.18 um (6,790,321 um2), as before | `make check-floorplan` |
-| utilization | 52% at the start | 52.0% at the start | flow, `floorplan.txt` |
-| congestion | no overflow | 0 overflow at global route, 0 router violations | flow |
-| power | at most 60.0 mW at the typical corner on the workload window | 67.6 mW at release 1.4; not measured on route-11 | pending |
-| coverage, mutants | 90% lines and branches; 85% of 30, 70% of 20 in control | 98.9% lines, 98.2% branches; 26 of 30, 20 of 20 | sign-off, coverage and mutants |
+The slow corner is 1.08 V and 125 C with maximum RC, the fast one 1.32 V and -40 C with minimum RC, with 5% derates.
+Figures marked "flow" are the flow's own reports.
 
-Not measured on route-11 in this state: sign-off timing with its own extraction, IR drop, power, DRC, LVS,
-antennas, the hand-off views and the ECO revision, which all come from `make signoff` on a layout that meets
-setup.
+| target | specification | base (route-11s) | ECO (eco-11s) | run |
+|---|---|---|---|---|
+| core clock, setup, func | 9.43 ns, 280 ps uncertainty, every corner | +0.059 ns slow (flow), `u_wheel.t_q[5]` to `u_wheel.n_slot_q[1]`; sign-off's slack check passed at every corner in both modes | +0.059 ns first round (flow); sign-off's slack check passed | sign-off, slack |
+| hold, func | 50 ps uncertainty, every corner | met at slow and fast (flow); sign-off passed | met (flow); sign-off passed | sign-off, slack |
+| clock tree | fanout 8, clock-pin slew 150 ps typical | register skew 0.359 ns slow after routing (aimed at 0.5) | tree frozen (sign-off, frozen) | flow, `final_clock.txt`; sign-off, clocks |
+| SRAM clock lead (R11) | about 0.6 ns | 0.58 ns slow, 0.22 ns fast | unchanged | flow, `final_clock.txt` |
+| decisions | 500 grants per 1,000 cycles, sustained | 500 on the fixed 10,000-cycle window | 500 | sign-off, bench |
+| static IR drop | 3% per rail | 0.06% VDD, 0.07% VSS | 0.06%, 0.07% | sign-off, ir logs |
+| power | at most 60.0 mW, typical corner, workload window | 68.2 mW, the sum of sign-off's power report by instance (over the goal, pending) | 68.2 mW | sign-off, power and goals |
+| DRC, LVS | kit decks, no waiver | DRC not finished; LVS clean | DRC not finished; LVS clean | sign-off, drc and lvs |
+| ECO size | at most 200 cells added, moved or resized; clock tree and macros kept | | 2 added, 6 moved, 0 resized (8), 0 removed; 11 macros in place; frozen items passed | `make check-eco`; sign-off, frozen |
+| cells | about 30,000 (NS 128 to 512) | 37,731 at synthesis (31,732 logic, 5,180 flops), NS = 128 | | `make synth` |
+| SRAM macros | 11 | 11 | 11 | `make synth` |
+| outline | 1.2:1, keep-out NE 1/5 x 1/3, die at most 6,800,000 um2 | die 2,846.88 x 2,385.18 um (6,790,321 um2), as before | same | `make check-floorplan` |
+| utilization | 52% at the start | 52.1% at the start, 54.9% routed | | `make utilization` |
+| congestion | no overflow | 0 overflow at global route, 0 router violations | | flow |
+| scan | 9 chains, balanced within 10% | 638 flops on each clk chain, 154 on rclk; every chain flushes | every chain flushes | `make scan-flush`, `make eco-scan-flush` |
+| coverage, mutants | 90% lines and branches; 85% of 30, 70% of 20 in control | 98.9% lines, 98.2% branches; 26 of 30, 20 of 20 | 26 of 30 (survivors 0, 11, 21, 31) | sign-off, coverage and mutants |
 
 ## Using it
 
@@ -143,24 +146,24 @@ Closed:
 - mutants 0, 11, 21 and 28 of sign-off's draw survive on the present RTL as before, and `make prove-mutant0`,
   `make prove-mutant11`, `make prove-mutant21` (conditional, as before) and `make prove-mutant28` pass on it;
 - the crossing reasons in the sign-off configurations say what the RTL does;
-- the ECO is now a rewiring of `ins_d_tail_reg`'s two readers to a spare tie-high (`flow/eco_tail_plan.tcl`), which
-  adds no cell;
+- the ECO is a rewiring of `ins_d_tail_reg`'s two readers to a spare tie-high (`flow/eco_tail_plan.tcl`), with 8
+  cells changed on route-11s;
+- setup on route-11: the skew stage sizes the misses that no delay cell can take, and route-11s meets setup and hold;
 - the locked limits were copied again, with the new power goal.
 
 Open:
-- route-11 misses setup at the slow corner by 0.063 ns (TNS -0.099 ns) at `u_fsp.c4_len[2]` and `c4_len[0]`. The
-  path's launch flop, `u_fsp.c3_new_hit_reg`, is of size 1 and drives 0.222 pF, and the buffer after it 0.236 pF,
-  so three gates take 4.3 ns; the close stage's repair saw +0.135 ns on its placement estimates, and the skew stage
-  could not delay these two registers because the bucket paths that they launch had no room. The next step is a
-  repair of the final extraction after the skew stage. Until then the base, the ECO revision, their views and
-  their sign-off are not released, and no clean `make signoff` of the present RTL has passed;
-- power: the locked goal is 60.0 mW, and release 1.4 drew 67.6 mW (`signoff/pending`); no power work has been done;
+- no clean `make signoff` of the present RTL has been run, and no `--release` run; route-11s was judged in the
+  working build folder, and its drc, ir, goals, levels, faults and record checks had not finished when this was
+  written;
+- power: the locked goal is 60.0 mW, and route-11s draws 68.2 mW (`signoff/pending`); no power work has been done;
 - mutants: 21 survives, with its proof closed on the side of `shp_fsp` (`make prove-mutant21`) under the wheel's
   guarantee that a flow popped in one cycle is not popped four cycles later, which is checked only to 14 cycles
-  from reset and over the bench's pops; 25 was killed only in the ECO revision at release 1.4 and was not checked
-  again (`runs/mutants.rst`);
+  from reset and over the bench's pops; in the ECO revision's draw mutant 31 (`u_fsp.e3_fwd_elapsed_s[1]` inverted)
+  survives in place of 28 and has no better test yet (`runs/mutants.rst`);
 - a decision that meets a visit and grants nothing writes both buckets, but no test was seen to check that word;
-- earlier items, not measured again on route-11: the search loop's spread above 50 ps and the north-band
+- the stricter antenna reading (`make antenna`), the search-loop clock report (`make loop-clock`), the hand-off views'
+  excerpts and the layout picture were not made for route-11s; `runs/final.png` is route-10's;
+- earlier items, not measured again on route-11s: the search loop's spread above 50 ps and the north-band
   registers that set the register skew (`runs/route10.rst`, `runs/loop_sizing.rst`); why the resizer's route of a
   net misses a load (RSZ-0074, met again in route-11's ECO) was not traced.
 
