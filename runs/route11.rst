@@ -84,3 +84,28 @@ left every ``c4_len`` endpoint at +0.200 ns or more on the close extraction, and
 
 On the new final extraction (route-11s) setup and hold are met at both corners: the worst slow setup path is the
 wheel's search loop, ``u_wheel.t_q[5]`` to ``u_wheel.n_slot_q[1]``, at +0.059 ns.
+
+Sign-off in the working build
+-----------------------------
+
+At commit a359a14, in the working build folder (not a clean checkout), ``signoff run signoff/shp.toml --record`` and
+``signoff run signoff/shp_eco.toml --record`` at 6 threads each, side by side:
+
+===============================  ======================================  ======================================
+figure                           route-11s                               eco-11s
+===============================  ======================================  ======================================
+verdict                          SIGNOFF OPEN, 28 passed, goals open     SIGNOFF OPEN, 29 passed, goals open
+setup, func, slow/typ/fast       +0.059 / +1.827 / +2.697 ns             +0.090 / +1.827 / +2.697 ns
+hold, func, slow/typ/fast        +0.210 / +0.113 / +0.043 ns             +0.210 / +0.114 / +0.048 ns
+setup and hold, shift            +2.591 ns slow, +0.043 ns fast          +2.591 ns slow, +0.048 ns fast
+clock skew, port skew            0.342 ns, 0.114 ns                      0.342 ns, 0.114 ns
+IR drop, worst rail              0.066% (0.80 mV)                        0.066%
+power, typical                   68.16 mW (goal 60.0: open)              68.15 mW (open)
+DRC, LVS                         0, clean                                0, clean
+ECO cells                                                                2 added, 6 moved, 0 resized
+===============================  ======================================  ======================================
+
+The goals check is open on ``power_mw`` alone, which ``signoff/pending`` lists. The own checks run on this build
+passed: scan flush of both revisions, the four-state run, the floorplan check, the SRAM drivers on the base's views
+netlist, the utilization (52.1% at the start, 54.9% routed) and ``check-eco``. Not run on it: ``make antenna``,
+``make loop-clock``, the report excerpts and the layout picture, and no clean ``make signoff`` or ``--release``.

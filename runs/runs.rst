@@ -48,7 +48,8 @@ metal-3r   ECO patch (02e4ee1)      sign-off     +0.043     0.000        +0.048 
 route-11a  e305f9d (flow 0249c0e)   grt          -0.267     -164.6       not reached   n/a       n/a    stopped
 route-11b  b9f6060 (flow 0249c0e)   route        +0.002     n/a          not reached   0         n/a    stopped
 route-11   6bfe14b (flow 0249c0e)   final        -0.063     -0.099       0.000         0         0      52.0% util
-route-11s  6bfe14b (flow 020dfad)   final        +0.059     0.000        0.000         0         0      8 cells sized
+route-11s  6bfe14b (flow 020dfad)   sign-off     +0.059     0.000        +0.043        0         0      749,552
+eco-11s    ECO plan (a359a14)       sign-off     +0.090     0.000        +0.048        0         0      8 cells changed
 =========  =======================  ===========  =========  ===========  ============  ========  =====  ==============
 
 Records: ``synth_size.rst`` (synth-256, synth-128), ``place_first.rst`` (place-1, and place-2 with its fix),
@@ -110,4 +111,5 @@ binding with the released antenna stage, open on one antenna violation.
 route-11a, route-11b and route-11 are the layouts of the mended RTL (``route11.rst``): the first two were stopped
 when the deficit round robin's stage A missed at global route and when its division table stalled a proof, and
 route-11 ends 0.063 ns short at two ``c4_len`` endpoints. route-11s is route-11's close database through the skew
-stage of 020dfad, which sizes the misses that no delay cell can take.
+stage of 020dfad, which sizes the misses that no delay cell can take; route-11s and eco-11s were judged by
+sign-off in the working build folder at a359a14 (SIGNOFF OPEN on power alone).

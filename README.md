@@ -26,10 +26,10 @@ interface, reference model and traces changed with it. Its layout is route-11s a
 0.063 ns, then its close database through the skew stage of 020dfad, which sizes what no delay cell can take.
 
 That build was judged in the working build folder at commit a359a14, not by a clean `make signoff`. There,
-`signoff run signoff/shp.toml --record` and `signoff run signoff/shp_eco.toml --record` passed every check that had
-finished when this was written (26 checks passed on the base and 27 on the ECO, among them slack, clocks, electrical, equiv, rtl, gatesim, crossings, power, mutants, lvs and, for the ECO, frozen; drc, ir, goals, levels, faults and record were still running), and the project's own checks that were run passed: scan flush of
-both revisions, the four-state run, the floorplan check, the SRAM drivers on the base's netlist, the utilization and
-`check-eco`. So the present design is **not released**: the clean `make signoff` and the `--release` runs are the
+`signoff run signoff/shp.toml --record` gave SIGNOFF OPEN (28 checks passed, goals open on power alone) and
+`signoff run signoff/shp_eco.toml --record` SIGNOFF OPEN (29 passed, goals open on power alone), and the project's
+own checks that were run passed: scan flush of both revisions, the four-state run, the floorplan check, the SRAM
+drivers on the base's netlist, the utilization and `check-eco`. So the present design is **not released**: the clean `make signoff` and the `--release` runs are the
 next step. Release 1.4 (commit 950f1ec, `runs/release14.rst`) is the last release, of the RTL before the mends.
 
 The slow corner is 1.08 V and 125 C with maximum RC, the fast one 1.32 V and -40 C with minimum RC, with 5% derates.
@@ -37,15 +37,17 @@ Figures marked "flow" are the flow's own reports.
 
 | target | specification | base (route-11s) | ECO (eco-11s) | run |
 |---|---|---|---|---|
-| core clock, setup, func | 9.43 ns, 280 ps uncertainty, every corner | +0.059 ns slow (flow), `u_wheel.t_q[5]` to `u_wheel.n_slot_q[1]`; sign-off's slack check passed at every corner in both modes | +0.059 ns first round (flow); sign-off's slack check passed | sign-off, slack |
-| hold, func | 50 ps uncertainty, every corner | met at slow and fast (flow); sign-off passed | met (flow); sign-off passed | sign-off, slack |
-| clock tree | fanout 8, clock-pin slew 150 ps typical | register skew 0.359 ns slow after routing (aimed at 0.5) | tree frozen (sign-off, frozen) | flow, `final_clock.txt`; sign-off, clocks |
+| core clock, setup, func | 9.43 ns, 280 ps uncertainty, every corner | +0.059 ns slow, +1.827 typical, +2.697 fast | +0.090 slow, +1.827 typical, +2.697 fast | sign-off, slack |
+| hold, func | 50 ps uncertainty, every corner | +0.210 ns slow, +0.113 typical, +0.043 fast | +0.210, +0.114, +0.048 | sign-off, slack |
+| scan shift, 25 MHz | setup and hold, every corner | setup +2.591 ns slow, hold +0.043 ns fast | +2.591, +0.048 | sign-off, slack |
+| port budgets | enqueue 3.8 ns, grants 5.0 ns, head lengths 4.7 ns, ring 8 ns | met; port skew 0.114 ns | met; 0.114 ns | sign-off, sdc, slack, clocks |
+| clock tree | fanout 8, clock-pin slew 150 ps typical | clock skew 0.342 ns, mean insertion 2.144 ns (sign-off); register skew 0.359 ns slow after routing, flow (aimed at 0.5) | skew 0.342 ns (tree frozen) | sign-off, clocks; flow, `final_clock.txt` |
 | SRAM clock lead (R11) | about 0.6 ns | 0.58 ns slow, 0.22 ns fast | unchanged | flow, `final_clock.txt` |
 | decisions | 500 grants per 1,000 cycles, sustained | 500 on the fixed 10,000-cycle window | 500 | sign-off, bench |
-| static IR drop | 3% per rail | 0.06% VDD, 0.07% VSS | 0.06%, 0.07% | sign-off, ir logs |
-| power | at most 60.0 mW, typical corner, workload window | 68.2 mW, the sum of sign-off's power report by instance (over the goal, pending) | 68.2 mW | sign-off, power and goals |
-| DRC, LVS | kit decks, no waiver | DRC not finished; LVS clean | DRC not finished; LVS clean | sign-off, drc and lvs |
-| ECO size | at most 200 cells added, moved or resized; clock tree and macros kept | | 2 added, 6 moved, 0 resized (8), 0 removed; 11 macros in place; frozen items passed | `make check-eco`; sign-off, frozen |
+| static IR drop | 3% per rail | 0.066% (0.80 mV), worst rail | 0.066% | sign-off, ir |
+| power | at most 60.0 mW, typical corner, workload window | 68.2 mW (SRAM macros 31.5, clock network 15.5), over the goal, pending | 68.2 mW | sign-off, power and goals |
+| DRC, LVS | kit decks, no waiver | 0 violations; LVS clean | 0; clean | sign-off, drc and lvs |
+| ECO size | at most 200 cells added, moved or resized; clock tree and macros kept | | 2 added, 6 moved, 0 resized (8), 0 removed, 42 nets rerouted; clock tree, ports, pins, outline unchanged; 11 macros in place | `make check-eco`; sign-off, frozen |
 | cells | about 30,000 (NS 128 to 512) | 37,731 at synthesis (31,732 logic, 5,180 flops), NS = 128 | | `make synth` |
 | SRAM macros | 11 | 11 | 11 | `make synth` |
 | outline | 1.2:1, keep-out NE 1/5 x 1/3, die at most 6,800,000 um2 | die 2,846.88 x 2,385.18 um (6,790,321 um2), as before | same | `make check-floorplan` |
@@ -152,9 +154,8 @@ Closed:
 - the locked limits were copied again, with the new power goal.
 
 Open:
-- no clean `make signoff` of the present RTL has been run, and no `--release` run; route-11s was judged in the
-  working build folder, and its drc, ir, goals, levels, faults and record checks had not finished when this was
-  written;
+- no clean `make signoff` of the present RTL has been run, and no `--release` run; route-11s and eco-11s were
+  judged in the working build folder (SIGNOFF OPEN on power alone), and `runs/signoff.csv` holds that run's record;
 - power: the locked goal is 60.0 mW, and route-11s draws 68.2 mW (`signoff/pending`); no power work has been done;
 - mutants: 21 survives, with its proof closed on the side of `shp_fsp` (`make prove-mutant21`) under the wheel's
   guarantee that a flow popped in one cycle is not popped four cycles later, which is checked only to 14 cycles
