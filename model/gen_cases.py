@@ -12,7 +12,7 @@ import zlib
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
 from shp_model import (Bench, ModelError, CLK_PS, RCLK_PS, ID_VALUE, NS, aqm_word, frame, lfsr_step,  # noqa: E402
-                       refill, saturate, shaper_word)
+                       refill, saturate, shaper_word, slots_for)
 
 COMMAND = 'python3 model/gen_cases.py --out tests/cases'
 TESTS = ['workload', 'reset_core', 'reset_ring', 'reset_both', 'backpressure', 'ring', 'heavy', 'overload',
@@ -883,6 +883,105 @@ def postponed_enqueue_phase(run):
     run.summary['postponed_granted_%d' % other] = ' '.join(map(str, granted))
 
 
+def refilled(words, shaper, search):
+    """Tokens of both stored bucket words after the refill of a decision searched in the given cycle."""
+    now = search >> 4 & 0x3FFF
+    return [refill(words[0], shaper & 0x7FF, (shaper >> 44 & 255) * 256, now)[0],
+            refill(words[1], shaper >> 22 & 0x7FF, ((shaper >> 52 & 15) + 1) * 2048, now)[0]]
+
+
+def eligible_delay(tokens, shaper, k):
+    return max(slots_for(max(0, -tokens[0]), shaper >> 11 & 0x7FF, k),
+               slots_for(max(0, -tokens[1]), shaper >> 33 & 0x7FF, k))
+
+
+def visit_forward_phase(run):
+    # The decision on flow 48 searched four cycles before the flow's first visit reads (edge 1,808)
+    # grants its only packet, so the visit refreshes from that decision's buckets before they are
+    # written. The decision refilled in the visit's own time unit, so the visit keeps the words as they
+    # are. A visit that took the stored words instead would write back the tokens from before the grant,
+    # and the second packet would then be granted at its first decision.
+    flow = 48
+    shaper = flow_config(127 / 128.0, depth=256, peak=8.0, peak_depth=8192)[0]
+    run.summary['visit_forward_reset_line'] = run.restart({flow: (shaper, aqm_word())}, control=4)
+    b = run.b
+    core = b.core
+    core.events = []
+    b.bm.ready = lambda line: 1
+    b.bm.latency = lambda word: 4
+    visit = 1040 + 16 * flow
+    search = visit - 4
+
+    run.send(flow, 0, 200, 1, line=b.line_of_edge(search - 6))
+    run.run_to_cycle(search - 2)
+    stored = (core.bkt_s[flow], core.bkt_p[flow])
+    run.run_to_cycle(visit + 8)
+    check(pops_of(run, flow) == [search] and decision_at(run, search) == 'grant',
+          'flow %d not granted by the search of cycle %d' % (flow, search))
+    check([item[1] for item in events(run, 'visit') if item[2] == flow] == [visit]
+          and not [item for item in events(run, 'met') if item[2] == flow],
+          'visit of flow %d at edge %d missing or met' % (flow, visit))
+
+    # second packet on a flow still in debt
+    run.send(flow, 0, 64, 0, line=b.line_of_edge(visit + 16))
+    wait_quiet(run)
+    later = decisions_on(core.events, flow)
+    check(len(later) >= 3 and later[1][3] == 'ineligible' and later[-1][3] == 'grant',
+          'decisions on flow %d: %s' % (flow, [item[3] for item in later]))
+    tokens = refilled(stored, shaper, later[1][1])
+    check(min(tokens) >= 0, 'flow %d would not be eligible with the buckets from before its grant' % flow)
+    run.summary['visit_forward_tokens'] = '%d %d, before the grant %d %d' % (later[1][5], later[1][6],
+                                                                          tokens[0], tokens[1])
+
+
+def met_refill_phase(run):
+    # Each flow is popped with nothing to grant, in debt, by a decision that meets its first visit: one
+    # that reads an edge before the visit, one an edge after and one three after. Only that decision
+    # writes the refill, which at 127/128 bytes per time unit drops just under a byte, so without the
+    # write the next decision finds one byte more and the third packet leaves at least a slot earlier.
+    spacing = {44: -1, 45: 1, 46: 3}
+    shaper = flow_config(127 / 128.0, depth=256, peak=8.0, peak_depth=8192)[0]
+    run.summary['met_refill_reset_line'] = run.restart({flow: (shaper, aqm_word()) for flow in spacing},
+                                                       control=4)
+    b = run.b
+    core = b.core
+    core.events = []
+    b.bm.ready = lambda line: 1
+    b.bm.latency = lambda word: 4
+    first = len(b.bm.taken)
+
+    # first packets, each emptying its flow
+    for flow in spacing:
+        run.send(flow, 0, 143, 0)
+    wait_quiet(run)
+    check(len(b.bm.taken) == first + 3, 'first packets not granted')
+    stored = {flow: (core.bkt_s[flow], core.bkt_p[flow]) for flow in spacing}
+
+    # The enqueue of the second packet puts the flow back on the wheel six cycles before its search.
+    for flow, apart in sorted(spacing.items()):
+        search = 1040 + 16 * flow + apart - 1
+        check(b.edge_of_next_line() < search - 6, 'flow %d sent too late' % flow)
+        run.send(flow, 0, 64, 0, line=b.line_of_edge(search - 6))
+        run.send(flow, 0, 300, 0, line=b.line_of_edge(search - 6))
+    wait_quiet(run)
+
+    outcome = []
+    for flow, apart in sorted(spacing.items()):
+        visit = 1040 + 16 * flow
+        search = visit + apart - 1
+        check([item[1] for item in events(run, 'met') if item[2] == flow] == [visit + 4],
+              'visit of flow %d did not meet a decision' % flow)
+        check(decision_at(run, search) == 'ineligible', 'flow %d not popped ineligible in cycle %d' % (flow, search))
+        later = [item for item in decisions_on(core.events, flow) if item[1] > search]
+        check(later and later[0][3] == 'grant', 'flow %d not granted after the meeting' % flow)
+        tokens = [left - 64 for left in refilled(stored[flow], shaper, later[0][1])]
+        check(tokens[0] == later[0][5] + 1
+              and eligible_delay(tokens, shaper, 4) < eligible_delay(later[0][5:7], shaper, 4),
+              'flow %d: tokens %d after the grant without the write, %d with it' % (flow, tokens[0], later[0][5]))
+        outcome.append('%d:%d' % (apart, later[0][5] + 64))
+    run.summary['met_refill_tokens'] = ' '.join(outcome)
+
+
 def test_races(run):
     flows = {flow: flow_config(400, depth=256, peak=500, peak_depth=2048, quantum_c=2048, quantum_l=2048)
              for flow in (40, 41, 42)}
@@ -1047,8 +1146,11 @@ def test_races(run):
     run.summary['lone_slot_lengths'] = lone_in_found_slot(run, lone, joiner)
     wait_quiet(run, parked=parked)
 
-    # postponed enqueue beside a visit, from a fresh core
+    # postponed enqueue beside a visit, a visit that takes a decision's buckets and decisions that meet
+    # visits with nothing to grant, each from a fresh core
     postponed_enqueue_phase(run)
+    visit_forward_phase(run)
+    met_refill_phase(run)
     run.finish()
 
 
