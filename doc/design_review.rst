@@ -154,7 +154,8 @@ top-level testbench (``+test=NAME``).
      - serious
      - A visit that meets a decision still writes its PI update and leaves the buckets to the decision, which
        writes them also without a grant (plan, section Background engine).
-     - ``idle_wrap`` (its ``pi_visit`` phase); ``fsp_smoke_tb`` (meetings at V-1, V+1 and V+3)
+     - ``idle_wrap`` (its ``pi_visit`` phase); ``races`` (its ``met_refill`` phase, decisions with nothing to
+       grant at each spacing); ``fsp_smoke_tb`` (meetings at V-1, V+1 and V+3)
    * - S10
      - A core reset asserts on the edge at which the crossing answers a configuration read. ``ack`` rises one
        edge before the read data, so the ring side can catch a short pulse and send zero data with no error.
