@@ -156,3 +156,36 @@ edge reloads the data from ``lu1_q``, which is reset too. The proof is a miter o
 k-induction in about 5 s per revision. Two planted differences (``lu2_q.en`` reset to 1, and all of ``lu2_q`` held
 through reset) give counterexamples at the first step. Scan mode, where ``rst_n`` reaches the core reset directly,
 is not covered, and the reading of the mutant as all of ``lu2_q`` without reset is not proved.
+
+Route-11: mutant 31 and the meeting decision
+--------------------------------------------
+
+The mended RTL of 6bfe14b moves the ECO draw: mutant 31 (``u_fsp.e3_fwd_elapsed_s[1]`` inverted, Yosys's
+``$dff``, pin Q) survives there in place of 28, and the base draw still reads 0, 11, 21 and 28. The register holds
+the elapsed time that a visit uses when it refreshes a bucket word forwarded from a decision on the same flow.
+A trace phase built to kill it could not, and the reason is that in functional mode the mutant changes no output.
+A visit forwards only from the decision searched four cycles before its read, in the same 16-cycle time unit, so
+the forwarded elapsed time is 0 when that decision added tokens and below 128 when it added none. The bucket
+keeps its word whenever bits 13:12 of the elapsed time are zero, so bit 1 never reaches its output.
+
+``make prove-mutant31`` (``tests/formal/mutant31``, run in CI) proves this by k-induction on a miter of
+``shp_fsp`` and its mutant, with the macros cut, in about 3 s, and proves the one assumption it needs from the
+wheel (a pop only in the cycle after a search, outside reset) on ``shp_wheel`` for both values of
+``REINSERT_TAIL``. Two planted differences give counterexamples: bit 12 inverted instead of bit 1, and a visit
+that takes the time unit before its own. The proof holds only while ``test_en`` is low. With every clock gate open
+in scan mode, a reset can clear e3 while the forward flag is still set, and the mutant then reaches the capture
+of stage C's deficit registers (``run_mutant31.sh -s`` gives that counterexample). No bench runs capture cycles
+with ``test_en`` high, so mutant 31 stays a survivor, proved equivalent in functional mode only.
+
+The same work found two holes in the traces, which the ``races`` test now closes for both revisions. With bucket
+forwarding into visits switched off (``e3_fwd_bkt_hit`` stuck at 0), or with the bucket write of a decision that
+meets a visit removed (``d_wr_bkt`` on grants alone), or with any one of ``pick_met``, ``e2_meets_pop`` and
+``e4_meets_pop`` dropped from the meeting, all 12 old traces passed. Two phases were added, each from a fresh core.
+In ``visit_forward``, flow 48 is granted by the search four cycles before its first visit, so the visit refreshes
+from the decision's result, and a visit that took the stored words would undo the debit and grant the next packet
+at once. In ``met_refill``, flows 44, 45 and 46 are popped in debt, with nothing to grant, by decisions that meet
+their first visits at each of the three spacings, and only the decision writes the refill. At 127/128 bytes per time
+unit the refill falls just under a byte, so without that write a later 300-byte packet leaves a slot (16 cycles)
+early. On hand-mutated copies of both revisions built with the bench's Verilator options, the new ``races`` traces
+fail at flow 45's early grant (clk line 25,361) and the old ones pass. ``races`` grows from 18,105 to 25,470 cycles,
+about 0.2 s per bench run. CI on 305d663 passed with the new traces (bench 16 of 16, coverage 3 of 3, mutants 2 of 2).

@@ -27,6 +27,7 @@ step mutant0 make prove-mutant0
 step mutant11 make prove-mutant11
 step mutant21 make prove-mutant21
 step mutant28 make prove-mutant28
+step mutant31 make prove-mutant31
 step flow make ci-flow
 step sram-drivers make check-sram-drivers
 

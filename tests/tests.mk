@@ -20,7 +20,7 @@ signoff-function:
 ci:
 	bash tests/ci_steps.sh
 
-.PHONY: xcheck check-reset-fanout check-sram-drivers prove-mutant0 prove-mutant11 prove-mutant21 prove-mutant28
+.PHONY: xcheck check-reset-fanout check-sram-drivers prove-mutant0 prove-mutant11 prove-mutant21 prove-mutant28 prove-mutant31
 
 xcheck:
 	bash tests/xcheck/run_xcheck.sh
@@ -54,6 +54,12 @@ prove-mutant28: eco-src
 	bash tests/formal/mutant28/run_mutant28.sh
 	bash tests/formal/mutant28/run_mutant28.sh -r eco -f enable | grep "counterexample from the start state"
 	bash tests/formal/mutant28/run_mutant28.sh -r eco -f hold | grep "counterexample from the start state"
+
+# Functional mode only: in scan mode mutant 31 does reach flops, as run_mutant31.sh -s shows
+prove-mutant31:
+	bash tests/formal/mutant31/run_mutant31.sh
+	bash tests/formal/mutant31/run_mutant31.sh -f bit12 | grep "counterexample from a running start state"
+	bash tests/formal/mutant31/run_mutant31.sh -f unit | grep "counterexample from a running start state"
 
 # The netlist may also be a final one (views/shp_top.v of either revision)
 SRAM_NETLIST ?= build/shp/synth.v
