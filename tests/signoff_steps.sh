@@ -48,9 +48,9 @@ signoff_step() {
   esac
 }
 
-# Layout and views, then the ECO and its views
+# Layout and views, then the ECO, the sources and synthesis that its sign-off reads, and its views
 step layout make gds views THREADS="$THREADS"
-step eco make eco eco-views THREADS="$THREADS"
+step eco make eco eco-src eco-synth eco-views THREADS="$THREADS"
 
 # The sign-off command on both revisions side by side, and the own checks beside them;
 # each group logs to its own file
