@@ -109,3 +109,7 @@ The goals check is open on ``power_mw`` alone, which ``signoff/pending`` lists. 
 passed: scan flush of both revisions, the four-state run, the floorplan check, the SRAM drivers on the base's views
 netlist, the utilization (52.1% at the start, 54.9% routed) and ``check-eco``. Not run on it: ``make antenna``,
 ``make loop-clock``, the report excerpts and the layout picture, and no clean ``make signoff`` or ``--release``.
+
+The same layouts were then built from empty by ``make signoff`` in a fresh clone and judged again, with the same
+databases and figures, and the antenna reading, ``make loop-clock``, the excerpts (``route11_*.txt``) and the
+layout picture were made on that build (``signoff11.rst``).

@@ -50,6 +50,8 @@ route-11b  b9f6060 (flow 0249c0e)   route        +0.002     n/a          not rea
 route-11   6bfe14b (flow 0249c0e)   final        -0.063     -0.099       0.000         0         0      52.0% util
 route-11s  6bfe14b (flow 020dfad)   sign-off     +0.059     0.000        +0.043        0         0      749,552
 eco-11s    ECO plan (a359a14)       sign-off     +0.090     0.000        +0.048        0         0      8 cells changed
+route-11r  6bfe14b (flow f59acb5)   sign-off     +0.059     0.000        +0.043        0         0      749,552
+eco-11r    ECO plan (f59acb5)       sign-off     +0.090     0.000        +0.048        0         0      8 cells changed
 =========  =======================  ===========  =========  ===========  ============  ========  =====  ==============
 
 Records: ``synth_size.rst`` (synth-256, synth-128), ``place_first.rst`` (place-1, and place-2 with its fix),
@@ -113,3 +115,6 @@ when the deficit round robin's stage A missed at global route and when its divis
 route-11 ends 0.063 ns short at two ``c4_len`` endpoints. route-11s is route-11's close database through the skew
 stage of 020dfad, which sizes the misses that no delay cell can take; route-11s and eco-11s were judged by
 sign-off in the working build folder at a359a14 (SIGNOFF OPEN on power alone).
+route-11r and eco-11r are the same layouts built from empty by ``make signoff`` in a fresh clone, started at
+f593259 and run again at f59acb5 after the ECO's sign-off found no patched sources; every database equals
+route-11s's and eco-11s's, and both revisions gave SIGNOFF OPEN on power alone (``signoff11.rst``).
