@@ -25,12 +25,14 @@ interface, reference model and traces changed with it. Its layout is route-11s a
 (`runs/route11.rst`): route-11 built from synthesis at the pinned 7 threads, whose final stage missed setup by
 0.063 ns, then its close database through the skew stage of 020dfad, which sizes what no delay cell can take.
 
-That build was judged in the working build folder at commit a359a14, not by a clean `make signoff`. There,
-`signoff run signoff/shp.toml --record` gave SIGNOFF OPEN (28 checks passed, goals open on power alone) and
-`signoff run signoff/shp_eco.toml --record` SIGNOFF OPEN (29 passed, goals open on power alone), and the project's
-own checks that were run passed: scan flush of both revisions, the four-state run, the floorplan check, the SRAM
-drivers on the base's netlist, the utilization and `check-eco`. So the present design is **not released**: the clean `make signoff` and the `--release` runs are the
-next step. Release 1.4 (commit 950f1ec, `runs/release14.rst`) is the last release, of the RTL before the mends.
+The figures below are from a clean `make signoff` in a fresh clone, started at f593259 and run again at f59acb5
+after the ECO's sign-off had found no patched sources (`runs/signoff11.rst`). It rebuilt every database of
+route-11s and eco-11s byte for byte. `signoff run signoff/shp.toml --record` gave SIGNOFF OPEN (27 checks passed)
+and `signoff run signoff/shp_eco.toml --record` SIGNOFF OPEN (28 passed), each with the goals open on `power_mw`
+alone and lock not applicable outside the project's folder (`signoff lock` passes here). All 12 of the project's
+own checks passed. The power goal is missed, so the design is **not signed off and not released**, and no
+`--release` run was made, since a release leaves nothing open. Release 1.4 (commit 950f1ec,
+`runs/release14.rst`) is the last release, of the RTL before the mends.
 
 The slow corner is 1.08 V and 125 C with maximum RC, the fast one 1.32 V and -40 C with minimum RC, with 5% derates.
 Figures marked "flow" are the flow's own reports.
@@ -54,7 +56,7 @@ Figures marked "flow" are the flow's own reports.
 | utilization | 52% at the start | 52.1% at the start, 54.9% routed | | `make utilization` |
 | congestion | no overflow | 0 overflow at global route, 0 router violations | | flow |
 | scan | 9 chains, balanced within 10% | 638 flops on each clk chain, 154 on rclk; every chain flushes | every chain flushes | `make scan-flush`, `make eco-scan-flush` |
-| coverage, mutants | 90% lines and branches; 85% of 30, 70% of 20 in control | 98.9% lines, 98.2% branches; 26 of 30, 20 of 20 | 26 of 30 (survivors 0, 11, 21, 31) | sign-off, coverage and mutants |
+| coverage, mutants | 90% lines and branches; 85% of 30, 70% of 20 in control | 98.9% lines, 98.2% branches; 26 of 30 (survivors 0, 11, 21, 28), 20 of 20 | 97.7%, 97.6%; 26 of 30 (survivors 0, 11, 21, 31), 20 of 20 | sign-off, coverage and mutants |
 
 ## Using it
 
@@ -69,7 +71,7 @@ The test command, which CI runs through `.ci/run`, is:
 
 It checks that the committed traces equal the reference model's, runs the unit testbenches, runs
 `signoff run signoff/shp.toml --only lock,design,bench,coverage,mutants` (the top-level testbench on the RTL
-against the model's traces, line and branch coverage, and mutants), runs the four mutant proofs (one of them conditional), runs the flow
+against the model's traces, line and branch coverage, and mutants), runs the five mutant proofs (two of them conditional), runs the flow
 through global placement with `signoff run --early` and the floorplan and scan check (`flow/check_floorplan.tcl`),
 and checks the SRAM inputs' drivers on the synthesis. It ends with a line `N passed, N failed`.
 
@@ -88,7 +90,7 @@ Other targets:
 | `make check-floorplan` | floorplan and scan targets on the placed database (also in CI) |
 | `make check-reset-fanout` | no SRAM pin and no register but the synchronizers and two handshake flops on a raw reset |
 | `make check-sram-drivers` | no flip-flop with an asynchronous reset in the fan-in of any SRAM input (`SRAM_NETLIST` names another netlist; also in CI) |
-| `make prove-mutant0`, `make prove-mutant11`, `make prove-mutant21`, `make prove-mutant28` | equivalence proofs of surviving mutants (21 only on the side of `shp_fsp`, under an open assumption on the wheel), each with planted differences that must fail (also in CI) |
+| `make prove-mutant0`, `make prove-mutant11`, `make prove-mutant21`, `make prove-mutant28`, `make prove-mutant31` | equivalence proofs of surviving mutants (21 only on the side of `shp_fsp`, under an open assumption on the wheel; 31 in functional mode only), each with planted differences that must fail (also in CI) |
 | `make eco`, `make eco-signoff` | the ECO revision on the routed base in `build/shp_eco/`, and its sign-off |
 | `make check-eco` | the 11 macros of the ECO layout in the base's places, and added + moved + resized cells within 200 |
 | `make antenna` | the kit's antenna deck read strictly (no credit for a diode that only a higher metal joins) on the final GDS; fails above a ratio of 220 |
@@ -100,7 +102,8 @@ layout (DEF and routing guides) through the close stage; the skew stage and the 
 copy and in the release run (`runs/repeat.rst`, `runs/route8.rst`). Route-9's release build gave the same final
 DEF as its trial, stage by stage from the same placement, release 1.2's build from empty gave route-9's
 databases through cts, final DEFs and sign-off figures again, and route-8's scripts on a second machine gave
-route-8's figures to the digit (`runs/route9.rst`, `runs/release12.rst`, `runs/repeat.rst`).
+route-8's figures to the digit (`runs/route9.rst`, `runs/release12.rst`, `runs/repeat.rst`). The clean build of
+route-11s gave the working build's databases byte for byte, from synthesis to the ECO (`runs/signoff11.rst`).
 
 ## The functional change
 
@@ -145,27 +148,33 @@ Closed:
   (`runs/port_defects.rst`), and the design review lists them as S6 to S10;
 - the bench passes all 12 runs on both revisions, with 500 grants per 1,000 cycles, and the unit benches check the
   new DRR rule, the tail join of slot T and the visit meetings;
+- the `races` trace checks a visit that refreshes from a decision's buckets and, at each of the three spacings, a
+  decision that meets a visit with nothing to grant and writes the buckets; hand-mutated copies without either
+  fail it (`runs/mutants.rst`);
 - mutants 0, 11, 21 and 28 of sign-off's draw survive on the present RTL as before, and `make prove-mutant0`,
   `make prove-mutant11`, `make prove-mutant21` (conditional, as before) and `make prove-mutant28` pass on it;
+  `make prove-mutant31` proves the ECO draw's mutant 31 equivalent in functional mode;
 - the crossing reasons in the sign-off configurations say what the RTL does;
 - the ECO is a rewiring of `ins_d_tail_reg`'s two readers to a spare tie-high (`flow/eco_tail_plan.tcl`), with 8
   cells changed on route-11s;
 - setup on route-11: the skew stage sizes the misses that no delay cell can take, and route-11s meets setup and hold;
+- a clean `make signoff` of both revisions: `14 passed, 2 open, 0 failed`, the open ones being the two sign-off
+  runs on `power_mw` (`runs/signoff11.rst`), with the stricter antenna reading, `make loop-clock`, the report
+  excerpts (`runs/route11_*.txt`) and the layout picture made on that build;
 - the locked limits were copied again, with the new power goal.
 
 Open:
-- no clean `make signoff` of the present RTL has been run, and no `--release` run; route-11s and eco-11s were
-  judged in the working build folder (SIGNOFF OPEN on power alone), and `runs/signoff.csv` holds that run's record;
-- power: the locked goal is 60.0 mW, and route-11s draws 68.2 mW (`signoff/pending`); no power work has been done;
+- power: the locked goal is 60.0 mW, and route-11s draws 68.2 mW (`signoff/pending`); no power work has been done,
+  so neither revision is signed off and no `--release` run was made;
 - mutants: 21 survives, with its proof closed on the side of `shp_fsp` (`make prove-mutant21`) under the wheel's
   guarantee that a flow popped in one cycle is not popped four cycles later, which is checked only to 14 cycles
   from reset and over the bench's pops; in the ECO revision's draw mutant 31 (`u_fsp.e3_fwd_elapsed_s[1]` inverted)
-  survives in place of 28 and has no better test yet (`runs/mutants.rst`);
-- a decision that meets a visit and grants nothing writes both buckets, but no test was seen to check that word;
-- the stricter antenna reading (`make antenna`), the search-loop clock report (`make loop-clock`), the hand-off views'
-  excerpts and the layout picture were not made for route-11s; `runs/final.png` is route-10's;
-- earlier items, not measured again on route-11s: the search loop's spread above 50 ps and the north-band
-  registers that set the register skew (`runs/route10.rst`, `runs/loop_sizing.rst`); why the resizer's route of a
-  net misses a load (RSZ-0074, met again in route-11's ECO) was not traced.
+  survives in place of 28, proved equivalent only while `test_en` is low: in scan capture it reaches stage C's
+  registers, and no bench runs capture cycles (`runs/mutants.rst`);
+- the search loop: one register, `u_wheel.slot_rd_addr_q[1]_reg`, arrives 208 ps after the loop's mean behind the
+  skew stage's delay cell, and the rest are within 50 ps (`runs/route11_flow.txt`); the north-band registers that
+  set the register skew were not looked at again (`runs/route10.rst`, `runs/loop_sizing.rst`);
+- why the resizer's route of a net misses a load (RSZ-0074, met again in route-11's ECO as one design-repair stop)
+  was not traced.
 
 No item is pending as a fault of the sign-off command, and no limit misstates the requirements.
