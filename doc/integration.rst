@@ -68,14 +68,15 @@ The chip drives both in functional mode, and in shift the tester drives both at 
 ========  =======  =====  ===============  ==========================  ========================
 clock     period   shift  pin capacitance  mean register arrival       model's tree, min to max
 ========  =======  =====  ===============  ==========================  ========================
-``clk``   9.43 ns  40 ns  24 fF slow       2.09 ns slow, 0.89 ns fast  1.41 to 2.46 ns slow
-``rclk``  20 ns    40 ns  52 fF slow       0.55 ns slow, 0.23 ns fast  0.43 to 0.45 ns slow
+``clk``   9.43 ns  40 ns  26 fF slow       2.14 ns slow, 0.91 ns fast  1.48 to 2.39 ns slow
+``rclk``  20 ns    40 ns  59 fF slow       0.57 ns slow, 0.24 ns fast  0.44 to 0.46 ns slow
 ========  =======  =====  ===============  ==========================  ========================
 
 The mean arrival is counted from the clock pin, with the SDC's ``sg13g2_buf_4`` driving it and 5% derates, and is
 written in each SDC's header. The model's tree is its clock-tree path from the pin with an ideal edge and no
-derates (0.59 to 1.05 ns and 0.19 to 0.21 ns at the fast corner). The figures are route-10's base views. Paths between the clocks are synchronized inside
-and bounded to one core period, so the chip has no relation to keep between ``clk`` and ``rclk``.
+derates (0.63 to 1.02 ns and 0.20 to 0.21 ns at the fast corner). The figures are route-11s's base views, and
+eco-11s's views give the same. Paths between the clocks are synchronized inside and bounded to one core period, so
+the chip has no relation to keep between ``clk`` and ``rclk``.
 
 Resets
 ------
@@ -118,10 +119,12 @@ ports                                         clock  dir  outside  block, func  
 ``rst_n``, ``rrst_n``                         own    in   3.8 ns   bound 9.43 ns  8.0 ns, bound 20 ns
 ============================================  =====  ===  =======  =============  ===================
 
-For example, at the slow corner the ``clk`` reference register sees the edge about 2.09 ns after the ``clk`` pin,
-so ``enq_data`` must be at its pin about 5.9 ns after the edge at the ``clk`` pin. In route-10's models the worst
-enqueue setup arc is -0.001 ns slow and -0.191 ns fast, and the worst grant clock-to-output is 3.39 ns slow and
-1.35 ns fast (``make views``, ``reports/views_compare_CORNER.txt``).
+For example, at the slow corner the ``clk`` reference register sees the edge about 2.14 ns after the ``clk`` pin,
+so ``enq_data`` must be at its pin about 5.9 ns after the edge at the ``clk`` pin. In route-11s's models the worst
+enqueue setup arc is -0.998 ns slow and -0.503 ns fast, and the worst grant clock-to-output is 4.32 ns slow and
+1.61 ns fast (``make views``, ``reports/views_compare_CORNER.txt``). The ECO's models read the same. The grant
+output registers are placed 0.9 to 1.1 mm from the east edge, and the two buffers that drive the wire from
+``gnt_data[3]_reg`` to its pin take about 2 ns of the slow arc.
 
 PLL keep-out
 ------------
@@ -154,25 +157,26 @@ The block's IR figure was taken with every pin shape fed, so a chip that feeds t
 run its own IR analysis of the block.
 
 =========================  ==========================  ===========================================================
-figure                     specification               route-10 (sign-off)
+figure                     specification               route-11s (sign-off)
 =========================  ==========================  ===========================================================
-static IR drop             3% of 1.2 V (36 mV) a rail  0.06% (0.77 mV), worst rail
-power, sustained workload  none                        67.6 mW, typical corner, window 1,816.2 to 1,910.5 us
+static IR drop             3% of 1.2 V (36 mV) a rail  0.07% (0.80 mV), worst rail
+power, sustained workload  none                        68.2 mW, typical corner, window 1,852.9 to 1,947.2 us
 =========================  ==========================  ===========================================================
 
-The figures are sign-off's on route-10 and its ECO (Route-10: macro pins off the reset, stray clock sinks on
-leaves); the ECO revision reads 0.77 mV and 67.56 mW.
+The figures are sign-off's on route-11s and eco-11s in the ``make signoff`` run named under Revisions, and the ECO
+revision reads the same 0.80 mV and 68.15 mW.
 
 Test
 ----
 
 Every flip-flop is a scan flip-flop on one of nine chains, and a chain never crosses a clock. The lengths are those
-of the scan flush on route-10's base (``make scan-flush``).
+of the scan flush on route-11s and eco-11s (``make scan-flush``, ``make eco-scan-flush``), which have the same
+chains.
 
 ======  ========  ===============  ===============================
 chain   clock     flip-flops       ports
 ======  ========  ===============  ===============================
-0 to 7  ``clk``   631 to 637 each  ``scan_in[i]``, ``scan_out[i]``
+0 to 7  ``clk``   638 each         ``scan_in[i]``, ``scan_out[i]``
 8       ``rclk``  154              ``scan_in[8]``, ``scan_out[8]``
 ======  ========  ===============  ===============================
 
@@ -216,12 +220,12 @@ few cells, within the 200 that the ECO may change.
 revision  rebuild                                 views                       setup at the slow corner
 ========  ======================================  ==========================  =========================
 base      ``make gds``, ``make views``            ``build/shp/views/``        +0.059 ns (flow)
-ECO       ``make eco``, ``make eco-views``        ``build/shp_eco/views/``    +0.059 ns (flow)
+ECO       ``make eco``, ``make eco-views``        ``build/shp_eco/views/``    +0.090 ns (flow)
 ========  ======================================  ==========================  =========================
 
 ``make eco`` takes the base's final database of the same build folder, and ``make eco-signoff`` judges it.
-The present layouts (route-11s and its ECO) are not released yet (README, Status). The other figures on this page
-are route-10's, the layout of release 1.4, and were not measured again.
+The present layouts (route-11s and its ECO eco-11s) are not released yet (README, Status). The figures on this
+page are theirs, from one ``make signoff`` in an empty build at commit f59acb5.
 
 Every spare cell lies over the wheel, so a later change in another unit needs a placement ECO, or a base with spares
 spread over that unit.
@@ -233,10 +237,10 @@ Estimates
   with ideal edges at the ports, clock-to-output arcs are tables against the load, and none holds derates, the
   SDC's drivers or its 15 fF, so the chip applies its own. ``scan_out`` has no arcs, and shift is timed with the
   netlist, SPEF and shift SDC. The models also list ``VDD`` and ``VSS`` as input pins without arcs.
-- The clock-to-output tables leave the block's own wire to the pin (about 2.4 fF) as the pin's capacitance, so
-  they read 4 to 14 ps low unless the chip's timer adds it.
-- The IR drop and power are route-10's sign-off figures. Power is at the typical corner over the sustained
+- The clock-to-output tables leave the block's own wire to the pin (1.9 to 2.7 fF at the slow corner) as the
+  pin's capacitance, so they read 3 to 16 ps low unless the chip's timer adds it.
+- The IR drop and power are route-11s's sign-off figures. Power is at the typical corner over the sustained
   workload's fixed window, with every flow backlogged.
 - The hand-off timing figures are from the views in plain OpenSTA with the block's own extraction. Sign-off,
-  which extracts afresh, read fast-corner hold on route-10's base 3 ps higher (+0.049 ns against +0.046 ns) and on
-  its ECO 3 ps lower (+0.048 ns against +0.051 ns).
+  which extracts afresh, read fast-corner hold on route-11s 4 ps higher (+0.043 ns against +0.039 ns) and on
+  eco-11s 9 ps higher (+0.048 ns against +0.039 ns).
