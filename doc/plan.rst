@@ -248,7 +248,7 @@ ineligible one a delay of at least 1. After a grant, offset 0 puts the flow at t
 revision after the functional change). A flow that is popped eligible but with nothing to grant, because the head
 length of its turn is awaited, goes to the tail of slot T when its offset is 0. It costs one decision, waits behind
 the flows already due, and is popped again as soon as they have been served, so its return has usually arrived by
-then. With slot T otherwise empty it is popped every period until its return arrives.
+then. With slot T otherwise empty it is popped again six cycles after each pop until its return arrives.
 
 Credits. The search in cycle s runs only when both hold: free grant-table entries in cycle s are at least 1 + n,
 and free grant FIFO places (of 4) in cycle s are at least 1 + n, where n is the number of searches in cycles s-2

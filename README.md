@@ -17,22 +17,13 @@ the tests that cover them). `doc/integration.rst` is for the chip team that plac
 
 ## Targets and results
 
-The present RTL (commit 6bfe14b) mends five defects that legal inputs showed at the ports: a queue in deficit
-round-robin debt lost a wheel slot per round of quanta, a postponed descriptor could be lost, a lone flow waiting
-for its head length got one packet per slot, the PI updates of some flows were cancelled at every visit, and a core
-reset on the crossing's answer edge could send zero data with no error bit (`runs/port_defects.rst`). Plan,
-interface, reference model and traces changed with it. Its layout is route-11s and its ECO eco-11s
-(`runs/route11.rst`): route-11 built from synthesis at the pinned 7 threads, whose final stage missed setup by
-0.063 ns, then its close database through the skew stage of 020dfad, which sizes what no delay cell can take.
-
-The figures below are from a clean `make signoff` in a fresh clone, started at f593259 and run again at f59acb5
-after the ECO's sign-off had found no patched sources (`runs/signoff11.rst`). It rebuilt every database of
-route-11s and eco-11s byte for byte. `signoff run signoff/shp.toml --record` gave SIGNOFF OPEN (27 checks passed)
-and `signoff run signoff/shp_eco.toml --record` SIGNOFF OPEN (28 passed), each with the goals open on `power_mw`
-alone and lock not applicable outside the project's folder (`signoff lock` passes here). All 12 of the project's
-own checks passed. The power goal is missed, so the design is **not signed off and not released**, and no
-`--release` run was made, since a release leaves nothing open. Release 1.4 (commit 950f1ec,
-`runs/release14.rst`) is the last release, of the RTL before the mends.
+The table describes the RTL of commit 6bfe14b, its layout route-11s and its ECO eco-11s (`runs/route11.rst`). The
+figures are from the clean `make signoff` of commit f59acb5 in a fresh clone, which rebuilt every database of
+route-11s and eco-11s byte for byte (`runs/signoff11.rst`). `signoff run signoff/shp.toml --record` gave SIGNOFF
+OPEN (27 checks passed) and `signoff run signoff/shp_eco.toml --record` SIGNOFF OPEN (28 passed), each with the
+goals open on `power_mw` alone and lock not applicable outside the project's folder (`signoff lock` passes here).
+All 12 of the project's own checks passed. The power goal is missed, so the design is **not signed off** (section
+Status).
 
 The slow corner is 1.08 V and 125 C with maximum RC, the fast one 1.32 V and -40 C with minimum RC, with 5% derates.
 Figures marked "flow" are the flow's own reports.
